@@ -248,9 +248,50 @@ eqcheck-place: $(FLOW_DIR)/3_place.odb
 	cd $(EQ_DIR)/place && eqcheck --config job.yaml > eqcheck.log 2>&1 || (tail -20 eqcheck.log; exit 1)
 	tail -3 $(EQ_DIR)/place/eqcheck.log
 
-# The small picture of the routed block that the README shows (generated, committed)
-readme-picture: $(FLOW_DIR)/6_final.def flow/picture.tcl
-	mkdir -p doc/images
-	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=doc/images/fbs_layout.png PICTURE_RESOLUTION=0.3 \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1 \
-	    || (tail -20 $(FLOW_DIR)/readme_picture.log; exit 1)
+# Cell counts by unit
+# The flat netlist keeps only register names, so each unit is synthesized alone with the block's libraries,
+# cells left out and register policy, its clk at the core period and apb_clk at 10 ns. Unit ports carry no
+# delays, so the logic at them is built for area, and the top's synchronizers and glue belong to no unit.
+UNITS := fbs_fi fbs_fb fbs_sd fbs_pt fbs_ms fbs_rp fbs_cfg
+UNIT_DIR ?= $(BUILD)/units
+UNIT_LOGS := $(foreach unit,$(UNITS),$(UNIT_DIR)/$(unit)/synth.log)
+
+.PHONY: unit-counts
+unit-counts:
+	$(MAKE) --no-print-directory -j 4 $(UNIT_LOGS)
+	test -f $(FLOW_DIR)/synth/cells.rpt -a -f $(FLOW_DIR)/1_synth.log
+	@for unit in $(UNITS); do \
+	    macros=$$(awk '/fakeram_|fakeregfile_/ { count += $$1 } END { print count + 0 }' $(UNIT_DIR)/$$unit/cells.rpt); \
+	    grep -h "\[FLOW-040\]" $(UNIT_DIR)/$$unit/synth.log | sed "s/^/$$unit $$macros /"; \
+	done | awk '{ total += $$5; total_macros += $$2; total_flops += $$7; \
+	              printf "unit-counts: %-8s %6d cells, %2d macros, %5d flops\n", $$1, $$5, $$2, $$7 } \
+	            END { printf "unit-counts: %-8s %6d cells, %2d macros, %5d flops\n", "sum", total, total_macros, total_flops }'
+	@awk '/ cells$$/ && !cells { cells = $$1 } /fakeram_|fakeregfile_/ { macros += $$1 } /\[FLOW-040\]/ { flops = $$5 } \
+	      END { printf "unit-counts: %-8s %6d cells, %2d macros, %5d flops, whole block\n", "fbs", cells, macros, flops }' \
+	    $(FLOW_DIR)/synth/cells.rpt $(FLOW_DIR)/1_synth.log
+
+$(UNIT_DIR)/%/synth.log: $(SYNTH_RTL) tools/synth.tcl
+	rm -rf $(@D) && mkdir -p $(@D)/stages
+	printf '%s\n' "create_clock -name core_clk -period 1250 [get_ports clk]" \
+	    "if {[llength [get_ports -quiet apb_clk]] > 0} { create_clock -name apb_clk -period 10000 [get_ports apb_clk] }" \
+	    "set_clock_uncertainty -setup 30 [all_clocks]" "set_timing_derate -early 0.95" "set_timing_derate -late 1.05" > $(@D)/unit.sdc
+	FLOW_THREADS=2 gatesyn tools/synth.tcl $* $(@D)/netlist.v $(@D)/stages $(@D) $(@D)/unit.sdc $(SYNTH_RTL) > $@.tmp 2>&1 \
+	    || (tail -20 $@.tmp; exit 1)
+	grep -q "\[FLOW-040\]" $@.tmp
+	mv $@.tmp $@
+
+# Pictures of the documents (generated, committed)
+# The README shows the routed block and the floorplan document the placement with each unit's registers. Both
+# need the GUI's labels and highlights, which an offscreen GUI session draws.
+PICTURE_DIR ?= $(BUILD)/pictures
+DOC_PICTURE = mkdir -p doc/images $(PICTURE_DIR) && \
+	$(FLOW_ENV) PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=800 $(3) QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_init flow/picture.tcl > $(PICTURE_DIR)/$(basename $(notdir $(2))).log 2>&1 \
+	    || (tail -20 $(PICTURE_DIR)/$(basename $(notdir $(2))).log; exit 1)
+
+.PHONY: readme-picture doc-pictures
+readme-picture: $(FLOW_DIR)/6_final.def flow/picture.tcl flow/checks.tcl
+	$(call DOC_PICTURE,$(FLOW_DIR)/6_final.def,doc/images/fbs_layout.png)
+
+doc-pictures: readme-picture $(FLOW_DIR)/3_place.odb flow/picture.tcl flow/checks.tcl
+	$(call DOC_PICTURE,$(FLOW_DIR)/3_place.def,doc/images/fbs_placement.png,PICTURE_UNITS=1)
