@@ -211,6 +211,16 @@ the tracker is flush with the east edge of the core, its pins facing the schedul
 stand 11.6 um above the south edge of the core, so that the copy-engine output registers can lie
 in full rows beneath them, next to their pins.
 
+.. image:: images/fbs_placement.png
+   :width: 640
+   :alt: Placement of fbs with the registers of each unit
+
+The picture shows the placement that ``signoff-02`` signed off, with the registers of each unit
+in a colour of their own and each macro in the colour of its unit. The flat netlist keeps the
+unit only in the names of registers and macros, so the other cells are left out, and the notch
+is the hatched corner with the lengths of its two edges. ``make doc-pictures`` draws it from the
+placed DEF.
+
 Pin channels
 ~~~~~~~~~~~~
 

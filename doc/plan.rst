@@ -351,10 +351,68 @@ RTL freeze
 The RTL is frozen at commit 7ab78d6, with a batch depth of 40 and the restructured loop.
 Later RTL changes need a reason from a report, a review or a failing test.
 
-The first synthesis counted 30,207 cells at a depth of 32, and a sort entry costs about 437
-cells, so the deepest batch that the requirements accept, 40, comes nearest to the planned
-48,000 and gives 33,532 synthesized cells. The block stays about 14,500 cells short of the
-plan, and nothing is added to reach it.
+The requirements estimated the block at about 48,000 standard cells. We plan it at about
+34,000 synthesized cells at a batch depth of 40, the deepest batch that the requirements
+accept, and the locked sign-off limits hold twice that, 68,000 cells, as a ceiling. The
+estimate is not a target, and nothing is added to reach it.
+
+``make unit-counts`` synthesizes each unit of the frozen RTL alone, with the block's libraries,
+cells left out and register policy, and its clock at the block's period. Cell counts include
+the macros.
+
+.. list-table:: Synthesized size by unit, batch depth 40
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Macros
+   * - ``u_fi``
+     - 1,957
+     - 539
+     - 0
+   * - ``u_fb``
+     - 2,404
+     - 558
+     - 4
+   * - ``u_sd``
+     - 16,766
+     - 2,627
+     - 0
+   * - ``u_pt``
+     - 3,367
+     - 694
+     - 4
+   * - ``u_ms``
+     - 6,857
+     - 1,621
+     - 3
+   * - ``u_rp``
+     - 1,566
+     - 363
+     - 0
+   * - ``u_cfg``
+     - 2,152
+     - 593
+     - 0
+   * - Sum of the units
+     - 35,069
+     - 6,995
+     - 11
+   * - Whole block (``synth-02``)
+     - 33,532
+     - 6,943
+     - 11
+
+The sort array is half the block. The same synthesis of ``u_sd`` at a depth of 32 gives 13,131
+cells, so each entry costs about 450 cells, 63 of them its registers, and the other six units
+take about 18,300 cells together. Reaching 48,000 would take some 32 more entries, a depth of
+about 72, which the requirements do not accept. The units alone sum to 1,537 cells more than
+the whole block, because the block's synthesis works across unit borders. For example, it drops
+the fault buffer's 56 read-line registers whose fault bits the sort array never reads.
+
+The sign-off counts 33,521 logic cells, the whole block less its eleven macros, in both
+``signoff-02`` and ``signoff-03``.
 
 The frozen outline is a die of 179.28 x 149.04 um with the notch of 71.712 x 66.96 um in its
 north-east corner, from (107.568, 82.08) to the die's corner. Placed cells, taps and macros

@@ -13,14 +13,6 @@ Own checks:
 .. code-block:: text
 
    scan: PASS, 8 chains of 952 952 952 952 952 952 952 279 flops shifted 968 cycles
-   check_floorplan: 0 failed
-   check-reset-x: no control output unknown after reset
-
-Sign-off:
-
-.. code-block:: text
-
-       FLOW_BUILD=build/flow SIGNOFF_MODE=func VIEW_CORNER=$corner laypnr -exit flow/views.tcl > build/flow/views/views_$corner.log 2>&1 \
    PASS notch_size: notch is 0.400 of the width and 0.449 of the height
    PASS notch_obstructions: layers not blocked over the notch: 0 
    PASS notch_blockage: placement blockage over the notch is hard
@@ -34,6 +26,13 @@ Sign-off:
    PASS scan_balance: core chains differ by 0 flops
    PASS scan_chain_ends: chains that end on a synchronizer: 0 
    PASS scan_enable_tree: scan_en drives 1 pins before its buffer tree
+   check_floorplan: 0 failed
+   check-reset-x: no control output unknown after reset
+
+Sign-off:
+
+.. code-block:: text
+
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
