@@ -173,3 +173,66 @@ Second review
      - medium, ECO
      - Each page that enters the upgrade state reserves its own slot, so one counter does.
      - Planned for the next revision in the verification document
+
+Review of the write-upgrade plan
+--------------------------------
+
+The write-upgrade revision changes the architecture, so its plan (the interface document's
+and the plan's sections on the write upgrade, the floorplan's room for the ECO) was reviewed
+in the same way before the patch was written. The review stopped after five findings. The
+revision's bench runs are on the ECO's RTL (``make eco-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - A run of pages V and V+1 under tag 5 holds V+1. V is released, faults again and is
+       allocated under tag 9. The upgrade's map-done walks V again and, matched by page
+       alone, frees tag 9's entry and replays it before its migration is done.
+     - high, ECO
+     - A clear finds its page only with the walk's tag as well, which the base's decision
+       already compares. The plan and interface now say so, and a clear that finds nothing
+       sends no replay, takes no joins and writes nothing.
+     - ECO bench: released page allocated again under a new tag between two map-dones
+   * - E2
+     - In a run of two pages where the first is held and the last is freed, reading "freed
+       only without a hold" as the last clear's own hold frees the tag with a page still
+       held. In a one-page run the walk's flags are set and cleared at the same edge with
+       no stated priority.
+     - high, ECO
+     - The last clear frees the tag only if neither the walk's flag nor its own hold is set,
+       and it leaves both walk flags at 0 whatever else it decides.
+     - ECO bench: one-page upgrade followed at once by another walk, and a held page before
+       a freed one in one run
+   * - E3
+     - If the next walk's tracker read came one cycle earlier, the port captured for an
+       upgrade would be the next run's, and two upgrade rows and a deferred run row could
+       meet at one queue write.
+     - medium, ECO
+     - The upgrade row now takes the entry registers at the walk's first hold. The plan
+       derives from the frozen walker's timing that the port is the walk's own and that
+       upgrade rows are two edges apart, and an RTL assertion checks that a deferred row
+       never meets another write.
+     - ECO bench: two one-page upgrade runs with map-dones on consecutive edges, port of
+       each upgrade checked
+   * - E4
+     - 65 new flops, 36 of them for the held page, do not fit the free places of the clock
+       leaves near the channels, and the estimate left out the enable multiplexers.
+     - medium, ECO
+     - The held page is no longer stored: 13 new flops in all, each hung on the least loaded
+       leaf within 15 um. The cells added are counted by the ECO stage and the sign-off.
+     - ECO record (cells added, leaves, hold of the loaded leaves)
+   * - E5
+     - Four held pages of one run are upgraded one round trip at a time, where the
+       requirements queue an upgrade for each held page at map-done.
+     - medium, ECO
+     - Kept. A map-done names only a tag, so one tag can have one upgrade outstanding, and
+       R1 and S4 rule out run-wide and released-page upgrades. The interface states that the
+       k-th held page waits k round trips.
+     - ECO bench: several held pages in one run

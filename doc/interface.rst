@@ -197,7 +197,7 @@ Bits       Field           Meaning
 15:8       asid            Address space of the run
 51:16      first_vpn       First page of the run
 57:52      pages           Number of pages, 1 to 32
-59:58      opcode          0 for a migration (1 is the next revision's write upgrade)
+59:58      opcode          0 for a migration, 1 for a write upgrade (ECO revision)
 60         writable        The pages are mapped writable
 62:61      port            Copy-engine port that issued the descriptor
 63         last_of_batch   The run ends at the end of its batch
@@ -562,22 +562,163 @@ register or port.
      - It still sends a replay with the engines that joined it, possibly none. This cannot
        happen while the neighbour reports only issued tags.
 
-Next revision: write upgrade
-----------------------------
+Write upgrade revision
+----------------------
 
-The next revision adds the write upgrade. The rules below bind it. The base revision takes a
-write fault on a page with a read-only migration as an attach.
+The ECO revision ``fbs_eco`` adds the write upgrade. Its ports, registers, formats and
+timings are those of the base revision, except for the rules below. In the base revision a
+write or atomic entry that finds its page in flight for a read-only migration attaches like
+any other entry, so its engine is replayed onto a read-only mapping and faults again. In the
+ECO revision such an entry marks the page for a write upgrade instead, the page's replay waits
+for that upgrade, and the copy engine of the original run receives a single-page upgrade
+descriptor under the run's tag.
 
-- A write or atomic entry that attaches to a read-only page, or joins the clear of one, sets
-  the page's entry to the upgrade state and reserves one descriptor queue slot. Each page that
-  enters the upgrade state reserves its own slot, so no state per tag is needed. An entry
-  that finds no slot to reserve is sent back like an entry that cannot allocate.
-- At the run's map-done the walk clears and replays the run's other pages and holds those in
-  the upgrade state.
-- At the end of the walk one single-page write-upgrade descriptor for the first held page is
-  queued to the port in the tracker, under the same tag, using that page's reserved slot. The
-  tag stays allocated.
-- Each such descriptor's map-done clears and replays its one page and then queues the
-  descriptor for the next held page of the run, if any. The tag is freed after the last.
-- A page that was released is never covered by an upgrade descriptor, so no page is in two
-  migrations at once.
+Table entry states
+~~~~~~~~~~~~~~~~~~
+
+A page in the table is in one of three states:
+
+===========  =============================================================================
+State        Meaning
+===========  =============================================================================
+in flight    Under a migration that has not been map-done
+upgrade      Under a read-only migration that has not been map-done, and a write or
+             atomic entry has attached to it
+held         Its run's migration is map-done, and it waits for its write upgrade
+===========  =============================================================================
+
+Sorted entries
+~~~~~~~~~~~~~~
+
+A write or atomic entry that attaches to a page in flight for a read-only migration puts the
+page into the upgrade state and reserves one slot of the descriptor queue for the page's
+upgrade descriptor. If no slot can be reserved, the entry is sent back like an entry that
+cannot allocate, and it wakes and re-enters by the same rules. Any other entry that finds its
+page attaches as in the base revision, whatever the page's state. Its engines are added to the
+page's mask, and an upgrade or held page keeps its state. So a second write to a page in the
+upgrade or held state reserves nothing, and a read or prefetch to such a page waits with it.
+
+A sent-back entry in the first place of the retry buffer never joins a clear while it waits.
+In the base revision no clear can meet it there. In the ECO revision a write that was sent
+back for want of a slot can see its page cleared while it waits, and it then finds the page
+free when it re-enters and allocates a new, writable migration.
+
+A write or atomic entry that would join the clear of a read-only page in flight, in one of
+the two cycles after it or from the retry buffer, holds the page instead. The clear then
+reserves a slot for the page, leaves it held and sends no replay, and none of the entries that
+would have joined it joins. Each of them later finds the held page and attaches to it. If no
+slot can be reserved, the clear frees the page and every such entry joins its replay, as in
+the base revision. Joins are otherwise unchanged for a clear that frees its page.
+
+Walks and clears
+~~~~~~~~~~~~~~~~
+
+Each map-done that is taken walks the tag's whole run, as read from the tracker, one clear
+per page. A clear finds its page only in an entry that has both the page and the walk's tag,
+as in the base revision, so a released page that a newer migration has taken since is not
+found. A clear that finds its page acts by the page's state, where in flight means state 1
+alone:
+
+===========================================  ==============================================
+Page found                                   Outcome
+===========================================  ==============================================
+In flight                                    Freed and replayed, as in the base revision,
+                                             except as held by a write that would join it
+Upgrade                                      Held, and not replayed
+Held, and no held page was freed earlier in  Freed and replayed
+this walk
+Held, and a held page was freed earlier in   Stays held, and not replayed
+this walk
+===========================================  ==============================================
+
+A clear that does not find its page with the walk's tag sends no replay, takes no joins and
+writes nothing. That happens to pages of a run that were released by an earlier walk of the
+same tag. Only a clear that frees its page takes joins. A clear that holds a page writes the
+page's entry back as held, so an entry that follows it one or two cycles behind sees the held
+page and attaches to it.
+
+The first clear of a walk that holds its page queues one upgrade descriptor for that page,
+which enters the descriptor queue at the next edge. Later holds of the same walk queue nothing.
+When the last clear of a walk is decided and no page stayed or became held in that walk,
+that last clear included, the tag is freed as in the base revision. Otherwise the tag stays
+allocated. The upgrade's
+map-done starts a walk of the whole run again, which frees and replays that page and queues
+the descriptor for the next held page, if any. Upgrades of one run therefore go one at a time
+in ascending page order, each held page is replayed only after its own upgrade's map-done, and
+the tag is freed only by the walk in which no held page remains. An upgrade's map-done can
+arrive before the walk that queued it ends. It then waits in the tag queue like any other.
+The k-th held page of a run is therefore replayed only after k upgrade round trips through a
+copy engine and the neighbour, because a map-done names only the tag and one tag can have only
+one upgrade outstanding.
+
+A page that was released is never covered by an upgrade descriptor, so no page is in two
+migrations at once. A fault that finds a released page of such a run allocates a new
+migration under a new tag.
+
+Upgrade descriptor
+~~~~~~~~~~~~~~~~~~
+
+An upgrade descriptor has the base format with these fields:
+
+=========  ==============  ===================================================================
+Bits       Field           Value
+=========  ==============  ===================================================================
+7:0        tag             The original run's tag
+15:8       asid            The run's address space
+51:16      first_vpn       The held page
+57:52      pages           1
+59:58      opcode          1
+60         writable        1
+62:61      port            The port that issued the original run
+63         last_of_batch   0
+95:64      engines,        Not specified
+           access, batch
+127:96     sequence        Counted with every other descriptor, in queue order
+=========  ==============  ===================================================================
+
+It uses the slot that its page reserved. It issues in queue order like any other descriptor,
+but only on its own port, so while that port has no credit it waits at the head of the queue
+and the descriptors behind it wait too. When it issues, the next round-robin search starts at
+the port after its own, and it takes one credit. The tracker keeps the original run. The issued
+record is set again by the upgrade's issue, so its map-done is taken and checked like any
+other.
+
+When a run's descriptor is due to enter the queue at the same edge as an upgrade descriptor,
+the upgrade goes first and the run's descriptor follows at the next edge. That can only happen
+to the run cut at the end of its batch.
+
+The figure ``upgrade_map_done_to_replay_cycles`` counts from the edge that takes an upgrade's
+map-done to the edge that takes the held page's replay, for a one-page run without contention.
+That is the base revision's five cycles, since the walk's only clear is the held page. In a
+longer run the walk first clears the run's pages below the held page, one cycle each.
+
+Where upgrade requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome in the ECO revision
+   * - Write or atomic entry attaches to a read-only page in flight, slot free
+     - Page to upgrade, one slot reserved, no replay of the entry until the upgrade's map-done
+   * - The same with no free slot
+     - Sent back, re-enters on the next clear decision or issue, and tries again
+   * - Write or atomic entry one or two cycles behind the clear of a read-only page in flight
+     - The page is held with a slot reserved, no replay, and the entries behind attach to it;
+       with no free slot, they join the replay as in the base revision
+   * - Second write, read or prefetch entry to a page in upgrade or held state
+     - Attaches, state unchanged, nothing reserved
+   * - Several pages of one run in upgrade state at its map-done
+     - Each held, one upgrade descriptor at a time in ascending page order, each page
+       replayed after its own upgrade's map-done, tag freed after the last
+   * - Write entry to a page of that run that was already released
+     - Allocates a new migration
+   * - Upgrade descriptor at the head, its port without credit
+     - Waits, and the queue behind it waits, until that port has a credit
+   * - Map-done for the tag of an upgrade not yet issued
+     - Dropped and counted in ``DROPPED``
+   * - Core reset with upgrades outstanding
+     - Every page, tag, reservation and queued upgrade is dropped with the rest of the core's
+       state, and stale map-dones are dropped as in the base revision

@@ -110,15 +110,15 @@ Table pipeline
 A lookup is a sorted entry or a clear. Each way is a two-port 128x64 register file, and a
 table entry is 64 bits:
 
-=====  ==========  ==============================================
+=====  ==========  ==========================================================================
 Bits   Field       Meaning
-=====  ==========  ==============================================
-63:62  state       Free (0), in flight (1), upgrade (2, next revision)
+=====  ==========  ==========================================================================
+63:62  state       Free (0), in flight (1), and in the ECO revision upgrade (2) and held (3)
 61     writable    The migration maps the page writable
 60:24  page tag    asid and vpn bits 35 to 7
 23:8   engines     Engines to replay
 7:0    tag         Migration tag
-=====  ==========  ==============================================
+=====  ==========  ==========================================================================
 
 **T0** selects one lookup (retry buffer, then drain, then a clear), computes the set
 ``vpn[6:0] ^ asid[6:0]`` and presents it to the four ways' read ports.
@@ -419,3 +419,148 @@ north-east corner, from (107.568, 82.08) to the die's corner. Placed cells, taps
 fill 51.9% of the L's core of 21,039 um2, as the floorplan check measures it. The sign-off
 configuration holds the die's width and height as goals from here on, and coverage has joined
 the checks that CI runs.
+
+Write upgrade revision
+----------------------
+
+The ECO revision implements the write upgrade of the interface specification as a patch on
+the frozen RTL. We keep the change inside the table's T2 decision, the scheduler's queue
+write and issue, and the replay FIFO's place count, and add no state per tag. The table's
+spare state code carries the upgrade, the tracker keeps the original run, and the walk of each
+map-done covers the whole run again and works out from the states it finds which page to
+release next.
+
+Entry states
+~~~~~~~~~~~~
+
+The two state bits of a table entry had one unused code. The ECO uses both:
+
+=====  ==========  ==============================================================
+Code   State       Set by
+=====  ==========  ==============================================================
+0      free        Initialization, or a clear that frees the page
+1      in flight   Allocation
+2      upgrade     A write or atomic entry attaching to a read-only in-flight page
+3      held        A clear that finds the page in the upgrade state, or a later
+                   clear of the same walk that finds it held
+=====  ==========  ==============================================================
+
+Every existing test of a state is a test against free, so the added codes count as live
+entries everywhere in the base logic.
+
+Table pipeline
+~~~~~~~~~~~~~~
+
+T1 registers the matching entry's state beside its writable bit and engines
+(``t2_hit_state``, 2 flops). T2 takes the hit's state from the same three sources as the
+writable bit (the youngest pending update, the older one, or the registered view) and forms:
+
+- ``needs_slot``: the lookup is a write or atomic, the hit is read-only and in flight.
+- ``blocked``: ``needs_slot`` with no free queue slot. A blocked entry is sent back, so
+  ``send_back`` and ``attach`` each gain one term.
+- ``upgrade_reserve``: an attach with ``needs_slot``, to the scheduler's slot counter.
+- ``join_write``: a write or atomic entry among those that the clear would join (T1, the
+  entry entering T0, the retry slots), from the same page flags as the joins, before they are
+  gated.
+- ``hold``: a clear hit on a page in the upgrade state, on a held page once the walk has
+  freed one held page, or on a read-only page in flight with ``join_write`` and a free slot.
+  A clear hit needs the page and the walk's tag (``hit_tag_match``), as in the base revision,
+  so a re-walk never touches a released page that a newer migration has taken.
+  One flop, ``upgrade_cleared``, records the freed held page for the current walk. The
+  walk's last clear leaves it at 0, whatever else that clear decides. A hold by ``join_write`` also raises
+  ``upgrade_reserve``.
+- ``clear_frees``: a clear hit that does not hold. It replaces the plain clear decision in
+  the replay valid and in every join term, so the entries behind a held page stay in their
+  stages and attach to it.
+
+The next update takes the state upgrade for a reserving attach, the hit's own state for any
+other attach, in flight for an allocation, and held or free for a clear. A held clear
+rewrites the page's own entry, so a sorted lookup behind it sees the page through the
+pending update and attaches. A clear that finds nothing writes nothing, as in the base
+revision.
+
+Replay unit
+~~~~~~~~~~~
+
+A clear still reserves a place in the replay FIFO when it enters T0. The table returns
+``clear_skip`` for a clear decided without a replay, and the place count then drops by one,
+so held and released pages do not use up the FIFO. The count can take a clear, a replay and a
+skip in one cycle.
+
+Scheduler and descriptor queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot counter counts ``open | upgrade_reserve`` where it counted ``open``, so a held page's
+slot stays reserved from its upgrade state until its descriptor issues.
+
+The scheduler keeps one flop for the walk being decided, ``pass_held``, set by the first
+``hold``. The walk's last clear leaves it at 0, and frees the tag only if neither
+``pass_held`` nor that clear's own ``hold`` is set. The first ``hold`` of a walk (``upgrade_now``) loads the entry registers with
+the upgrade row, so the row is written at the next edge through the queue's usual write path,
+and the row needs no storage of its own: its page, tag and address space are the clear's own
+in T2. The port comes from the tracker word read at the start of the walk (``walk_port``,
+loaded one cycle after the tracker read), and the opcode bit and the port have their own entry
+flops (``entry_upgrade``, ``entry_port``).
+
+``walk_port`` is loaded at the edge that ends the cycle after the next walk's tracker read.
+The replay walk presents that read no earlier than the cycle after its last clear entered T0,
+so the earliest reload is the edge that ends that clear's T2, and every hold of a walk sees the
+walk's own port. For the same reason two walks' holds are at least two cycles apart, so two
+upgrade rows are at least two edges apart, and a deferred run row takes only the edge between.
+An assertion in the scheduler checks that a deferred row never meets another write.
+
+A run can be cut in the cycle of that hold only at its batch's end, since the clear in T2 made
+no allocation. That run's row is copied into the entry registers again one edge later and
+written then (``deferred``), with its last-of-batch bit forced, because the open run's fields
+cannot change before then. The head keeps the port bits of its row (``hold_port``) so that an
+upgrade issues only on its own port, and an upgrade's issue skips the tracker write.
+
+Added flops
+~~~~~~~~~~~
+
+=====================  =====  ==========  =========================================
+Flop                   Bits   Unit        Purpose
+=====================  =====  ==========  =========================================
+``t2_hit_state``       2      table       State of the registered hit
+``upgrade_cleared``    1      table       A held page was freed in this walk
+``pass_held``          1      scheduler   A page was held in this walk
+``deferred``           1      scheduler   A cut run's row waits one edge
+``entry_upgrade``      1      scheduler   Opcode bit of the queue row
+``entry_port``         2      scheduler   Port of an upgrade row
+``walk_port``          2      scheduler   Port of the run being walked
+``track_read_late``    1      scheduler   The tracker word is the walk's
+``hold_port``          2      scheduler   Port bits of the held queue head
+=====================  =====  ==========  =========================================
+
+That is 13 flops. ``pass_held``, ``upgrade_cleared``, ``deferred`` and
+``track_read_late`` are reset by the core reset, and the others hold data only. The requirements estimated 60 to 120 gates and a few flops. Most of our
+gates are the entry registers' select between the open run and the upgrade row, which the
+page (36 bits), tag and address space need at about three gates a bit, because every flop
+has an inverted output. A first form that wrote the upgrade row at the walk's end needed the
+held page in 36 more flops and a select in front of the queue's write data, and the netlist
+update of that form added 327 cells and removed 29 hold buffers of the queue's inputs. The
+form above adds 13 flops and 170 gates after synthesis, 227 cells in all with the constants
+and the inverters (netlist update on the routed base, ``eco-01``), against the limit of 400
+cells added or moved, which leaves about 170 for placement and repair.
+
+Paths added to the loop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop's critical path runs from the registered set compare through the selection of the
+hit's source to the decision. The hit's state joins that path at the same depth as the
+writable bit, and ``needs_slot`` and ``blocked`` add two gates ahead of ``send_back``, which
+drives the retry buffer's valid bits and the pipeline valids. ``join_write`` and ``hold`` add
+about four gates ahead of the join terms, after the drained entry's page compare, which end at ``t1_joined``, ``t2_joined`` and the retry valids, and reaches
+the 256 release gates of the free map through one more gate and a buffer tree. The base
+decision routed with +357.5 ps at SS (route-04), so we expect these paths to keep well over
+200 ps. The ECO record gives the routed figure.
+
+Physical plan
+~~~~~~~~~~~~~
+
+The table's new cells belong in the loop channel between the four way macros and the notch,
+and the scheduler's in the channel beside the descriptor queue halves, which the
+floorplan keeps free for the ECO (Floorplan, Room for the ECO). Each new flop is clocked from an existing leaf
+buffer of the core tree within reach, so the tree is not rebuilt, and joins the nearest scan
+chain by location. Macros, the power grid on M8 and M9, the clock tree, pins and outline stay
+as the base routed them.
