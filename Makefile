@@ -3,6 +3,7 @@ TOP := fbs
 BUILD := build
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci ci-signoff signoff lock
 
@@ -22,7 +23,7 @@ lock:
 signoff: final views
 	status=0; \
 	$(MAKE) check-scan check-floorplan check-reset-x || status=1; \
-	signoff run signoff/fbs.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/fbs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	exit $$status
 
 # Continuous integration: the bench with its coverage and mutants, the flow through placement with

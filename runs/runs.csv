@@ -14,3 +14,4 @@ route,loop-first40,7ab78d6+first loop,0.156,0.000,,0,0,,,first RTL of the loop a
 signoff,signoff-01,cb02fef,0.166,0.000,0.009,0,0,5171.4,30196,whole run; failed structure crossings ir record
 signoff,signoff-02,7ab78d6,0.137,0.000,0.009,0,0,5779.1,33521,whole run SIGNOFF PASS; IR 1.10%; 81.1 mW; 1.60 cycles per fault; map-done to replay 5
 signoff,signoff-03,0d74792,0.137,0.000,0.009,0,0,5779.1,33521,make signoff from a clean checkout: SIGNOFF PASS with record and goals; own checks pass; figures equal signoff-02
+signoff,signoff-04,4e6598f,0.137,0.000,0.009,0,0,5779.1,33521,make signoff --record under the corrected limits: SIGNOFF PASS; figures equal signoff-03; die area goal met
