@@ -28,7 +28,8 @@ $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb constraints/fbs.sdc flow/
 	$(call stamp)
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/report.tcl flow/cts.tcl flow-force
 	$(call stamp)
-$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.odb constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/report.tcl flow/route.tcl flow-force
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.odb constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/report.tcl flow/route.tcl \
+                           tools/route_hooks.tcl flow-force
 	$(call stamp)
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/report.tcl flow/final.tcl flow-force
 	$(call stamp)
@@ -71,7 +72,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 # Global and detailed routing, antennas and fill
 route: $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
-	$(FLOW_ENV) laypnr -exit flow/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 || (tail -20 $(FLOW_DIR)/5_route.log; exit 1)
+	$(FLOW_ENV) ROUTE_HOOKS=tools/route_hooks.tcl laypnr -exit flow/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 || (tail -20 $(FLOW_DIR)/5_route.log; exit 1)
 	grep -h "^route:" $(FLOW_DIR)/5_route.log
 	cat $(FLOW_DIR)/5_1_grt_wns.rpt
 
