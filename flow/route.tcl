@@ -47,10 +47,8 @@ if {$global_slack < -25} { error "route: global route misses setup by [expr {-$g
 detailed_route -output_drc $build/5_2_route_drc.rpt -verbose 1
 
 # Repair on extracted wires
-# Each round extracts, repairs setup and hold at both corners, and routes what changed.
-repair_routed_timing -rounds 3 -setup_margin 20 -hold_margin 5 \
-    -route_args [list -output_drc $build/5_2_route_drc.rpt] \
-    -hold_args {-hold_margin 5}
+source $::env(ROUTE_HOOKS)
+repair_on_extracted_wires $build/5_2_route_drc.rpt
 
 # Antennas
 # The kit's LEF states no antenna rules, so the check must find nothing and no diode is needed.
@@ -64,11 +62,11 @@ check_placement
 
 # Checks
 file delete $build/5_route_drc.rpt
-detailed_route -check_only -output_drc $build/5_route_drc.rpt
+drt::check_drc -output_file $build/5_route_drc.rpt
 set report [open $build/5_route_drc.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "route: $markers router violations, $opens wiring faults"
 if {$markers || $opens} { error "route: $markers router violations and $opens wiring faults" }
 check_constrained
