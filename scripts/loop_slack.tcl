@@ -1,4 +1,5 @@
-# Setup slack of the table loop at the slow corner, placed or, with LOOP_STAGE=final, routed
+# Setup slack of the table loop at the slow corner, placed or, with LOOP_STAGE=final, routed, or with
+# LOOP_STAGE=eco, after the ECO in ECO_BUILD
 source flow/read.tcl
 set stage [expr {[info exists ::env(LOOP_STAGE)] ? $::env(LOOP_STAGE) : "place"}]
 
@@ -19,6 +20,17 @@ if {$stage eq "final"} {
     set_case_analysis 0 [get_ports scan_en]
     set_propagated_clock [all_clocks]
     read_spef $build/6_final.spef
+}
+
+# After the ECO: its routed database and extracted wires
+if {$stage eq "eco"} {
+    set build $::env(ECO_BUILD)
+    read_db $build/7_eco.odb
+    set ::clock_tree_built 1
+    read_sdc constraints/fbs.sdc
+    set_case_analysis 0 [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+    read_spef $build/7_eco.spef
 }
 
 # Loop registers
