@@ -34,11 +34,11 @@ $(ECO_FLOW)/eco_netlist.v: $(ECO_FLOW)/1_synth.v $(FLOW_DIR)/6_final.v $(ECO_FLO
 
 # The ECO stage on the base's routed database, and its GDS
 eco: $(ECO_FLOW)/7_eco.def $(ECO_FLOW)/7_eco.gds
-$(ECO_FLOW)/7_eco.stamp: $(FLOW_DIR)/6_final.odb $(ECO_FLOW)/eco_netlist.v constraints/fbs.sdc flow/read.tcl flow/checks.tcl \
-                         flow/report.tcl flow/eco.tcl tools/eco_netlist.tcl flow-force
+$(ECO_FLOW)/7_eco.stamp: $(FLOW_DIR)/6_final.odb $(ECO_FLOW)/eco_netlist.v $(ECO_FLOW)/base_chains/chains.txt constraints/fbs.sdc \
+                         flow/read.tcl flow/checks.tcl flow/report.tcl flow/eco.tcl tools/eco_netlist.tcl flow-force
 	$(call stamp)
 $(ECO_FLOW)/7_eco.def $(ECO_FLOW)/7_eco.odb &: $(ECO_FLOW)/7_eco.stamp
-	$(ECO_ENV) ECO_NETLIST=$(ECO_FLOW)/eco_netlist.v ECO_NETLIST_HOOK=tools/eco_netlist.tcl \
+	$(ECO_ENV) ECO_NETLIST=$(ECO_FLOW)/eco_netlist.v ECO_CHAINS=$(ECO_FLOW)/base_chains/chains.txt ECO_NETLIST_HOOK=tools/eco_netlist.tcl \
 	    laypnr -exit flow/eco.tcl > $(ECO_FLOW)/7_eco.log 2>&1 || (tail -30 $(ECO_FLOW)/7_eco.log; exit 1)
 	grep -h "^eco: .* cells added, .* removed, " $(ECO_FLOW)/7_eco.log
 	cat $(ECO_FLOW)/7_eco_wns.rpt
