@@ -159,20 +159,37 @@ foreach flop $new_flops {
 }
 
 # Scan chains
-# Each new flop enters its chain just ahead of the nearest base scan flop, and takes that flop's shift input
-# and scan enable net.
-set scan_flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]] && [dict exists $base [$inst getName]]} { lappend scan_flops $inst }
+# Each new flop joins one of the shortest core chains, just ahead of that chain's nearest flop, and takes
+# that flop's shift input and scan enable net, so the core chains stay within one flop of each other. The
+# base's chains come from its chain record (ECO_CHAINS).
+set chain_of [dict create]
+set chain_length [dict create]
+set record [open $::env(ECO_CHAINS)]
+while {[gets $record line] >= 0} {
+    lassign [split $line " "] kind index third name
+    if {$kind eq "chain" && $index < 7} { dict set chain_length $index $third }
+    if {$kind eq "flop" && $index < 7} { dict set chain_of $name $index }
 }
+close $record
+if {[dict size $chain_length] != 7} { error "eco: the chain record holds [dict size $chain_length] core chains" }
+
 foreach flop $new_flops {
+    set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
+    set scan_flops {}
+    dict for {name index} $chain_of {
+        if {[dict get $chain_length $index] == $shortest} { lappend scan_flops [$block findInst $name] }
+    }
     lassign [nearest $flop $scan_flops] next distance
+    set index [dict get $chain_of [$next getName]]
+    dict incr chain_length $index
+    dict set chain_of [$flop getName] $index
     set shift_in [[$next findITerm SI] getNet]
     [$flop findITerm SE] connect [[$next findITerm SE] getNet]
     [$flop findITerm SI] connect $shift_in
     [$next findITerm SI] disconnect
     [$next findITerm SI] connect [[$flop findITerm QN] getNet]
-    puts [format "eco: %s shifts into %s, %.1f um away" [$flop getName] [$next getName] [expr {$distance / double($units)}]]
+    puts [format "eco: %s shifts into %s on chain %d, %.1f um away" [$flop getName] [$next getName] $index \
+        [expr {$distance / double($units)}]]
 }
 global_connect
 

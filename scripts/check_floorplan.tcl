@@ -86,12 +86,31 @@ check notch {
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] { if {[overlaps $box $x0 $y0 $x1 $y1]} { lappend inside "strap of [$net getName]" } }
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            set box [$wire getBBox]
-            if {$box ne "NULL" && [overlaps $box $x0 $y0 $x1 $y1]} { lappend inside "wire of [$net getName]" }
+    }
+    # Signal wires are read from the DEF's routing statements, since the database gives a wire's extent only as
+    # a type that Tcl cannot read. A segment runs between two consecutive points of one statement.
+    set definition [open $::env(CHECK_DEF)]
+    set in_nets 0
+    set last {}
+    set net_name ""
+    while {[gets $definition line] >= 0} {
+        if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+        if {!$in_nets} continue
+        if {[regexp {^END NETS} $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> name]} { set net_name $name }
+        if {[regexp {(ROUTED|NEW) } $line]} { set last {} }
+        foreach {-> x y} [regexp -all -inline {\( ([-0-9*]+) ([-0-9*]+)(?: [-0-9]+)? \)} $line] {
+            if {![llength $last]} { set last [list $x $y]; continue }
+            if {$x eq "*"} { set x [lindex $last 0] }
+            if {$y eq "*"} { set y [lindex $last 1] }
+            lassign $last lx ly
+            if {max($x, $lx) > $x0 && min($x, $lx) < $x1 && max($y, $ly) > $y0 && min($y, $ly) < $y1} {
+                lappend inside "wire of $net_name"
+            }
+            set last [list $x $y]
         }
     }
+    close $definition
     result notch_keepout [expr {![llength $inside]}] "[llength $inside] objects in the notch [lrange $inside 0 4]"
 }
 
