@@ -15,3 +15,7 @@ signoff,signoff-01,cb02fef,0.166,0.000,0.009,0,0,5171.4,30196,whole run; failed 
 signoff,signoff-02,7ab78d6,0.137,0.000,0.009,0,0,5779.1,33521,whole run SIGNOFF PASS; IR 1.10%; 81.1 mW; 1.60 cycles per fault; map-done to replay 5
 signoff,signoff-03,0d74792,0.137,0.000,0.009,0,0,5779.1,33521,make signoff from a clean checkout: SIGNOFF PASS with record and goals; own checks pass; figures equal signoff-02
 signoff,signoff-04,4e6598f,0.137,0.000,0.009,0,0,5779.1,33521,make signoff --record under the corrected limits: SIGNOFF PASS; figures equal signoff-03; die area goal met
+eco,eco-01,0ccdda7,,,,,,,227,netlist update only: row at first hold 227 cells added 29 removed; end-of-walk forms 327 and 398
+eco,eco-02,9f30609,0.128,0.000,0.009,0,0,,241,repair held to the ECO's nets: setup -162 -> +128 ps; hold FF -11.7 -> +9.07 ps
+eco,eco-03,9f30609,0.128,0.000,0.009,0,0,,264,least loaded leaves and hold on loaded leaves: hold FF +9.42 ps as the base
+eco,eco-04,6a054a7,0.128,0.000,0.009,0,0,,260,chains balanced (953/954); floorplan check reads routed wires; 0 moved 0 resized
