@@ -268,6 +268,55 @@ report_worst_slack -min
 # Only the nets that the update or the stage changed lost their wires, so the router completes those.
 detailed_route -output_drc $eco/7_eco_drc.rpt -verbose 1
 
+# Hold on the routed wires
+# The new clock loads move every register's clock by a few femtoseconds, so the base's own tightest hold paths
+# can end a little under the base's worst. Each endpoint under 10 ps at FF on the extracted wires gets hold
+# repair on its own net, with base cells held, and the router then completes the nets that changed.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco/7_eco_routed.spef
+foreach corner $corners { read_spef -corner $corner $eco/7_eco_routed.spef }
+set late_nets {}
+foreach path [find_timing_paths -path_delay min -slack_max 10 -group_path_count 500 -endpoint_path_count 1] {
+    set net [get_nets -of_objects [get_property $path endpoint]]
+    if {[lsearch -exact $late_nets $net] < 0} { lappend late_nets $net }
+}
+puts "eco: [llength $late_nets] endpoints under 10 ps of hold on the routed wires"
+if {[llength $late_nets]} {
+    set late_names [lmap net $late_nets { get_full_name $net }]
+    set other_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getName] ni $late_names} { lappend other_nets [$net getName] }
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    set_dont_touch [get_cells $held_cells]
+    set_dont_touch [get_nets $other_nets]
+    global_route -start_incremental
+    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    repair_timing -hold -hold_margin 12
+    set_dont_use {HB*}
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+            lappend locked [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    global_route -end_incremental
+    unset_dont_touch [get_cells $held_cells]
+    unset_dont_touch [get_nets $other_nets]
+    detailed_route -output_drc $eco/7_eco_drc.rpt -verbose 1
+}
+
 set antennas [check_antennas -report_file $eco/7_eco_antenna.rpt]
 if {$antennas} { error "eco: $antennas antenna violations" }
 

@@ -19,3 +19,4 @@ eco,eco-01,0ccdda7,,,,,,,227,netlist update only: row at first hold 227 cells ad
 eco,eco-02,9f30609,0.128,0.000,0.009,0,0,,241,repair held to the ECO's nets: setup -162 -> +128 ps; hold FF -11.7 -> +9.07 ps
 eco,eco-03,9f30609,0.128,0.000,0.009,0,0,,264,least loaded leaves and hold on loaded leaves: hold FF +9.42 ps as the base
 eco,eco-04,6a054a7,0.128,0.000,0.009,0,0,,260,chains balanced (953/954); floorplan check reads routed wires; 0 moved 0 resized
+eco,eco-05,5843c76+hold,0.137,0.000,0.0099,0,0,,274,hold repair on routed wires: FF hold +9.079 -> +9.921 ps (base +9.094); 274 added 0 moved 0 resized
