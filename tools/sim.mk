@@ -1,8 +1,9 @@
 # Testbench runs, included by the top Makefile (RTL_FILES, BUILD)
 
+TB_DIR ?= tb
 TB_BUILD := $(BUILD)/tb
-TB_FILES := tb/fbs_model.sv tb/fbs_tb.sv
-TB_DEPS := $(TB_FILES) tb/fbs_tests.svh
+TB_FILES := $(TB_DIR)/fbs_model.sv $(TB_DIR)/fbs_tb.sv
+TB_DEPS := $(TB_FILES) $(wildcard $(TB_DIR)/*.svh)
 SIM_RTL := $(if $(RTL_FILES),$(RTL_FILES),rtl/fbs_pkg.sv $(filter-out rtl/fbs_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/macros/*.sv))
 PERIOD_NS ?= 1.25
 TEST ?= workload
@@ -10,7 +11,7 @@ SEED ?= 1
 PLUSARGS ?=
 
 # The bench's runs, as the sign-off configuration lists them (a colon gives the seed)
-BENCH_RUNS := workload latency random:1 random:2 random:3 join split limits_table limits_queue reset_core reset_apb
+BENCH_RUNS ?= workload latency random:1 random:2 random:3 join split limits_table limits_queue reset_core reset_apb
 
 run_args = +test=$(word 1,$(subst :, ,$(1)))$(if $(word 2,$(subst :, ,$(1))), +seed=$(word 2,$(subst :, ,$(1))))
 
@@ -29,14 +30,14 @@ $(TB_CELLS): $(KIT_SEQ)
 	mv $@.tmp $@
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SIDEEFFECT \
-	--top-module fbs_tb +incdir+tb -j 2
+	--top-module fbs_tb +incdir+$(TB_DIR) -j 2
 
 .PHONY: sim bench bench-bad sim-verilator
 
 # One run in Poppy
 sim: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS)
 	@mkdir -p $(TB_BUILD)
-	poppy sim --top fbs_tb --seed $(SEED) --threads 1 +incdir+tb $(SIM_RTL) $(TB_CELLS) $(TB_FILES) \
+	poppy sim --top fbs_tb --seed $(SEED) --threads 1 +incdir+$(TB_DIR) $(SIM_RTL) $(TB_CELLS) $(TB_FILES) \
 		+test=$(TEST) +seed=$(SEED) $(PLUSARGS) +period_ns=$(PERIOD_NS) > $(TB_BUILD)/poppy-$(TEST)-$(SEED).log 2>&1 || true
 	@grep -E '^(FIGURE|BENCH)' $(TB_BUILD)/poppy-$(TEST)-$(SEED).log | tail -8
 	@grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/poppy-$(TEST)-$(SEED).log | tail -1 | grep -qx 'BENCH PASS'

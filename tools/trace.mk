@@ -25,8 +25,10 @@ $(TRACE_DIR)/bad/obj/Vfbs_tb: $(TRACE_BAD_RTL) $(TB_DEPS) $(TB_CELLS) tools/trac
 	$(call trace_build,bad,$(TRACE_BAD_RTL))
 
 # Every run in the reference and the candidate variant, then the traces compared; the summary goes to
-# $(TRACE_DIR)/<candidate>.txt
-trace_compare = failed=0; runs=0; cycles=0; index=0; : > $(TRACE_DIR)/$(2).txt; \
+# $(TRACE_DIR)/<candidate>.txt. An optional third argument names a file of the runs that are expected to
+# differ, one a line: the run's plusargs joined by commas, its first differing trace line, that line's cycle
+# and the cause. Each such run must differ exactly there, and its candidate may fail the bench.
+trace_compare = failed=0; runs=0; cycles=0; index=0; listed_runs=0; : > $(TRACE_DIR)/$(2).txt; \
 	for run in $(TRACE_RUNS); do \
 	    index=$$((index + 1)); \
 	    name=$$(printf 'run%02d' $$index); \
@@ -39,14 +41,25 @@ trace_compare = failed=0; runs=0; cycles=0; index=0; : > $(TRACE_DIR)/$(2).txt; 
 	    second_end=$$(grep -v '^- ' $(TRACE_DIR)/$(2)/$$name.log | tail -1); \
 	    lines=$$(grep -c '^TRACE ' $(TRACE_DIR)/$(2)/$$name.trace); \
 	    apb=$$(grep -c '^APB ' $(TRACE_DIR)/$(2)/$$name.trace); \
-	    if [ "$$first_end" != "BENCH PASS" ] || [ "$$second_end" != "BENCH PASS" ]; then \
+	    listed=$(if $(3),$$(awk -v run="$$run" '$$1 == run { print $$2 " " $$3 }' $(3)),); \
+	    if [ "$$first_end" != "BENCH PASS" ] || { [ "$$second_end" != "BENCH PASS" ] && [ -z "$$listed" ]; }; then \
 	        result="FAIL run ended with '$$first_end' and '$$second_end'"; \
 	    elif [ "$$lines" -eq 0 ] || ! grep -q '^TRACE ' $(TRACE_DIR)/$(1)/$$name.trace; then \
 	        result="FAIL no trace"; \
 	    elif cmp -s $(TRACE_DIR)/$(1)/$$name.trace $(TRACE_DIR)/$(2)/$$name.trace; then \
 	        result="same"; \
+	        [ -z "$$listed" ] || result="FAIL same, listed as differing at line and cycle $$listed"; \
 	    else \
-	        result="FAIL differs from line $$(cmp $(TRACE_DIR)/$(1)/$$name.trace $(TRACE_DIR)/$(2)/$$name.trace | sed -n 's/.* line //p')"; \
+	        line=$$(cmp $(TRACE_DIR)/$(1)/$$name.trace $(TRACE_DIR)/$(2)/$$name.trace | sed -n 's/.* line //p'); \
+	        where="$$line $$(sed -n "$${line}p" $(TRACE_DIR)/$(1)/$$name.trace | awk '{ print $$2 }')"; \
+	        if [ -z "$$listed" ]; then \
+	            result="FAIL differs from line $$line"; \
+	        elif [ "$$where" = "$$listed" ]; then \
+	            result="differs from line $$line, cycle $$(echo $$where | cut -d ' ' -f 2), as listed"; \
+	            listed_runs=$$((listed_runs + 1)); \
+	        else \
+	            result="FAIL differs at line and cycle $$where, listed at $$listed"; \
+	        fi; \
 	    fi; \
 	    runs=$$((runs + 1)); \
 	    cycles=$$((cycles + lines)); \
@@ -55,8 +68,12 @@ trace_compare = failed=0; runs=0; cycles=0; index=0; : > $(TRACE_DIR)/$(2).txt; 
 	    case "$$result" in FAIL*) failed=1;; esac; \
 	done; \
 	[ $$runs -gt 0 ] || { echo "trace: no bench runs in design.json" | tee -a $(TRACE_DIR)/$(2).txt; failed=1; }; \
+	summary="$$runs runs, $$cycles core cycles equal"; \
+	$(if $(3),[ $$listed_runs -eq $$(grep -c . $(3)) ] \
+	    || { echo "trace: $(3) lists a run that does not differ where it says" | tee -a $(TRACE_DIR)/$(2).txt; failed=1; }; \
+	summary="$$runs runs and $$cycles core cycles; $$listed_runs runs differ as listed and the others are equal";) \
 	if [ $$failed -eq 0 ]; then \
-	    echo "trace: PASS $$runs runs, $$cycles core cycles equal" | tee -a $(TRACE_DIR)/$(2).txt; \
+	    echo "trace: PASS $$summary" | tee -a $(TRACE_DIR)/$(2).txt; \
 	else \
 	    echo "trace: FAIL" | tee -a $(TRACE_DIR)/$(2).txt; \
 	fi; \
