@@ -1,6 +1,7 @@
 -- Messages between the fault streams, fbs, one copy-engine port and the neighbour
 
 const
+  UPGRADE: true;
   ENGINES: 2;
   PAGES: 2;
   TAGS: 2;
@@ -10,12 +11,16 @@ const
   TAG_QUEUE: 2;
   REPLAY_FIFO: 2;
   XFER_CODE: 1;
-  RESETS: 2;
+  RESETS: UPGRADE ? 1 : 2;
   LOOKUPS: ENGINES * PAGES;
   HELD: 2 * TAGS;
   DRAIN_BEFORE_ENABLE: true;
   ENABLE_WHILE_ENABLED: false;
   ISSUED_RECORD: true;
+  HELD_KEEPS_TAG: true;
+  ONE_UPGRADE_AT_A_TIME: true;
+  FIRST_HELD_ONLY: true;
+  SINGLE_PAGE_UPGRADE: true;
 
 type
   Engine: scalarset(ENGINES);
@@ -25,27 +30,33 @@ type
 
   FaultState: enum {Idle, Accepted};
   TagState: enum {TagFree, TagOpen, TagQueued, TagIssued, TagDone, TagWalking};
-  PageView: enum {Unmapped, Migrating, Mapped};
+  EntryState: enum {InFlight, Upgrade, Held};
+  PageView: enum {Unmapped, Migrating, MappedReadOnly, MappedWritable};
 
   Run: record
     first: Page;
     count: 1..PAGES;
+    writable: boolean;
   end;
 
   Lookup: record
     engine: Engine;
     page: Page;
+    write: boolean;
   end;
 
   TableEntry: record
     valid: boolean;
     tag: Tag;
     engines: Mask;
+    state: EntryState;
+    writable: boolean;
   end;
 
   Descriptor: record
     tag: Tag;
     run: Run;
+    upgrade: boolean;
   end;
 
   Replay: record
@@ -79,11 +90,15 @@ var
   walkTag: Tag;
   walkRun: Run;
   walkIndex: 0..PAGES-1;
+  walkHeld: boolean;
+  walkHeldPage: Page;
+  walkUpgradeCleared: boolean;
   replays: array [0..REPLAY_FIFO-1] of Replay;
   replayCount: 0..REPLAY_FIFO;
 
   -- fault streams, copy engine and neighbour
   fault: array [Engine] of array [Page] of FaultState;
+  faultWrite: array [Engine] of array [Page] of boolean;
   engineHeld: array [0..HELD-1] of Descriptor;
   engineCount: 0..HELD;
   creditPulses: 0..HELD;
@@ -93,6 +108,11 @@ var
   mapDoneTag: Tag;
   view: array [Page] of PageView;
   resets: 0..RESETS;
+
+  -- bookkeeping for the checks
+  runOfTag: array [Tag] of Run;
+  upgrading: array [Tag] of boolean;
+  slotHeld: array [Page] of boolean;
 
 -- Helpers
 
@@ -123,6 +143,45 @@ begin
        | (mapDoneValid & mapDoneTag = t);
 end;
 
+function upgradeOutstanding(): boolean;
+begin
+  return (exists i: 0..QUEUE_SLOTS-1 do i < queueCount & queue[i].upgrade end)
+       | (exists i: 0..HELD-1 do i < engineCount & engineHeld[i].upgrade end);
+end;
+
+function inUpgradingRun(p: Page): boolean;
+begin
+  return exists t: Tag do upgrading[t] & inRun(runOfTag[t], p) end;
+end;
+
+function heldPages(t: Tag): 0..PAGES;
+var
+  n: 0..PAGES;
+begin
+  n := 0;
+  for p: Page do
+    if table[p].valid then
+      if table[p].tag = t & table[p].state = Held then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function slotsHeld(): 0..PAGES;
+var
+  n: 0..PAGES;
+begin
+  n := 0;
+  for p: Page do
+    if slotHeld[p] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 procedure wakeRetry();
 begin
   if retryWaiting then
@@ -141,16 +200,45 @@ begin
   lookupCount := lookupCount - 1;
 end;
 
-procedure cutOpenRun();
+procedure enqueue(d: Descriptor);
 begin
-  assert queueCount < QUEUE_SLOTS "descriptor enters a queue without its reserved slot";
-  queue[queueCount].tag := openTag;
-  queue[queueCount].run := openRun;
+  assert queueCount < QUEUE_SLOTS "descriptor queue overflow";
+  queue[queueCount] := d;
   queueCount := queueCount + 1;
+end;
+
+procedure cutOpenRun();
+var
+  d: Descriptor;
+begin
+  d.tag := openTag;
+  d.run := openRun;
+  d.upgrade := false;
+  enqueue(d);
   tagState[openTag] := TagQueued;
   openValid := false;
   undefine openTag;
   undefine openRun;
+end;
+
+procedure freeEntry(p: Page);
+begin
+  table[p].valid := false;
+  undefine table[p].tag;
+  undefine table[p].engines;
+  undefine table[p].state;
+  undefine table[p].writable;
+end;
+
+procedure endWalk();
+begin
+  walkActive := false;
+  undefine walkTag;
+  undefine walkRun;
+  undefine walkIndex;
+  walkHeld := false;
+  undefine walkHeldPage;
+  walkUpgradeCleared := false;
 end;
 
 procedure clearBlock();
@@ -161,9 +249,8 @@ begin
   retryWaiting := false;
   retryWoken := false;
   for p: Page do
-    table[p].valid := false;
-    undefine table[p].tag;
-    undefine table[p].engines;
+    freeEntry(p);
+    slotHeld[p] := false;
   end;
   openValid := false;
   undefine openTag;
@@ -171,18 +258,17 @@ begin
   for t: Tag do
     tagState[t] := TagFree;
     issued[t] := false;
+    upgrading[t] := false;
   end;
   undefine tracker;
+  undefine runOfTag;
   undefine queue;
   queueCount := 0;
   reserved := 0;
   credits := 0;
   undefine tagQueue;
   tagCount := 0;
-  walkActive := false;
-  undefine walkTag;
-  undefine walkRun;
-  undefine walkIndex;
+  endWalk();
   undefine replays;
   replayCount := 0;
 end;
@@ -198,17 +284,23 @@ begin
   undefine mapDoneTag;
 end;
 
+procedure loseFaults();
+begin
+  for e: Engine do
+    for p: Page do
+      fault[e][p] := Idle;
+      undefine faultWrite[e][p];
+    end;
+  end;
+end;
+
 startstate
 begin
   clearBlock();
   clearEnvironment();
   inReset := false;
   enablePending := false;
-  for e: Engine do
-    for p: Page do
-      fault[e][p] := Idle;
-    end;
-  end;
+  loseFaults();
   for p: Page do
     view[p] := Unmapped;
   end;
@@ -217,14 +309,16 @@ end;
 
 -- Fault streams
 
-ruleset e: Engine; p: Page do
+ruleset e: Engine; p: Page; write: boolean do
   rule "fault taken"
-    !inReset & fault[e][p] = Idle & lookupCount < LOOKUPS
+    !inReset & fault[e][p] = Idle & lookupCount < LOOKUPS & (UPGRADE | !write)
   ==>
   begin
     fault[e][p] := Accepted;
+    faultWrite[e][p] := write;
     lookups[lookupCount].engine := e;
     lookups[lookupCount].page := p;
+    lookups[lookupCount].write := write;
     lookupCount := lookupCount + 1;
   end;
 end;
@@ -237,24 +331,54 @@ rule "sorted entry decided"
 var
   e: Engine;
   p: Page;
+  write: boolean;
   t: Tag;
 begin
   e := lookups[0].engine;
   p := lookups[0].page;
+  write := lookups[0].write;
 
-  if table[p].valid then
+  -- A write to a page of the open run comes from a later batch, since a
+  -- write in the same batch merges with the read that allocated the page
+  if write & table[p].valid & openValid then
+    if table[p].tag = openTag then
+      cutOpenRun();
+    end;
+  end;
+
+  if table[p].valid & write & table[p].state = InFlight & !table[p].writable then
+    if reserved < QUEUE_SLOTS then
+      table[p].state := Upgrade;
+      table[p].engines[e] := true;
+      reserved := reserved + 1;
+      slotHeld[p] := true;
+      cover "upgrade: write attaches to a read-only page" true;
+      popLookup();
+      retryWaiting := false;
+      retryWoken := false;
+    else
+      cover "upgrade: write sent back for want of a slot" true;
+      retryWaiting := true;
+      retryWoken := false;
+    end;
+
+  elsif table[p].valid then
     table[p].engines[e] := true;
     popLookup();
     retryWaiting := false;
     retryWoken := false;
 
-  elsif openValid & p = openRun.first + openRun.count & blockOf(p) = blockOf(openRun.first) then
+  elsif openValid & p = openRun.first + openRun.count & blockOf(p) = blockOf(openRun.first)
+        & write = openRun.writable then
     table[p].valid := true;
     table[p].tag := openTag;
     for f: Engine do
       table[p].engines[f] := (f = e);
     end;
+    table[p].state := InFlight;
+    table[p].writable := write;
     openRun.count := openRun.count + 1;
+    runOfTag[openTag] := openRun;
     cover "run of two pages" true;
     popLookup();
     retryWaiting := false;
@@ -269,17 +393,22 @@ begin
       t := t + 1;
     end;
     assert tagState[t] = TagFree "run opens on a tag in use";
+    cover "upgrade: released page allocates while its run waits for an upgrade" inUpgradingRun(p);
     tagState[t] := TagOpen;
     openValid := true;
     openTag := t;
     openRun.first := p;
     openRun.count := 1;
+    openRun.writable := write;
+    runOfTag[t] := openRun;
     reserved := reserved + 1;
     table[p].valid := true;
     table[p].tag := t;
     for f: Engine do
       table[p].engines[f] := (f = e);
     end;
+    table[p].state := InFlight;
+    table[p].writable := write;
     popLookup();
     retryWaiting := false;
     retryWoken := false;
@@ -317,17 +446,26 @@ begin
   queueCount := queueCount - 1;
   reserved := reserved - 1;
   credits := credits - 1;
+  assert !tagOutside(d.tag) "tag issued while an older run of that tag is outside the block";
+  assert tagState[d.tag] = TagQueued "descriptor issues for a tag that is not queued";
   tagState[d.tag] := TagIssued;
   issued[d.tag] := true;
-  tracker[d.tag] := d.run;
+  if d.upgrade then
+    cover "upgrade: descriptor issued" true;
+  else
+    tracker[d.tag] := d.run;
+  end;
   wakeRetry();
 
   assert engineCount < CAPACITY "copy engine receives a descriptor without a credit";
-  assert !tagOutside(d.tag) "tag issued while an older run of that tag is outside the block";
-  cover "issue after a core reset alone" resets > 0 & (exists p: Page do view[p] = Mapped end);
+  cover "issue after a core reset alone" resets > 0 & (exists p: Page do view[p] = MappedReadOnly end);
   for p: Page do
     if inRun(d.run, p) then
       assert view[p] != Migrating "page in two migrations at once";
+      if d.upgrade then
+        assert table[p].valid & table[p].tag = d.tag & table[p].state = Held
+          "upgrade covers a page that is not held under its tag";
+      end;
       view[p] := Migrating;
     end;
   end;
@@ -373,7 +511,7 @@ ruleset i: 0..HELD-1 do
   begin
     for p: Page do
       if inRun(neighbourHeld[i].run, p) then
-        view[p] := Mapped;
+        view[p] := neighbourHeld[i].run.writable ? MappedWritable : MappedReadOnly;
       end;
     end;
     mapDoneValid := true;
@@ -415,6 +553,8 @@ begin
   walkTag := tagQueue[0];
   walkRun := tracker[walkTag];
   walkIndex := 0;
+  walkHeld := false;
+  walkUpgradeCleared := false;
   tagState[walkTag] := TagWalking;
   for i := 0 to TAG_QUEUE-1 do
     if i + 1 < tagCount then
@@ -430,25 +570,86 @@ rule "clear decided"
 ==>
 var
   p: Page;
+  frees: boolean;
+  holds: boolean;
+  d: Descriptor;
 begin
   p := walkRun.first + walkIndex;
-  assert table[p].valid & table[p].tag = walkTag "clear finds no entry of its page under its tag";
-  assert view[p] = Mapped "replay before the page's migration completed";
-  replays[replayCount].page := p;
-  replays[replayCount].engines := table[p].engines;
-  replayCount := replayCount + 1;
-  table[p].valid := false;
-  undefine table[p].tag;
-  undefine table[p].engines;
+  frees := false;
+  holds := false;
+
+  if table[p].valid & table[p].tag = walkTag then
+    switch table[p].state
+    case InFlight:
+      frees := true;
+    case Upgrade:
+      holds := true;
+    case Held:
+      if walkUpgradeCleared & FIRST_HELD_ONLY then
+        holds := true;
+      else
+        frees := true;
+        walkUpgradeCleared := true;
+        cover "upgrade: held page replayed after its upgrade" true;
+      end;
+    endswitch;
+  else
+    assert UPGRADE & upgrading[walkTag] "clear finds no entry of its page under its tag";
+    cover "upgrade: clear of a released page" true;
+  end;
+
+  if frees then
+    assert view[p] = MappedReadOnly | view[p] = MappedWritable "replay before the page's migration completed";
+    for e: Engine do
+      if table[p].engines[e] & fault[e][p] = Accepted then
+        assert !faultWrite[e][p] | view[p] = MappedWritable "write fault replayed onto a read-only mapping";
+      end;
+    end;
+    replays[replayCount].page := p;
+    replays[replayCount].engines := table[p].engines;
+    replayCount := replayCount + 1;
+    freeEntry(p);
+  elsif holds then
+    cover "upgrade: page held in a run of two pages" walkRun.count > 1;
+    table[p].state := Held;
+    if !walkHeld then
+      walkHeld := true;
+      walkHeldPage := p;
+    end;
+  end;
   wakeRetry();
 
   if walkIndex + 1 = walkRun.count then
-    tagState[walkTag] := TagFree;
-    undefine tracker[walkTag];
-    walkActive := false;
-    undefine walkTag;
-    undefine walkRun;
-    undefine walkIndex;
+    if walkHeld then
+      cover "upgrade: queued by the walk of an upgrade" upgrading[walkTag];
+      cover "upgrade: two pages of one run held" heldPages(walkTag) > 1;
+      for q: Page do
+        if table[q].valid & table[q].tag = walkTag
+           & (q = walkHeldPage | !ONE_UPGRADE_AT_A_TIME) then
+          d.tag := walkTag;
+          if SINGLE_PAGE_UPGRADE then
+            d.run.first := q;
+            d.run.count := 1;
+          else
+            d.run := walkRun;
+          end;
+          d.run.writable := true;
+          d.upgrade := true;
+          enqueue(d);
+          slotHeld[q] := false;
+        end;
+      end;
+    end;
+    if walkHeld & HELD_KEEPS_TAG then
+      upgrading[walkTag] := true;
+      tagState[walkTag] := TagQueued;
+    else
+      tagState[walkTag] := TagFree;
+      upgrading[walkTag] := false;
+      undefine tracker[walkTag];
+      undefine runOfTag[walkTag];
+    end;
+    endWalk();
   else
     walkIndex := walkIndex + 1;
   end;
@@ -472,6 +673,7 @@ begin
     if r.engines[e] then
       assert fault[e][r.page] = Accepted "replay of a fault that is not outstanding";
       fault[e][r.page] := Idle;
+      undefine faultWrite[e][r.page];
     end;
   end;
 end;
@@ -482,14 +684,11 @@ rule "core reset alone"
   resets < RESETS
 ==>
 begin
+  cover "upgrade: core reset with an upgrade outstanding" upgradeOutstanding();
   resets := resets + 1;
   inReset := true;
   clearBlock();
-  for e: Engine do
-    for p: Page do
-      fault[e][p] := Idle;
-    end;
-  end;
+  loseFaults();
 end;
 
 rule "core reset with the copy engine and neighbour"
@@ -500,11 +699,7 @@ begin
   inReset := true;
   clearBlock();
   clearEnvironment();
-  for e: Engine do
-    for p: Page do
-      fault[e][p] := Idle;
-    end;
-  end;
+  loseFaults();
   for p: Page do
     if view[p] = Migrating then
       view[p] := Unmapped;
@@ -548,10 +743,20 @@ invariant "table entry under a free tag"
     table[p].valid -> tagState[table[p].tag] != TagFree
   end;
 
+invariant "table entry outside its tag's run"
+  forall p: Page do
+    table[p].valid -> inRun(runOfTag[table[p].tag], p)
+  end;
+
 invariant "page of a run not in the table"
   forall t: Tag do
-    (tagState[t] = TagIssued | tagState[t] = TagDone)
+    ((tagState[t] = TagIssued | tagState[t] = TagDone) & !upgrading[t])
       -> forall p: Page do inRun(tracker[t], p) -> (table[p].valid & table[p].tag = t) end
+  end;
+
+invariant "page of an upgrading run neither held nor released"
+  forall p: Page do
+    (table[p].valid & upgrading[table[p].tag]) -> table[p].state = Held
   end;
 
 invariant "issued record disagrees with the tag pool"
@@ -560,7 +765,7 @@ invariant "issued record disagrees with the tag pool"
   end;
 
 invariant "reserved slots miscounted"
-  reserved = queueCount + (openValid ? 1 : 0);
+  reserved = queueCount + (openValid ? 1 : 0) + slotsHeld();
 
 liveness "every accepted fault is replayed"
   forall e: Engine do

@@ -1,10 +1,14 @@
 -- Table pipeline T0 to T2 over the ways of one set, cycle by cycle
 
 const
+  UPGRADE: true;
   WAYS: 2;
-  PAGES: 4;
-  ENGINES: 5;
+  PAGES: UPGRADE ? 3 : 4;
+  ENGINES: UPGRADE ? 4 : 5;
   TAGS: 2;
+  RUN_PAGES: UPGRADE ? 2 : 1;
+  SMALL_POOL: !UPGRADE;
+  REPLAY_STALLS: !UPGRADE;
   QUEUE_SLOTS: 2;
   RETRY: 3;
   REPLAY_FIFO: 2;
@@ -12,27 +16,43 @@ const
   PENDING_UPDATES: 2;
   SEARCH_AFTER_WRITE: true;
   WAKE_IN_SEND_BACK_CYCLE: false;
+  UPGRADE_SLOT: true;
+  HOLD_ON_WRITE_JOIN: true;
+  CLEAR_FREES_JOINS: true;
+  UPGRADE_CLEARED_PER_WALK: true;
+  CLEAR_SKIP_RETURNS: true;
+  YOUNGEST_STATE: true;
+  HOLD_WRITES_STATE: true;
+  FIRST_PLACE_JOINS: false;
 
 type
   Way: 0..WAYS-1;
   Page: scalarset(PAGES);
   Engine: scalarset(ENGINES);
   Tag: 0..TAGS-1;
+  RunIndex: 0..RUN_PAGES-1;
   Mask: array [Engine] of boolean;
 
   Kind: enum {Bubble, Sorted, ClearLookup};
   Where: enum {Idle, InPipe, InTable};
-  TagState: enum {TagFree, TagAllocated, TagIssued, TagWalking};
+  TagState: enum {TagFree, TagOpen, TagQueued, TagIssued, TagWalking};
+  EntryState: enum {InFlight, Upgrade, Held};
 
   Entry: record
     busy: boolean;
     page: Page;
     tag: Tag;
     engines: Mask;
+    state: EntryState;
+    writable: boolean;
   end;
 
+  -- A way as the set compare registers it: busy, holding the lookup's page,
+  -- and the entry only when it holds that page
   ReadWay: record
     unknown: boolean;
+    busy: boolean;
+    match: boolean;
     entry: Entry;
   end;
 
@@ -40,7 +60,9 @@ type
     kind: Kind;
     page: Page;
     engine: Engine;
+    write: boolean;
     tag: Tag;
+    last: boolean;
     joined: boolean;
   end;
 
@@ -49,6 +71,12 @@ type
     allocation: boolean;
     way: Way;
     entry: Entry;
+  end;
+
+  Run: record
+    count: 1..RUN_PAGES;
+    pages: array [RunIndex] of Page;
+    writable: boolean;
   end;
 
 var
@@ -67,21 +95,35 @@ var
   drainEnable: boolean;
 
   tagState: array [Tag] of TagState;
-  tracker: array [Tag] of Page;
+  tracker: array [Tag] of Run;
+  openValid: boolean;
+  openTag: Tag;
   readyValid: boolean;
   readyTag: Tag;
   reservedSlots: 0..QUEUE_SLOTS;
   slotLimit: 1..QUEUE_SLOTS;
   tagLimit: 1..TAGS;
+  upgradePage: array [Tag] of Page;
 
   walkTags: array [0..TAG_QUEUE-1] of Tag;
   walkCount: 0..TAG_QUEUE;
+  walkValid: boolean;
+  walkTag: Tag;
+  walkNext: RunIndex;
   replayReserved: 0..REPLAY_FIFO;
   replayFilled: 0..REPLAY_FIFO;
 
+  upgradeCleared: boolean;
+  passHeld: boolean;
+  heldPage: Page;
+
+  -- bookkeeping for the checks
   where: array [Engine] of Where;
   wherePage: array [Engine] of Page;
+  writeFault: array [Engine] of boolean;
   migrating: array [Page] of boolean;
+  upgrading: array [Tag] of boolean;
+  released: array [Tag] of array [RunIndex] of boolean;
 
 -- Helpers
 
@@ -90,7 +132,9 @@ begin
   l.kind := Bubble;
   undefine l.page;
   undefine l.engine;
+  undefine l.write;
   undefine l.tag;
+  undefine l.last;
   undefine l.joined;
 end;
 
@@ -100,6 +144,8 @@ begin
   undefine e.page;
   undefine e.tag;
   undefine e.engines;
+  undefine e.state;
+  undefine e.writable;
 end;
 
 procedure makeNoUpdate(var u: Update);
@@ -115,17 +161,44 @@ begin
   return l.kind = Sorted & !l.joined;
 end;
 
--- Entry of a way as the decision sees it: youngest pending update first
-function effective(w: Way): Entry;
+function compare(e: Entry; p: Page): ReadWay;
+var
+  r: ReadWay;
+begin
+  r.unknown := false;
+  r.busy := e.busy;
+  r.match := e.busy & e.page = p;
+  if r.match then
+    r.entry := e;
+  else
+    undefine r.entry;
+  end;
+  return r;
+end;
+
+-- A way as the decision sees it: youngest pending update first
+function effective(w: Way; p: Page): ReadWay;
 begin
   if pending1.valid & pending1.way = w then
-    return pending1.entry;
+    return compare(pending1.entry, p);
   end;
   if PENDING_UPDATES = 2 & pending2.valid & pending2.way = w then
-    return pending2.entry;
+    return compare(pending2.entry, p);
   end;
   assert !t2Compare[w].unknown "decision reads a row written in its read cycle without a pending update";
-  return t2Compare[w].entry;
+  return t2Compare[w];
+end;
+
+-- State of the hit taken without the youngest pending update
+function olderState(w: Way; youngest: EntryState): EntryState;
+begin
+  if pending2.valid & pending2.way = w & pending2.entry.busy then
+    return pending2.entry.state;
+  end;
+  if !t2Compare[w].unknown & t2Compare[w].match then
+    return t2Compare[w].entry.state;
+  end;
+  return youngest;
 end;
 
 procedure searchReady();
@@ -140,10 +213,67 @@ begin
   end;
 end;
 
+function runIndexOf(t: Tag; p: Page): RunIndex;
+var
+  found: RunIndex;
+begin
+  undefine found;
+  for i: RunIndex do
+    if i < tracker[t].count then
+      if tracker[t].pages[i] = p then
+        found := i;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+function inRunOf(t: Tag; p: Page): boolean;
+begin
+  return exists i: RunIndex do i < tracker[t].count & tracker[t].pages[i] = p end;
+end;
+
+function inUpgradingRun(p: Page): boolean;
+begin
+  return exists t: Tag do upgrading[t] & inRunOf(t, p) end;
+end;
+
+function someReleased(t: Tag): boolean;
+begin
+  return exists i: RunIndex do i < tracker[t].count & released[t][i] end;
+end;
+
+function firstPlaceWrite(p: Page; fromRetry: boolean): boolean;
+begin
+  return retryCount > 0 & !fromRetry & retry[0].page = p & retry[0].write;
+end;
+
+function queuedDescriptors(): 0..TAGS;
+var
+  n: 0..TAGS;
+begin
+  n := 0;
+  for t: Tag do
+    if tagState[t] = TagOpen | tagState[t] = TagQueued then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+procedure freeTag(t: Tag);
+begin
+  tagState[t] := TagFree;
+  undefine tracker[t];
+  undefine upgradePage[t];
+  upgrading[t] := false;
+  undefine released[t];
+end;
+
 -- The queue has one or two slots and the pool one or two tags for this set's
 -- runs, so that each reason for a send-back and two allocations in
 -- consecutive cycles can all be reached
-ruleset slots: 1..QUEUE_SLOTS; tags: 1..TAGS do
+ruleset slots: 1..QUEUE_SLOTS; tags: (SMALL_POOL ? 1 : TAGS)..TAGS do
 startstate
 begin
   slotLimit := slots;
@@ -162,20 +292,28 @@ begin
   retryWoken := false;
   drainEnable := true;
   for t: Tag do
-    tagState[t] := TagFree;
+    freeTag(t);
   end;
-  undefine tracker;
+  openValid := false;
+  undefine openTag;
   readyValid := true;
   readyTag := 0;
   reservedSlots := 0;
   undefine walkTags;
   walkCount := 0;
+  walkValid := false;
+  undefine walkTag;
+  undefine walkNext;
   replayReserved := 0;
   replayFilled := 0;
+  upgradeCleared := false;
+  passHeld := false;
+  undefine heldPage;
   for e: Engine do
     where[e] := Idle;
   end;
   undefine wherePage;
+  undefine writeFault;
   for p: Page do
     migrating[p] := false;
   end;
@@ -183,22 +321,41 @@ end;
 end;
 
 -- One core_clk cycle. The inputs are the sort array's entry 0 (a bubble when
--- none is offered), one scheduler event (eventTag, the issue of an allocated
--- tag or the map-done of an issued one, TAGS for none) and rp_ready.
+-- none is offered), one scheduler event (eventTag, the issue of a queued
+-- descriptor or the map-done of an issued one, TAGS for none), rp_ready and
+-- whether an allocation in T2 continues the open run.
 
 function eventAllowed(eventTag: 0..TAGS): boolean;
 begin
-  return eventTag = TAGS | tagState[eventTag] = TagAllocated | (tagState[eventTag] = TagIssued & walkCount < TAG_QUEUE);
+  return eventTag = TAGS
+       | tagState[eventTag] = TagOpen | tagState[eventTag] = TagQueued
+       | (tagState[eventTag] = TagIssued & walkCount < TAG_QUEUE);
 end;
 
-procedure cycle(drain: Lookup; eventTag: 0..TAGS; replayTaken: boolean);
+-- An open run of one page that T2 may continue
+function extendable(): boolean;
+begin
+  return RUN_PAGES > 1 & unjoinedSorted(t2) & openValid & tracker[openTag].count < RUN_PAGES;
+end;
+
+procedure join(e: Engine);
+begin
+  assert where[e] = InPipe "joined lookup is not waiting";
+  where[e] := Idle;
+  undefine wherePage[e];
+  undefine writeFault[e];
+end;
+
+procedure cycle(drain: Lookup; eventTag: 0..TAGS; replayTaken: boolean; extend: boolean);
   var
     t0: Lookup;
     t0Read: array [Way] of ReadWay;
+    fromRetry: boolean;
     update: Update;
-    view: array [Way] of Entry;
+    view: array [Way] of ReadWay;
     hit: boolean;
     hitWay: Way;
+    hitState: EntryState;
     freeFound: boolean;
     freeWay: Way;
     sentBack: array [0..RETRY-1] of Lookup;
@@ -210,28 +367,37 @@ procedure cycle(drain: Lookup; eventTag: 0..TAGS; replayTaken: boolean);
     issued: boolean;
     searchedValid: boolean;
     searchedTag: Tag;
+    joinWrite: boolean;
+    holds: boolean;
+    frees: boolean;
+    readOnly: boolean;
+    slotFree: boolean;
     e: Engine;
     p: Page;
+    t: Tag;
   begin
     makeNoUpdate(update);
     clearDecided := false;
     sendBack := false;
+    fromRetry := false;
+    slotFree := reservedSlots < slotLimit;
 
     -- Free-tag search over the map as it stands at the start of the cycle
     searchedValid := false;
-    for t: Tag do
-      if !searchedValid & t < tagLimit & tagState[t] = TagFree then
+    for u: Tag do
+      if !searchedValid & u < tagLimit & tagState[u] = TagFree then
         searchedValid := true;
-        searchedTag := t;
+        searchedTag := u;
       end;
     end;
 
     -- T0 selects a lookup: retry buffer, then drain, then a clear
     if retryCount > 0 & retryWoken then
       t0 := retry[0];
-      for i := 0 to RETRY-1 do
-        if i + 1 < retryCount then
-          retry[i] := retry[i+1];
+      fromRetry := true;
+      for k := 0 to RETRY-1 do
+        if k + 1 < retryCount then
+          retry[k] := retry[k+1];
         end;
       end;
       undefine retry[retryCount-1];
@@ -239,28 +405,44 @@ procedure cycle(drain: Lookup; eventTag: 0..TAGS; replayTaken: boolean);
     elsif drainEnable & drain.kind = Sorted then
       t0 := drain;
       where[drain.engine] := InPipe;
-    elsif walkCount > 0 & replayReserved < REPLAY_FIFO then
+      writeFault[drain.engine] := drain.write;
+    elsif (walkValid | walkCount > 0) & replayReserved < REPLAY_FIFO then
+      if !walkValid then
+        walkValid := true;
+        walkTag := walkTags[0];
+        walkNext := 0;
+        for k := 0 to TAG_QUEUE-1 do
+          if k + 1 < walkCount then
+            walkTags[k] := walkTags[k+1];
+          end;
+        end;
+        undefine walkTags[walkCount-1];
+        walkCount := walkCount - 1;
+      end;
       t0.kind := ClearLookup;
-      t0.tag := walkTags[0];
-      t0.page := tracker[t0.tag];
+      t0.tag := walkTag;
+      t0.page := tracker[walkTag].pages[walkNext];
+      t0.last := walkNext + 1 = tracker[walkTag].count;
       undefine t0.engine;
+      undefine t0.write;
       undefine t0.joined;
       replayReserved := replayReserved + 1;
-      for i := 0 to TAG_QUEUE-1 do
-        if i + 1 < walkCount then
-          walkTags[i] := walkTags[i+1];
-        end;
+      if t0.last then
+        walkValid := false;
+        undefine walkTag;
+        undefine walkNext;
+      else
+        walkNext := walkNext + 1;
       end;
-      undefine walkTags[walkCount-1];
-      walkCount := walkCount - 1;
     else
       makeBubble(t0);
     end;
 
     -- T2 decides
     if t2.kind != Bubble & !(t2.kind = Sorted & t2.joined) then
+      p := t2.page;
       for w: Way do
-        view[w] := effective(w);
+        view[w] := effective(w, p);
       end;
       cover "older pending update covers an unknown read"
         exists w: Way do t2Compare[w].unknown end;
@@ -268,12 +450,11 @@ procedure cycle(drain: Lookup; eventTag: 0..TAGS; replayTaken: boolean);
         t2.kind = ClearLookup & pending1.valid & !pending1.entry.busy;
       cover "younger pending update covers a stale read"
         pending1.valid & !t2Compare[pending1.way].unknown;
-      p := t2.page;
       hit := false;
       freeFound := false;
       for w: Way do
         if view[w].busy then
-          if view[w].page = p then
+          if view[w].match then
             assert !hit "page in two ways of its set";
             hit := true;
             hitWay := w;
@@ -283,98 +464,278 @@ procedure cycle(drain: Lookup; eventTag: 0..TAGS; replayTaken: boolean);
           freeWay := w;
         end;
       end;
+      if hit then
+        hitState := view[hitWay].entry.state;
+        if !YOUNGEST_STATE then
+          hitState := olderState(hitWay, hitState);
+        end;
+      end;
 
       if t2.kind = ClearLookup then
-        assert hit "clear finds no entry of its page";
-        assert view[hitWay].tag = t2.tag "clear finds its page under another tag";
         assert replayReserved > 0 "clear decided without a replay place";
         clearDecided := true;
-        for f: Engine do
-          if view[hitWay].engines[f] then
-            assert where[f] = InTable & wherePage[f] = p "replayed engine is not held by the page";
-            where[f] := Idle;
-            undefine wherePage[f];
+
+        -- Writes among the lookups that a freeing clear would join
+        joinWrite := false;
+        if unjoinedSorted(t1) & t1.page = p & t1.write then
+          joinWrite := true;
+        end;
+        if unjoinedSorted(t0) & t0.page = p & t0.write then
+          joinWrite := true;
+        end;
+        for k := 0 to RETRY-1 do
+          if k < retryCount & (k > 0 | fromRetry | !UPGRADE | FIRST_PLACE_JOINS) then
+            if retry[k].page = p & retry[k].write then
+              joinWrite := true;
+            end;
+          end;
+        end;
+
+        -- Hold, free or skip by the state found
+        holds := false;
+        frees := false;
+        readOnly := false;
+        if !hit then
+          assert UPGRADE "clear finds no entry of its page";
+        elsif view[hitWay].entry.tag != t2.tag then
+          assert UPGRADE "clear finds its page under another tag";
+        end;
+        if hit then
+          if view[hitWay].entry.tag = t2.tag then
+            if !UPGRADE then
+              frees := true;
+            else
+              switch hitState
+              case InFlight:
+                readOnly := !view[hitWay].entry.writable;
+                if readOnly & joinWrite & HOLD_ON_WRITE_JOIN & slotFree then
+                  holds := true;
+                  if UPGRADE_SLOT then
+                    reservedSlots := reservedSlots + 1;
+                  end;
+                  cover "upgrade: write behind a clear holds the page" true;
+                else
+                  frees := true;
+                  cover "upgrade: write joins a read-only replay for want of a slot" readOnly & joinWrite;
+                end;
+              case Upgrade:
+                holds := true;
+              case Held:
+                if upgradeCleared then
+                  holds := true;
+                  cover "upgrade: held page stays held after another is freed" true;
+                else
+                  frees := true;
+                  upgradeCleared := true;
+                  cover "upgrade: held page freed after its upgrade" true;
+                end;
+              endswitch;
+            end;
+          end;
+        end;
+        if !frees & !holds then
+          assert released[t2.tag][runIndexOf(t2.tag, p)] "clear skips a page that was not released";
+          cover "upgrade: clear of a released page" true;
+          cover "upgrade: clear of a released page now in another run" hit;
+        end;
+
+        -- Replay of the page's engines
+        if frees then
+          for f: Engine do
+            if view[hitWay].entry.engines[f] then
+              assert where[f] = InTable & wherePage[f] = p "replayed engine is not held by the page";
+              assert !(UPGRADE & readOnly & writeFault[f]) "write fault replayed onto a read-only mapping";
+              where[f] := Idle;
+              undefine wherePage[f];
+              undefine writeFault[f];
+            end;
           end;
         end;
 
         -- Look-ahead joins over T1, T0 and the retry buffer
-        if unjoinedSorted(t1) & t1.page = p then
-          assert where[t1.engine] = InPipe "joined lookup is not waiting";
-          where[t1.engine] := Idle;
-          t1.joined := true;
-          cover "join of the lookup in T1" true;
+        if frees | (!CLEAR_FREES_JOINS & hit) then
+          if unjoinedSorted(t1) & t1.page = p then
+            assert frees "joined fault gets no replay";
+            assert !(UPGRADE & readOnly & t1.write & (!joinWrite | slotFree))
+              "write fault replayed onto a read-only mapping";
+            join(t1.engine);
+            t1.joined := true;
+            cover "join of the lookup in T1" true;
+          end;
+          if unjoinedSorted(t0) & t0.page = p then
+            assert frees "joined fault gets no replay";
+            assert !(UPGRADE & readOnly & t0.write & (!joinWrite | slotFree))
+              "write fault replayed onto a read-only mapping";
+            join(t0.engine);
+            t0.joined := true;
+            cover "join of the lookup in T0" true;
+          end;
+          keepCount := 0;
+          undefine keep;
+          for k := 0 to RETRY-1 do
+            if k < retryCount then
+              if retry[k].page = p & (k > 0 | fromRetry | !UPGRADE | FIRST_PLACE_JOINS) then
+                assert frees "joined fault gets no replay";
+                assert !(UPGRADE & readOnly & retry[k].write & (!joinWrite | slotFree))
+                  "write fault replayed onto a read-only mapping";
+                assert k > 0 | fromRetry | FIRST_PLACE_JOINS "clear meets the first place of the retry buffer";
+                join(retry[k].engine);
+                cover "join of a waiting retry entry" true;
+              else
+                keep[keepCount] := retry[k];
+                keepCount := keepCount + 1;
+              end;
+            end;
+          end;
+          retry := keep;
+          retryCount := keepCount;
         end;
-        if unjoinedSorted(t0) & t0.page = p then
-          assert where[t0.engine] = InPipe "joined lookup is not waiting";
-          where[t0.engine] := Idle;
-          t0.joined := true;
-          cover "join of the lookup in T0" true;
-        end;
-        keepCount := 0;
-        undefine keep;
-        for i := 0 to RETRY-1 do
-          if i < retryCount then
-            if retry[i].page = p then
-              assert where[retry[i].engine] = InPipe "joined lookup is not waiting";
-              where[retry[i].engine] := Idle;
-              cover "join of a waiting retry entry" true;
-            else
-              keep[keepCount] := retry[i];
-              keepCount := keepCount + 1;
+        cover "upgrade: clear of the page of a write waiting in the first retry place" firstPlaceWrite(p, fromRetry);
+
+        -- Table update and replay place
+        if frees then
+          update.valid := true;
+          update.allocation := false;
+          update.way := hitWay;
+          makeFree(update.entry);
+          migrating[p] := false;
+          released[t2.tag][runIndexOf(t2.tag, p)] := true;
+          replayFilled := replayFilled + 1;
+        else
+          if CLEAR_SKIP_RETURNS then
+            replayReserved := replayReserved - 1;
+          end;
+          if holds & HOLD_WRITES_STATE then
+            update.valid := true;
+            update.allocation := false;
+            update.way := hitWay;
+            update.entry := view[hitWay].entry;
+            update.entry.state := Held;
+          end;
+          if holds then
+            if !passHeld then
+              passHeld := true;
+              heldPage := p;
             end;
           end;
         end;
-        retry := keep;
-        retryCount := keepCount;
 
-        update.valid := true;
-        update.allocation := false;
-        update.way := hitWay;
-        makeFree(update.entry);
-        migrating[p] := false;
-        tagState[t2.tag] := TagFree;
-        undefine tracker[t2.tag];
-        replayFilled := replayFilled + 1;
+        -- End of the walk: free the tag, or queue the upgrade of the lowest held page
+        if t2.last then
+          if upgrading[t2.tag] then
+            assert released[t2.tag][runIndexOf(t2.tag, upgradePage[t2.tag])]
+              "upgrade map-done does not replay its page";
+          end;
+          if passHeld then
+            cover "upgrade: queued by the walk of an upgrade" upgrading[t2.tag];
+            cover "upgrade: walk holds one page and frees another" someReleased(t2.tag);
+            tagState[t2.tag] := TagQueued;
+            upgrading[t2.tag] := true;
+            upgradePage[t2.tag] := heldPage;
+            assert queuedDescriptors() <= slotLimit "descriptor queue overflow";
+          else
+            freeTag(t2.tag);
+          end;
+          passHeld := false;
+          undefine heldPage;
+          if UPGRADE_CLEARED_PER_WALK then
+            upgradeCleared := false;
+          end;
+        end;
 
       elsif hit then
         e := t2.engine;
         assert where[e] = InPipe "attached lookup is not waiting";
-        update.valid := true;
-        update.allocation := false;
-        update.way := hitWay;
-        update.entry := view[hitWay];
-        update.entry.engines[e] := true;
-        where[e] := InTable;
-        wherePage[e] := p;
+        if UPGRADE & t2.write & hitState = InFlight & !view[hitWay].entry.writable & !slotFree then
+          -- Blocked: sent back below like an entry that cannot allocate
+          sendBack := true;
+        else
+          update.valid := true;
+          update.allocation := false;
+          update.way := hitWay;
+          update.entry := view[hitWay].entry;
+          update.entry.engines[e] := true;
+          if UPGRADE & t2.write & hitState = InFlight & !view[hitWay].entry.writable then
+            update.entry.state := Upgrade;
+            if UPGRADE_SLOT then
+              reservedSlots := reservedSlots + 1;
+            end;
+            cover "upgrade: write attaches to a read-only page" true;
+          end;
+          cover "upgrade: attach to a held page" hitState = Held;
+          where[e] := InTable;
+          wherePage[e] := p;
+        end;
 
-      elsif freeFound & readyValid & reservedSlots < slotLimit then
+      elsif freeFound & extend & extendable() & tracker[openTag].writable = t2.write then
         e := t2.engine;
         assert where[e] = InPipe "allocating lookup is not waiting";
         assert !migrating[p] "page in two migrations at once";
-        assert tagState[readyTag] = TagFree "tag in two runs";
+        t := openTag;
         update.valid := true;
         update.allocation := true;
         update.way := freeWay;
         update.entry.busy := true;
         update.entry.page := p;
-        update.entry.tag := readyTag;
+        update.entry.tag := t;
         for f: Engine do
           update.entry.engines[f] := (f = e);
         end;
+        update.entry.state := InFlight;
+        update.entry.writable := t2.write;
+        where[e] := InTable;
+        wherePage[e] := p;
+        migrating[p] := true;
+        tracker[t].pages[tracker[t].count] := p;
+        released[t][tracker[t].count] := false;
+        tracker[t].count := tracker[t].count + 1;
+        cover "upgrade: run of two pages" true;
+
+      elsif freeFound & readyValid & slotFree then
+        e := t2.engine;
+        assert where[e] = InPipe "allocating lookup is not waiting";
+        assert !migrating[p] "page in two migrations at once";
+        assert tagState[readyTag] = TagFree "tag in two runs";
+        t := readyTag;
+        update.valid := true;
+        update.allocation := true;
+        update.way := freeWay;
+        update.entry.busy := true;
+        update.entry.page := p;
+        update.entry.tag := t;
+        for f: Engine do
+          update.entry.engines[f] := (f = e);
+        end;
+        update.entry.state := InFlight;
+        update.entry.writable := t2.write;
         where[e] := InTable;
         wherePage[e] := p;
         migrating[p] := true;
         cover "allocation in the cycle after an allocation" pending1.valid & pending1.allocation;
-        tagState[readyTag] := TagAllocated;
-        tracker[readyTag] := p;
+        cover "upgrade: released page allocates while its run waits for an upgrade" inUpgradingRun(p);
+        if openValid then
+          tagState[openTag] := TagQueued;
+        end;
+        tagState[t] := TagOpen;
+        openValid := true;
+        openTag := t;
+        tracker[t].count := 1;
+        undefine tracker[t].pages;
+        tracker[t].pages[0] := p;
+        tracker[t].writable := t2.write;
+        released[t][0] := false;
         reservedSlots := reservedSlots + 1;
 
       else
-        -- Send back the entry and the unjoined sorted entries in T1 and T0
         sendBack := true;
         cover "send back for a full set" !freeFound;
         cover "send back for want of a tag" freeFound & !readyValid;
         cover "send back for want of a queue slot" freeFound & readyValid;
+      end;
+
+      -- Send back the entry and the unjoined sorted entries in T1 and T0
+      if sendBack then
+        cover "upgrade: write sent back for want of a slot" hit;
         undefine sentBack;
         sentBack[0] := t2;
         sentCount := 1;
@@ -389,10 +750,10 @@ procedure cycle(drain: Lookup; eventTag: 0..TAGS; replayTaken: boolean);
           sentCount := sentCount + 1;
           makeBubble(t0);
         end;
-        for i := 0 to RETRY-1 do
-          if i < retryCount then
+        for k := 0 to RETRY-1 do
+          if k < retryCount then
             assert sentCount < RETRY "retry buffer overflow";
-            sentBack[sentCount] := retry[i];
+            sentBack[sentCount] := retry[k];
             sentCount := sentCount + 1;
           end;
         end;
@@ -405,13 +766,25 @@ procedure cycle(drain: Lookup; eventTag: 0..TAGS; replayTaken: boolean);
     -- Scheduler and walk events of this cycle
     issued := false;
     if eventTag < TAGS then
-      if tagState[eventTag] = TagAllocated then
-        tagState[eventTag] := TagIssued;
+      t := eventTag;
+      if tagState[t] = TagOpen | tagState[t] = TagQueued then
+        if tagState[t] = TagOpen then
+          openValid := false;
+          undefine openTag;
+        end;
+        if upgrading[t] then
+          p := upgradePage[t];
+          cover "upgrade: descriptor issued" true;
+          assert exists w: Way do ways[w].busy & ways[w].page = p & ways[w].tag = t
+            & ways[w].state = Held end "upgrade covers a page that is not held under its tag";
+        end;
+        assert reservedSlots > 0 "slot counter underflows at issue";
+        tagState[t] := TagIssued;
         reservedSlots := reservedSlots - 1;
         issued := true;
       else
-        tagState[eventTag] := TagWalking;
-        walkTags[walkCount] := eventTag;
+        tagState[t] := TagWalking;
+        walkTags[walkCount] := t;
         walkCount := walkCount + 1;
       end;
     end;
@@ -443,12 +816,14 @@ procedure cycle(drain: Lookup; eventTag: 0..TAGS; replayTaken: boolean);
     end;
 
     -- Read at the end of T0: a way written at this edge reads unknown
-    for w: Way do
-      t0Read[w].unknown := update.valid & update.way = w;
-      if t0Read[w].unknown then
-        undefine t0Read[w].entry;
-      else
-        t0Read[w].entry := ways[w];
+    undefine t0Read;
+    if t0.kind != Bubble & !(t0.kind = Sorted & t0.joined) then
+      for w: Way do
+        if update.valid & update.way = w then
+          t0Read[w].unknown := true;
+        else
+          t0Read[w] := compare(ways[w], t0.page);
+        end;
       end;
     end;
 
@@ -462,9 +837,6 @@ procedure cycle(drain: Lookup; eventTag: 0..TAGS; replayTaken: boolean);
     t2Compare := t1Read;
     t1 := t0;
     t1Read := t0Read;
-    if t1.kind = Bubble then
-      undefine t1Read;
-    end;
     if t2.kind = Bubble | (t2.kind = Sorted & t2.joined) then
       undefine t2Compare;
     end;
@@ -475,32 +847,53 @@ procedure cycle(drain: Lookup; eventTag: 0..TAGS; replayTaken: boolean);
     drainEnable := retryCount = 0;
   end;
 
-ruleset e: Engine; p: Page; eventTag: 0..TAGS; replayTaken: boolean do
+-- Idle engines are alike, so the entry drained takes the first of them
+function idleEngine(): Engine;
+var
+  found: boolean;
+  e: Engine;
+begin
+  found := false;
+  undefine e;
+  for f: Engine do
+    if !found & where[f] = Idle then
+      found := true;
+      e := f;
+    end;
+  end;
+  return e;
+end;
+
+ruleset p: Page; write: boolean; eventTag: 0..TAGS; replayTaken: boolean; extend: boolean do
   rule "cycle with an entry drained"
-    where[e] = Idle & drainEnable & !(retryCount > 0 & retryWoken)
-    & eventAllowed(eventTag) & (!replayTaken | replayFilled > 0)
+    (exists f: Engine do where[f] = Idle end) & drainEnable & !(retryCount > 0 & retryWoken)
+    & (UPGRADE | !write) & (!extend | extendable())
+    & eventAllowed(eventTag) & (replayTaken ? replayFilled > 0 : (REPLAY_STALLS | replayFilled = 0))
   ==>
   var
     drain: Lookup;
   begin
     drain.kind := Sorted;
     drain.page := p;
-    drain.engine := e;
+    drain.engine := idleEngine();
+    drain.write := write;
     undefine drain.tag;
+    undefine drain.last;
     drain.joined := false;
-    cycle(drain, eventTag, replayTaken);
+    cycle(drain, eventTag, replayTaken, extend);
   end;
 end;
 
-ruleset eventTag: 0..TAGS; replayTaken: boolean do
+ruleset eventTag: 0..TAGS; replayTaken: boolean; extend: boolean do
   rule "cycle without an entry drained"
-    eventAllowed(eventTag) & (!replayTaken | replayFilled > 0)
+    (!extend | extendable())
+    & eventAllowed(eventTag) & (replayTaken ? replayFilled > 0 : (REPLAY_STALLS | replayFilled = 0))
   ==>
   var
     drain: Lookup;
   begin
     makeBubble(drain);
-    cycle(drain, eventTag, replayTaken);
+    cycle(drain, eventTag, replayTaken, extend);
   end;
 end;
 
@@ -517,8 +910,16 @@ invariant "page in two ways of its set"
   end;
 
 invariant "retry buffer holds a joined or unsorted lookup"
-  forall i: 0..RETRY-1 do
-    i < retryCount -> (retry[i].kind = Sorted & !retry[i].joined)
+  forall k: 0..RETRY-1 do
+    k < retryCount -> (retry[k].kind = Sorted & !retry[k].joined)
+  end;
+
+invariant "replay place reserved without a clear or a replay"
+  replayReserved = replayFilled + (t1.kind = ClearLookup ? 1 : 0) + (t2.kind = ClearLookup ? 1 : 0);
+
+invariant "page of an upgrading run neither held nor released"
+  forall w: Way do
+    (ways[w].busy & upgrading[ways[w].tag]) -> ways[w].state = Held
   end;
 
 liveness "every accepted fault is replayed"
