@@ -460,8 +460,8 @@ writable bit (the youngest pending update, the older one, or the registered view
   ``send_back`` and ``attach`` each gain one term.
 - ``upgrade_reserve``: an attach with ``needs_slot``, to the scheduler's slot counter.
 - ``join_write``: a write or atomic entry among those that the clear would join (T1, the
-  entry entering T0, the retry slots), from the same page flags as the joins, before they are
-  gated.
+  entry entering T0, and the retry slots, slot 0 only in the cycle in which it leaves for
+  T0), from the same page flags as the joins, before they are gated.
 - ``hold``: a clear hit on a page in the upgrade state, on a held page once the walk has
   freed one held page, or on a read-only page in flight with ``join_write`` and a free slot.
   A clear hit needs the page and the walk's tag (``hit_tag_match``), as in the base revision,
