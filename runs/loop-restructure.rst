@@ -210,3 +210,30 @@ only difference was the form of the T1 page increment placed the replay path at 
 the scheduler path at +595 ps. The T1 page increment is the worst endpoint in ``u_pt`` in both
 variants. It is outside the loop and unchanged, and its start registers now also feed the T0
 and T1 compares.
+
+Routed loop slack by revision
+-----------------------------
+
+The write-upgrade ECO adds the hold decision to T2 and gates the tag release and the entry
+registers' select with it, so its loop is measured on the ECO's routed database by the same
+groups (``make eco-loop-slack``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Loop worst at SS, routed
+     - Group and path
+     - Run
+   * - First RTL
+     - +250.8 ps
+     - to_replay, ``u_pt.retry_valid[1]`` to ``u_rp.head[5]``
+     - loop-first40
+   * - Restructured base
+     - +357.5 ps
+     - table, ``u_ms.opened`` to ``u_pt.t2_follows_run``
+     - route-04
+   * - ECO revision
+     - +139.6 ps
+     - to_scheduler, ``u_pt.drain_enable`` to ``u_ms.free_map[32]``
+     - eco-05
