@@ -5,7 +5,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci ci-signoff signoff lock
+.PHONY: all ci ci-signoff eco-ci-signoff signoff lock
 
 all: final views
 
@@ -14,23 +14,29 @@ include tools/sim.mk
 include tools/trace.mk
 include tools/checks.mk
 include model/model.mk
+include eco/eco.mk
+include tools/eco.mk
+include tools/handoff.mk
 
 # Sign-off
 lock:
 	signoff lock
 
-# The own checks and the whole sign-off both run, and either failing fails the target
-signoff: final views
+# Both revisions: the base is rebuilt and signed off, the ECO is applied to its routed database and signed
+# off as fbs_eco, and the own checks of both run. Every step runs, and any failing fails the target.
+signoff: final views eco
 	status=0; \
 	$(MAKE) check-scan check-floorplan check-reset-x || status=1; \
+	$(MAKE) eco-checks eco-equivalence eco-loop-slack || status=1; \
 	signoff run signoff/fbs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/fbs_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco || status=1; \
 	exit $$status
 
 # Continuous integration: the bench with its coverage and mutants, the flow through placement with
 # equivalence and the early sign-off, and the own checks, each also seen to fail on its bad input.
 # Every step runs, and the last line counts them.
 CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad \
-            bench-bad trace-compare trace-compare-bad
+            bench-bad trace-compare trace-compare-bad eco-source eco-ci-signoff
 
 ci:
 	@passed=0; failed=0; \
@@ -43,3 +49,7 @@ ci:
 
 ci-signoff:
 	signoff run signoff/fbs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
+
+# The ECO revision's lock, design, bench and coverage on its patched copy
+eco-ci-signoff: eco-source
+	signoff run signoff/fbs_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco-ci
