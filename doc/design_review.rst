@@ -5,8 +5,7 @@ The plan was reviewed against the requirements before design work, and again lat
 working concrete cases through it. Each finding below has the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. Bench runs are named by
 their plus-argument (``test=...``). Findings marked ECO apply to the write-upgrade revision,
-whose rules are in the interface document; their tests belong to that revision and do not
-exist yet.
+whose rules are in the interface document, and are tested by that revision's bench.
 
 First review
 ------------
@@ -27,7 +26,7 @@ First review
      - high, ECO
      - One upgrade descriptor at a time under the same tag, which stays allocated until the
        last held page is replayed (tightened by S4).
-     - Planned for the next revision in the verification document
+     - ECO bench, ``upgrade_run``
    * - R2
      - A read page and a write page, contiguous and new in one batch, form one run with one
        writable bit.
@@ -45,8 +44,8 @@ First review
      - A write fault one lookup behind a read-only clear joins it and is replayed onto a
        read-only mapping.
      - low, ECO
-     - In the ECO such a join sets the upgrade state.
-     - Planned for the next revision in the verification document
+     - In the ECO such a write holds the page, which then waits for its upgrade.
+     - ECO bench, ``upgrade_join``
    * - R5
      - After a core reset with four descriptors out, credits come back twice and an old
        map-done clears a new run that reused the tag.
@@ -68,7 +67,7 @@ First review
      - high, ECO
      - A slot is reserved when a page enters the upgrade state, and a write fault that
        finds none is sent back.
-     - Planned for the next revision in the verification document
+     - ECO bench, ``upgrade_full``
    * - R8
      - Three clears are in flight when ``rp_ready`` falls, and the second one's mask has
        nowhere to go.
@@ -160,7 +159,7 @@ Second review
        again, so two copy engines work on one page.
      - high, ECO
      - Upgrade descriptors cover one held page each, queued one at a time under the tag.
-     - Planned for the next revision in the verification document
+     - ECO bench, ``upgrade_run``
    * - S5
      - Port outputs gated by an asynchronous reset fall inside the running neighbours' setup
        window, and a fabric that is not reset can be corrupted.
@@ -172,7 +171,7 @@ Second review
        read.
      - medium, ECO
      - Each page that enters the upgrade state reserves its own slot, so one counter does.
-     - Planned for the next revision in the verification document
+     - ECO bench, ``upgrade_full``
 
 Review of the write-upgrade plan
 --------------------------------
@@ -199,7 +198,8 @@ revision's bench runs are on the ECO's RTL (``make eco-bench``).
      - A clear finds its page only with the walk's tag as well, which the base's decision
        already compares. The plan and interface now say so, and a clear that finds nothing
        sends no replay, takes no joins and writes nothing.
-     - ECO bench: released page allocated again under a new tag between two map-dones
+     - ECO bench, ``upgrade_run`` (page 0 released and allocated again under another tag
+       between two upgrades)
    * - E2
      - In a run of two pages where the first is held and the last is freed, reading "freed
        only without a hold" as the last clear's own hold frees the tag with a page still
@@ -208,8 +208,8 @@ revision's bench runs are on the ECO's RTL (``make eco-bench``).
      - high, ECO
      - The last clear frees the tag only if neither the walk's flag nor its own hold is set,
        and it leaves both walk flags at 0 whatever else it decides.
-     - ECO bench: one-page upgrade followed at once by another walk, and a held page before
-       a freed one in one run
+     - ECO bench, ``upgrade_run`` (held and freed pages in one run, both pages of a two-page
+       run held) and ``upgrade_attach`` (one-page upgrades)
    * - E3
      - If the next walk's tracker read came one cycle earlier, the port captured for an
        upgrade would be the next run's, and two upgrade rows and a deferred run row could
@@ -219,15 +219,15 @@ revision's bench runs are on the ECO's RTL (``make eco-bench``).
        derives from the frozen walker's timing that the port is the walk's own and that
        upgrade rows are two edges apart, and an RTL assertion checks that a deferred row
        never meets another write.
-     - ECO bench: two one-page upgrade runs with map-dones on consecutive edges, port of
-       each upgrade checked
+     - The reference model checks every upgrade's port in every run; ``upgrade_issue`` sweeps
+       a cut run around the hold. Two upgrades on consecutive walks are not directed.
    * - E4
      - 65 new flops, 36 of them for the held page, do not fit the free places of the clock
        leaves near the channels, and the estimate left out the enable multiplexers.
      - medium, ECO
      - The held page is no longer stored: 13 new flops in all, each hung on the least loaded
        leaf within 15 um. The cells added are counted by the ECO stage and the sign-off.
-     - ECO record (cells added, leaves, hold of the loaded leaves)
+     - ECO records eco-01 to eco-05
    * - E5
      - Four held pages of one run are upgraded one round trip at a time, where the
        requirements queue an upgrade for each held page at map-done.
@@ -235,4 +235,4 @@ revision's bench runs are on the ECO's RTL (``make eco-bench``).
      - Kept. A map-done names only a tag, so one tag can have one upgrade outstanding, and
        R1 and S4 rule out run-wide and released-page upgrades. The interface states that the
        k-th held page waits k round trips.
-     - ECO bench: several held pages in one run
+     - ECO bench, ``upgrade_run``

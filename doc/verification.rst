@@ -66,8 +66,8 @@ that never opens its ports and on one that drops an engine from some replays.
 Protocol models
 ---------------
 
-``make model`` runs the messages model and the pipeline model (``doc/protocol_models.rst``).
-Their two counterexamples became rules. The ready tag is never handed out twice, which the
+``make model`` runs the messages model and the pipeline model (``doc/protocol_models.rst``),
+each in its base form and in its write-upgrade form. Their two counterexamples became rules. The ready tag is never handed out twice, which the
 scoreboard's tag rule checks in every run with several runs per batch (``test=split``,
 ``test=random``). The enable is written only while the core is disabled and ready, a rule for
 software; ``test=reset_core`` checks the hardware's side, an enable written during the reset
@@ -109,17 +109,70 @@ focused random runs give port traces equal to the unmutated RTL. We read it as a
 input can show, because a run is never valid in the cycle after the mutated term acts, but no
 proof was completed, so it stays listed here.
 
-Next revision
--------------
+Write-upgrade revision
+----------------------
 
-The write upgrade is specified in the interface document and is not built yet. Its bench will
-add these cases, from the design review:
+The ECO revision's bench is the base bench with the patch ``eco/tb.patch``, written from the
+interface document's section on the write upgrade. Its reference model follows each issued
+run through the walks of its map-dones. A page that a first walk does not replay must be a
+read-only run's page with a write or atomic fault waiting on it, each upgrade walk must replay
+exactly the page whose upgrade came back, and each upgrade descriptor must name the lowest held
+page of its run, under the run's tag and on the run's port, with the fields that the interface
+fixes. The base bench's invariants hold in every run: every fault is replayed exactly once, no
+page is in two unreplayed migrations and no tag serves two runs. The sign-off allows twelve
+runs, so the directed parts run one after another in ``test=upgrade``, and each can also run
+alone by name.
 
-- two upgrades in one run, with a page of that run reallocated under another tag between the
-  two map-dones (R1),
-- a write fault one lookup behind a read-only clear, which must set the upgrade state (R4),
-- an upgrade set while the queue is full and credits are zero, which must be sent back (R7),
-- an engine faulting on a released page of a run whose held page waits for its upgrade, which
-  must not put that page in two migrations (S4),
-- write faults on two pages of one run in different batches, each reserving its own queue slot,
-  with the queue then filled to its limit (S6).
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part of ``test=upgrade``
+     - What it covers
+   * - ``upgrade_attach``
+     - Write and atomic faults attaching to a read-only page in flight, each page held and
+       replayed five cycles after its upgrade's map-done; a second write, a read and a prefetch
+       to a page in the upgrade or held state; a write to a writable page, which needs no
+       upgrade
+   * - ``upgrade_join``
+     - A write from one cycle before to three cycles after a read-only clear: one cycle before
+       to two after hold the page, three after allocates a writable run; a read behind a hold;
+       a write joining a writable page's clear; a write in the retry buffer holding the page
+       (R4)
+   * - ``upgrade_run``
+     - A four-page run with pages 1 and 3 held, one upgrade at a time, each replay five cycles
+       plus the pages below it after its own map-done, page 0 released and allocated again under
+       another tag between the two upgrades, the tag free only after the last; both pages of a
+       two-page run held; a sixteen-page walk with runs cut during it (R1, S4, E1, E2, E5)
+   * - ``upgrade_issue``
+     - An upgrade at the head waiting for its port's credit with the queue behind it; the
+       round-robin pointer after an upgrade; a run cut from three cycles before to five after
+       the hold, with both descriptors and their order checked (E3)
+   * - ``upgrade_full``
+     - No free slot: writes behind a clear join its replay, a write is sent back and retried
+       after an issue, a sent-back write whose page is cleared meanwhile allocates a writable
+       run; the queue's capacity with two pages in the upgrade state is two less, so each page
+       reserves its own slot and a second write reserves none (R7, S6)
+   * - ``upgrade_reset``
+     - A core reset with one upgrade issued, one queued and one page in the upgrade state, a
+       write offered through the reset, stale map-dones dropped, and a write before the enable
+   * - ``upgrade_random``
+     - Writes and reads over 32 pages with backpressure, about 500 upgrades a seed
+
+``make eco-bench`` runs the twelve runs on the ECO RTL, and ``make eco-bench-bad`` shows the
+bench failing on the base RTL and on seven bad ECO RTLs in ``tests/cases/eco/``: a tag freed at
+the first walk, a held page replayed at its run's map-done, every held page freed by one walk,
+an upgrade on the round-robin port, every hold queueing an upgrade, the upgrade queued at the
+walk's end, and a cut run put ahead of an upgrade due at the same edge.
+
+``make eco-trace-compare`` runs every base bench run on the base RTL and on the ECO RTL, both
+with the base bench, and compares the port traces. Six runs are equal in every cycle. The five
+runs in which a write or atomic fault meets a read-only page in flight differ first where the
+ECO holds that page, and ``eco/trace_differ.txt`` lists each with its first differing line,
+cycle and cause. The comparison fails if any other run differs or a listed run differs
+elsewhere, and ``make eco-trace-compare-bad`` shows it failing on a wrong list.
+
+The own checks run on the ECO layout too: the scan shift through all eight chains of the ECO
+netlist (``make eco-check-scan``), the floorplan, Vt and scan targets on the routed ECO DEF
+(``make eco-check-floorplan``) and the four-state reset run of the patched RTL
+(``make eco-check-reset-x``).
