@@ -33,17 +33,36 @@ signoff: final views eco
 	exit $$status
 
 # Continuous integration: the bench with its coverage and mutants, the flow through placement with
-# equivalence and the early sign-off, and the own checks, each also seen to fail on its bad input.
-# Every step runs, and the last line counts them.
+# equivalence and the early sign-off, and the own checks, each also seen to fail on its bad input. The ECO
+# revision's steps run beside the base's in a second lane, since neither waits for the other. Every step
+# runs, and the last line counts them.
 CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad \
-            bench-bad trace-compare trace-compare-bad eco-source eco-ci-signoff
+            bench-bad trace-compare trace-compare-bad
+CI_ECO_STEPS := eco-source eco-ci-signoff
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD) && rm -f $(BUILD)/ci-eco.count
+	@( passed=0; failed=0; \
+	   for step in $(CI_ECO_STEPS); do \
+	       if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	       else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	   done; \
+	   echo "$$passed $$failed" > $(BUILD)/ci-eco.count ) > $(BUILD)/ci-eco.log 2>&1 & \
+	eco_lane=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
+	wait $$eco_lane; \
+	cat $(BUILD)/ci-eco.log; \
+	if [ -s $(BUILD)/ci-eco.count ]; then \
+	    read eco_passed eco_failed < $(BUILD)/ci-eco.count; \
+	    passed=$$((passed + eco_passed)); failed=$$((failed + eco_failed)); \
+	else \
+	    echo "ci: the ECO lane ended without a count"; failed=$$((failed + 1)); \
+	fi; \
+	rm -f $(BUILD)/ci-eco.count; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
