@@ -3,23 +3,109 @@ Fault batcher and migration scheduler: integration notes
 
 ``fbs`` is one hardened level with its own LEF, Liberty views, netlist and GDS. It sits in the
 copy and fault partition next to the page-table update unit, which owns the north-east
-corner of the block's bounding box.
+corner of the block's bounding box. Two revisions ship. The base revision ``fbs`` and the
+write-upgrade revision ``fbs_eco``, an ECO on the base's routed database, have the same
+outline, pins, clocks and port budgets, and either can be placed in the partition without
+any change around it.
 
-Clocks and resets
------------------
+Hand-off
+--------
+
+``make handoff`` writes each revision's views into ``build/handoff/fbs`` and
+``build/handoff/fbs_eco``:
+
+==================  ===============================================================
+View                Contents
+==================  ===============================================================
+GDS                 The routed block, SRAM macros as their cells
+LEF                 Abstract with pins on their edges and the notch obstructed on
+                    every layer
+Liberty             One timing model each at SS, TT and FF, each written in a
+                    session of its own from constraints without input drivers
+Netlist             Verilog of the routed block, fill and taps left out
+SPEF                One file for each corner, from the kit's one set of rules
+SDC                 ``func`` and ``shift``
+Timing reports      Worst setup and hold by mode and corner, the table loop, and
+                    the port slack by interface
+==================  ===============================================================
+
+The target compares the two LEFs and fails if the outline or any pin differs. They differ
+only in the obstructions over the cells and wires that the ECO added.
+
+What differs between the revisions
+----------------------------------
+
+At the ports, only the write upgrade of the interface document differs.
+
+- The copy engines receive upgrade descriptors (opcode 1), one page each, on the port of the
+  original run, under that run's tag. Engines, access and batch fields of an upgrade are not
+  specified. The copy-engine driver of the next stepping must handle them.
+- A write or atomic fault on a read-only page in flight is replayed only after its page's
+  upgrade is map-done, so its replay comes one round trip through a copy engine and the
+  neighbour later than in the base revision, and a run with k such pages waits k round trips
+  for the last of them.
+- ``DESCRIPTORS`` counts upgrade descriptors with the others, and the neighbour sees one more
+  map-done for each upgrade.
+- A map-done for a tag whose upgrade has not issued yet is dropped and counted in
+  ``DROPPED``, as for any unissued tag.
+
+Pins, pin order, LEF outline, clocks, resets, the enable and every port budget are the same.
+
+Clocks and latency
+------------------
 
 ``core_clk`` runs at 800 MHz and ``apb_clk`` at 100 MHz, and the two are asynchronous. Both
-run at 100 MHz in scan shift. Each reset input is synchronized inside the block for
-assertion and release, so it may come from any domain, and it must stay low for at least
-three cycles of its clock while that clock runs. The ports of a domain close at the edge at
-which its logic enters reset, never between edges.
+run at 100 MHz in scan shift. The parent balances its trees to the block's mean register
+clock arrival, which the sign-off measures from each clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Corner
+     - fbs (signoff-05)
+     - fbs_eco (signoff-05)
+   * - ``core_clk``
+     - SS
+     - 212.6 ps
+     - 212.8 ps
+   * - ``core_clk``
+     - TT
+     - 157.4 ps
+     - 157.6 ps
+   * - ``core_clk``
+     - FF
+     - 126.4 ps
+     - 126.5 ps
+   * - ``apb_clk``
+     - SS
+     - 115.0 ps
+     - 115.0 ps
+   * - ``apb_clk``
+     - TT
+     - 87.6 ps
+     - 87.6 ps
+   * - ``apb_clk``
+     - FF
+     - 72.4 ps
+     - 72.4 ps
+
+Hold inside the block
+---------------------
+
+The block closes hold at FF with 9.1 ps to spare in the base revision and 9.9 ps in the ECO
+revision (``signoff-05``), both on shift paths into scan inputs. Flat timing in a parent can
+read hold inside a block a few picoseconds worse than the block alone, because the parent's
+tree and parasitics differ, so the parent should time the block flat once and may take no more
+than that margin. The flat run was not made here.
 
 Core reset and the enable
 -------------------------
 
 A core reset loses the block's record of descriptors still held by the copy engines and of
 migrations still in the neighbour. After a core reset every credit count is zero and the
-block issues nothing until software writes ``CTRL.ENABLE``.
+block issues nothing until software writes ``CTRL.ENABLE``. In the ECO revision this includes
+upgrades that were queued, issued or held.
 
 Software must write the enable only after the copy engines and the neighbour have drained,
 or after they were reset together with the block. The block ignores credit pulses before
@@ -31,7 +117,9 @@ first.
 Poll ``STATUS.CORE_READY`` before the enable write, and write ``CTRL.ENABLE`` only while
 ``STATUS.ENABLED`` reads 0. An enable written while the core is in reset or initializing is
 taken when initialization ends, so an enable in transfer when a core reset asserts would
-enable the core before the drain.
+enable the core before the drain. Each reset input is synchronized inside the block for
+assertion and release, so it may come from any domain, and it must stay low for at least
+three cycles of its clock while that clock runs.
 
 Register reset
 --------------
@@ -44,8 +132,10 @@ Power grid and IR drop
 ----------------------
 
 The block's supply pins are its M9 straps. The specification's static IR limit of 2% per
-rail is measured from those pins to every cell and macro of the block. The partition grid
-above the block has a budget of its own, and the two drops add.
+rail is measured from those pins, fed at the bump pitch of the settings, to every cell and
+macro of the block. The sign-off read 1.10% on the worse rail in both revisions
+(``signoff-05``). The partition grid above the block has a budget of its own, and the two
+drops add.
 
 Ports and timing
 ----------------
@@ -53,4 +143,5 @@ Ports and timing
 Every port is registered at the boundary, so the budgets are the interface figures of the
 specification: fault ingress 600 ps, copy-engine ports 550 ps, map-done and replay 440 ps,
 APB 4.0 ns, each in and out. The neighbour's ports face it across the two notch edges:
-map-done on the vertical edge and replay on the horizontal edge.
+map-done on the vertical edge and replay on the horizontal edge. The hand-off's port report
+gives each interface's slack in both revisions.

@@ -20,3 +20,4 @@ eco,eco-02,9f30609,0.128,0.000,0.009,0,0,,241,repair held to the ECO's nets: set
 eco,eco-03,9f30609,0.128,0.000,0.009,0,0,,264,least loaded leaves and hold on loaded leaves: hold FF +9.42 ps as the base
 eco,eco-04,6a054a7,0.128,0.000,0.009,0,0,,260,chains balanced (953/954); floorplan check reads routed wires; 0 moved 0 resized
 eco,eco-05,5843c76+hold,0.137,0.000,0.0099,0,0,,274,hold repair on routed wires: FF hold +9.079 -> +9.921 ps (base +9.094); 274 added 0 moved 0 resized
+signoff,signoff-05,4f56c79,0.137,0.000,0.0099,0,0,5804.6,34049,make signoff --record of both revisions: SIGNOFF PASS at fbs and fbs_eco; own checks of both pass; ECO 274 cells added 0 moved
