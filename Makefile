@@ -38,7 +38,7 @@ signoff: final views eco
 # runs, and the last line counts them.
 CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad \
             bench-bad trace-compare trace-compare-bad
-CI_ECO_STEPS := eco-source eco-ci-signoff
+CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare
 
 ci:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/ci-eco.count
