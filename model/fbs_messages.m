@@ -114,7 +114,7 @@ var
   upgrading: array [Tag] of boolean;
   slotHeld: array [Page] of boolean;
 
--- Helpers
+-- Functions
 
 function inRun(run: Run; page: Page): boolean;
 begin

@@ -125,7 +125,7 @@ var
   upgrading: array [Tag] of boolean;
   released: array [Tag] of array [RunIndex] of boolean;
 
--- Helpers
+-- Functions
 
 procedure makeBubble(var l: Lookup);
 begin
