@@ -30,8 +30,9 @@ handoff_files = $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF)/$
 
 .PHONY: handoff handoff-compare-bad
 
-# Every file is made anew on each call, the revisions side by side.
-handoff:
+# Every file is made anew on each call, the revisions side by side, from the two routed databases, which
+# the flow and the ECO stage bring up to date first.
+handoff: final eco
 	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_REVISIONS) lef_compare.txt)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_JOBS) $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/summary.txt)
 	cat $(HANDOFF)/lef_compare.txt
