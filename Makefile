@@ -7,7 +7,7 @@ SIGNOFF_ARGS ?=
 
 .PHONY: all ci ci-signoff eco-ci-signoff signoff lock
 
-all: final views
+all: final views eco handoff
 
 include tools/flow.mk
 include tools/sim.mk
