@@ -1,7 +1,7 @@
 # Hand-off of the base and ECO revisions, included by the top Makefile after tools/flow.mk and tools/eco.mk
 #
-# The routed databases are read as they stand. No rule here names a file of the flow or the ECO stage as a
-# prerequisite, so that make never rebuilds them.
+# The hand-off target first brings the flow and the ECO stage up to date. Past that, no rule here names their
+# files as prerequisites, so that the views never set off a rebuild of their own.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_REVISIONS := fbs fbs_eco
