@@ -20,4 +20,7 @@ eco,eco-02,9f30609,0.128,0.000,0.009,0,0,,241,repair held to the ECO's nets: set
 eco,eco-03,9f30609,0.128,0.000,0.009,0,0,,264,least loaded leaves and hold on loaded leaves: hold FF +9.42 ps as the base
 eco,eco-04,6a054a7,0.128,0.000,0.009,0,0,,260,chains balanced (953/954); floorplan check reads routed wires; 0 moved 0 resized
 eco,eco-05,5843c76+hold,0.137,0.000,0.0099,0,0,,274,hold repair on routed wires: FF hold +9.079 -> +9.921 ps (base +9.094); 274 added 0 moved 0 resized
-signoff,signoff-05,4f56c79,0.137,0.000,0.0099,0,0,5804.6,34049,make signoff --record of both revisions: SIGNOFF PASS at fbs and fbs_eco; own checks of both pass; ECO 274 cells added 0 moved
+signoff,signoff-05,5e3c84e,0.137,0.000,0.0099,0,0,5804.6,34049,make signoff --record of both revisions: SIGNOFF PASS at fbs and fbs_eco; own checks of both pass; ECO 274 cells added 0 moved
+signoff,signoff-06,d17ef4f,0.137,0.000,0.0099,0,0,5804.6,34049,release 1.0: make signoff --release from a clean checkout: SIGNOFF PASS at fbs and fbs_eco; records equal signoff-05; own checks pass
+handoff,handoff-1.0,d17ef4f,0.128,0.000,0.0094,,,,,make handoff in the release checkout: both revisions' views and reports; LEFs same outline and pins
+ci,ci-1.0,d17ef4f,,,,,,,,.ci/run in a fresh clone: ci: 14 passed 0 failed in 19 min 56 s
