@@ -1,7 +1,7 @@
 signoff-05: both revisions signed off
 =====================================
 
-``make signoff SIGNOFF_ARGS=--record`` ran at commit 4f56c79 on the build folder of the earlier
+``make signoff SIGNOFF_ARGS=--record`` ran at commit 5e3c84e on the build folder of the earlier
 runs. The base's stages were current, so only its views were written again. The ECO's patches
 were applied to a fresh copy, the patched RTL's synthesis and the ECO stage were current, and
 the own checks of both revisions, the ECO's equivalence jobs and its loop slack ran before the
