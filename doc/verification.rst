@@ -109,6 +109,13 @@ focused random runs give port traces equal to the unmutated RTL. We read it as a
 input can show, because a run is never valid in the cycle after the mutated term acts, but no
 proof was completed, so it stays listed here.
 
+The survivor over all modules, in runs ``signoff-05`` and ``signoff-06`` of both revisions,
+holds bit 1 of an entry's stored access type at 0 in the sort array's merge compare
+(``load_access > entry_access[i]``). It shows only when a read or prefetch fault merges into
+an entry that already holds a write or atomic fault of the same page, which then loses its
+write. The base bench never sends that order within one batch, and no test for it had been
+added when these runs were made.
+
 Write-upgrade revision
 ----------------------
 
