@@ -73,6 +73,6 @@ Sign-off of ``fbs_eco``:
      - 29 of 30, 19 of 20
 
 Not judged here: flat timing in a parent, and the SRAMs' timing and power beyond their
-typical-only views, so every figure that rests on them is an estimate. The ECO revision has a
-mutant of the base's sort array that survives (survivor 21), besides the base's known survivor
-in the scheduler. It has no new test yet.
+typical-only views, so every figure that rests on them is an estimate. Both revisions leave a
+mutant of the sort array's merge compare alive (survivor 19 in the base's run, 21 in the
+ECO's), besides the known survivor in the scheduler. No test for it had been added.
