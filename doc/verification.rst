@@ -114,7 +114,9 @@ holds bit 1 of an entry's stored access type at 0 in the sort array's merge comp
 (``load_access > entry_access[i]``). It shows only when a read or prefetch fault merges into
 an entry that already holds a write or atomic fault of the same page, which then loses its
 write. The base bench never sends that order within one batch, and no test for it had been
-added when these runs were made.
+added when these runs were made. The ECO bench's ``upgrade_merge`` part, added after release
+1.0, sends it, and the mutant then fails ``test=upgrade`` in the simulator with six errors of
+that part. The base bench is frozen and has no such run.
 
 Write-upgrade revision
 ----------------------
@@ -165,6 +167,10 @@ alone by name.
        write offered through the reset, stale map-dones dropped, and a write before the enable
    * - ``upgrade_random``
      - Writes and reads over 32 pages with backpressure, about 500 upgrades a seed
+   * - ``upgrade_merge``
+     - Every ordered pair of access types on one page within one batch, adjacent and apart,
+       each descriptor's access and writable bit checked exactly; added after release 1.0
+       for the sort array's surviving mutant, which it fails
 
 ``make eco-bench`` runs the twelve runs on the ECO RTL, and ``make eco-bench-bad`` shows the
 bench failing on the base RTL and on seven bad ECO RTLs in ``tests/cases/eco/``: a tag freed at
