@@ -115,8 +115,11 @@ holds bit 1 of an entry's stored access type at 0 in the sort array's merge comp
 an entry that already holds a write or atomic fault of the same page, which then loses its
 write. The base bench never sends that order within one batch, and no test for it had been
 added when these runs were made. The ECO bench's ``upgrade_merge`` part, added after release
-1.0, sends it, and the mutant then fails ``test=upgrade`` in the simulator with six errors of
-that part. The base bench is frozen and has no such run.
+1.0, sends it, and that change written into the RTL's compare fails ``test=upgrade`` in the
+simulator with six errors of that part. The sign-off's own mutant 21 still survives the new
+bench in a mutants run of the ECO revision (``--only`` up to mutants, after the part was
+added), so the sign-off's mutation does not act on the compare as that edit does. We have not
+found where it acts, and it stays listed. The base bench is frozen and has no such run.
 
 Write-upgrade revision
 ----------------------
@@ -170,7 +173,7 @@ alone by name.
    * - ``upgrade_merge``
      - Every ordered pair of access types on one page within one batch, adjacent and apart,
        each descriptor's access and writable bit checked exactly; added after release 1.0
-       for the sort array's surviving mutant, which it fails
+       for the sort array's surviving mutant
 
 ``make eco-bench`` runs the twelve runs on the ECO RTL, and ``make eco-bench-bad`` shows the
 bench failing on the base RTL and on seven bad ECO RTLs in ``tests/cases/eco/``: a tag freed at
