@@ -65,7 +65,8 @@
    "+test=limits_table",
    "+test=limits_queue",
    "+test=reset_core",
-   "+test=reset_apb"
+   "+test=reset_apb",
+   "+test=merge_order"
   ]
  },
  "spec": "doc/interface.rst",
