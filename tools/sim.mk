@@ -11,7 +11,7 @@ SEED ?= 1
 PLUSARGS ?=
 
 # The bench's runs, as the sign-off configuration lists them (a colon gives the seed)
-BENCH_RUNS ?= workload latency random:1 random:2 random:3 join split limits_table limits_queue reset_core reset_apb
+BENCH_RUNS ?= workload latency random:1 random:2 random:3 join split limits_table limits_queue reset_core reset_apb merge_order
 
 run_args = +test=$(word 1,$(subst :, ,$(1)))$(if $(word 2,$(subst :, ,$(1))), +seed=$(word 2,$(subst :, ,$(1))))
 
@@ -73,19 +73,32 @@ bench: $(TB_BUILD)/obj/Vfbs_tb
 	printf '%-14s %6.2f s\n' total $$total; \
 	exit $$failed
 
-# The bench must fail on a design that never opens its ports and on one that loses an engine in a replay
+# The bench must fail on a design that never opens its ports, on one that loses an engine in a replay, and
+# on a sort array whose merge compare misreads the stored access type at ranks 0, 19 and 37, where the merge
+# order run must report each of the three ranks
 BAD_DIR := $(TB_BUILD)/bad
+BAD_MERGE_SED := tests/cases/bench/merge_compare_weak.sed
 
-bench-bad: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tests/cases/bench/fbs_closed.sv tests/cases/bench/fbs_lost_engine.sv
+bench-bad: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tests/cases/bench/fbs_closed.sv tests/cases/bench/fbs_lost_engine.sv $(BAD_MERGE_SED)
 	@mkdir -p $(BAD_DIR)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BAD_DIR)/closed $(TB_FILES) $(filter %/fbs_pkg.sv,$(SIM_RTL)) tests/cases/bench/fbs_closed.sv \
 		> $(BAD_DIR)/closed-build.log 2>&1
 	sed 's/^module fbs\b/module fbs_original/' $(filter %/fbs.sv,$(SIM_RTL)) > $(BAD_DIR)/fbs_original.sv
 	verilator $(VERILATOR_FLAGS) -Mdir $(BAD_DIR)/lost $(TB_FILES) $(filter-out %/fbs.sv,$(SIM_RTL)) $(TB_CELLS) \
 		$(BAD_DIR)/fbs_original.sv tests/cases/bench/fbs_lost_engine.sv > $(BAD_DIR)/lost-build.log 2>&1
+	sed -f $(BAD_MERGE_SED) $(filter %/fbs_sd.sv,$(SIM_RTL)) > $(BAD_DIR)/fbs_sd.sv
+	! cmp -s $(filter %/fbs_sd.sv,$(SIM_RTL)) $(BAD_DIR)/fbs_sd.sv
+	verilator $(VERILATOR_FLAGS) -Mdir $(BAD_DIR)/merge $(TB_FILES) $(filter-out %/fbs_sd.sv,$(SIM_RTL)) $(TB_CELLS) \
+		$(BAD_DIR)/fbs_sd.sv > $(BAD_DIR)/merge-build.log 2>&1
 	@$(BAD_DIR)/closed/Vfbs_tb +test=latency +period_ns=$(PERIOD_NS) > $(BAD_DIR)/closed.log 2>&1 || true
 	@$(BAD_DIR)/lost/Vfbs_tb +test=random +seed=1 +period_ns=$(PERIOD_NS) > $(BAD_DIR)/lost.log 2>&1 || true
-	@grep -m3 'BENCH ERROR' $(BAD_DIR)/closed.log $(BAD_DIR)/lost.log || true
+	@$(BAD_DIR)/merge/Vfbs_tb +test=merge_order +period_ns=$(PERIOD_NS) > $(BAD_DIR)/merge.log 2>&1 || true
+	@grep -m3 'BENCH ERROR' $(BAD_DIR)/closed.log $(BAD_DIR)/lost.log $(BAD_DIR)/merge.log || true
 	@grep -v '^- ' $(BAD_DIR)/closed.log | tail -1 | grep -q '^BENCH FAIL'
 	@grep -v '^- ' $(BAD_DIR)/lost.log | tail -1 | grep -q '^BENCH FAIL'
-	@echo "bench fails on both bad designs, as it must"
+	@grep -v '^- ' $(BAD_DIR)/merge.log | tail -1 | grep -q '^BENCH FAIL'
+	@for rank in 0 19 37; do \
+		grep -q "^BENCH ERROR.*merge order, [0-9]* pages, rank $$rank, " $(BAD_DIR)/merge.log \
+			|| { echo "bench-bad: the merge order run reports no error at rank $$rank"; exit 1; }; \
+	done
+	@echo "bench fails on the three bad designs, as it must, and the merge order run at ranks 0, 19 and 37"
