@@ -58,10 +58,24 @@ passes at depths 24, 32 and 40.
    * - ``test=reset_apb``
      - The register map, an access held through a register reset, an access in the first
        cycle after the release, the core keeping its copy, a transfer cut short (R6, S5)
+   * - ``test=merge_order``
+     - The merge rule of the interface document (Normal operation, Batches) at every entry
+       rank that a merge can reach: each batch loads p distinct pages, then a second fault on
+       each of the top pages, so that each merge finds its page at a known rank of the array.
+       Sixteen rotations give every rank from 0 to ``BATCH_DEPTH`` - 2 all sixteen ordered
+       pairs of access types (624 cases at depth 40, counted by the run), and sixteen more
+       batches merge each page back to back. Every descriptor's engine mask, access type and
+       writable bit is checked against the rule, not against the RTL. Rank ``BATCH_DEPTH`` - 1
+       is never merged into: a batch closes at its ``BATCH_DEPTH``-th fault, so at most
+       ``BATCH_DEPTH`` - 1 entries are loaded when a fault merges.
 
-All eleven runs take about 2 s together in Verilator. ``make bench`` runs them, ``make sim``
-runs one in the four-state simulator, and ``make bench-bad`` shows the bench failing on a design
-that never opens its ports and on one that drops an engine from some replays.
+All twelve runs take about 2 s together in Verilator (1.75 s in the run of ``make bench`` at
+the commit that added ``test=merge_order``). ``make bench`` runs them, ``make sim`` runs one in
+the four-state simulator, and ``make bench-bad`` shows the bench failing on a design that never
+opens its ports, on one that drops an engine from some replays, and on a sort array whose
+merge compare reads bit 1 of the stored access type as 0 at ranks 0, 19 and 37
+(``tests/cases/bench/merge_compare_weak.sed``), where ``test=merge_order`` must report an
+error at each of the three ranks.
 
 Protocol models
 ---------------
@@ -109,17 +123,20 @@ focused random runs give port traces equal to the unmutated RTL. We read it as a
 input can show, because a run is never valid in the cycle after the mutated term acts, but no
 proof was completed, so it stays listed here.
 
-The survivor over all modules, in runs ``signoff-05`` and ``signoff-06`` of both revisions,
-holds bit 1 of an entry's stored access type at 0 in the sort array's merge compare
-(``load_access > entry_access[i]``). It shows only when a read or prefetch fault merges into
-an entry that already holds a write or atomic fault of the same page, which then loses its
-write. The base bench never sends that order within one batch, and no test for it had been
-added when these runs were made. The ECO bench's ``upgrade_merge`` part, added after release
-1.0, sends it, and that change written into the RTL's compare fails ``test=upgrade`` in the
-simulator with six errors of that part. The sign-off's own mutant 21 still survives the new
-bench in a mutants run of the ECO revision (``--only`` up to mutants, after the part was
-added), so the sign-off's mutation does not act on the compare as that edit does. We have not
-found where it acts, and it stays listed. The base bench is frozen and has no such run.
+The survivor over all modules in runs ``signoff-05`` and ``signoff-06`` of both revisions held
+bit 1 of an entry's stored access type at 0 in the sort array's merge compare
+(``load_access > entry_access[i]``). The sign-off reads ``entry_access`` as a memory with one
+read port for each generated compare, and the mutation acts on one read port: in the mutated
+model of both revisions the changed bit is the read of entry 37 (``entry_access[6'h25]``), and
+the model of run ``mutants-01`` shows the same port. It shows only when a read or prefetch
+fault merges into a write or atomic entry at rank 37, or a write into an atomic entry there,
+which needs 38 distinct pages loaded before the merge. ``test=split`` merges into every entry up
+to 38 but always a write into a read entry, which the mutation does not change, and the ECO
+bench's first merge part (added after release 1.0) merged every pair of access types on 16
+pages, so at ranks 0 to 15 only. ``test=merge_order`` reaches every rank with every pair and
+catches the mutant in both revisions: mutant 19 of ``fbs`` by ``test=merge_order`` and mutant 21
+of ``fbs_eco`` by ``test=upgrade`` (its merge order part), in run ``mutants-01``, which then
+catches 30 of 30 mutants over all modules in each revision (``runs/mutants-01.rst``).
 
 Write-upgrade revision
 ----------------------
@@ -132,8 +149,9 @@ exactly the page whose upgrade came back, and each upgrade descriptor must name 
 page of its run, under the run's tag and on the run's port, with the fields that the interface
 fixes. The base bench's invariants hold in every run: every fault is replayed exactly once, no
 page is in two unreplayed migrations and no tag serves two runs. The sign-off allows twelve
-runs, so the directed parts run one after another in ``test=upgrade``, and each can also run
-alone by name.
+runs, so the ECO's sign-off configuration lists the base bench's runs but ``test=merge_order``,
+and ``test=upgrade``, in which the directed parts run one after another, the base's merge order
+run last on a fresh core. Each part can also run alone by name.
 
 .. list-table::
    :header-rows: 1
@@ -170,10 +188,10 @@ alone by name.
        write offered through the reset, stale map-dones dropped, and a write before the enable
    * - ``upgrade_random``
      - Writes and reads over 32 pages with backpressure, about 500 upgrades a seed
-   * - ``upgrade_merge``
-     - Every ordered pair of access types on one page within one batch, adjacent and apart,
-       each descriptor's access and writable bit checked exactly; added after release 1.0
-       for the sort array's surviving mutant
+   * - ``merge_order``
+     - The base bench's ``test=merge_order``, after a core reset. It takes the place of the
+       ECO bench's own merge part of release 1.0, which merged every pair of access types on
+       16 pages only
 
 ``make eco-bench`` runs the twelve runs on the ECO RTL, and ``make eco-bench-bad`` shows the
 bench failing on the base RTL and on seven bad ECO RTLs in ``tests/cases/eco/``: a tag freed at
@@ -182,7 +200,7 @@ an upgrade on the round-robin port, every hold queueing an upgrade, the upgrade 
 walk's end, and a cut run put ahead of an upgrade due at the same edge.
 
 ``make eco-trace-compare`` runs every base bench run on the base RTL and on the ECO RTL, both
-with the base bench, and compares the port traces. Six runs are equal in every cycle. The five
+with the base bench, and compares the port traces. Seven runs are equal in every cycle. The five
 runs in which a write or atomic fault meets a read-only page in flight differ first where the
 ECO holds that page, and ``eco/trace_differ.txt`` lists each with its first differing line,
 cycle and cause. The comparison fails if any other run differs or a listed run differs
