@@ -17,6 +17,7 @@ include model/model.mk
 include eco/eco.mk
 include tools/eco.mk
 include tools/handoff.mk
+include proofs/proofs.mk
 
 # Sign-off
 lock:
@@ -26,8 +27,8 @@ lock:
 # off as fbs_eco, and the own checks of both run. Every step runs, and any failing fails the target.
 signoff: final views eco
 	status=0; \
-	$(MAKE) check-scan check-floorplan check-reset-x || status=1; \
-	$(MAKE) eco-checks eco-equivalence eco-loop-slack || status=1; \
+	$(MAKE) check-scan check-floorplan check-reset-x prove-open-run || status=1; \
+	$(MAKE) eco-checks eco-equivalence eco-loop-slack eco-prove-open-run || status=1; \
 	signoff run signoff/fbs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	signoff run signoff/fbs_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco || status=1; \
 	exit $$status
@@ -37,8 +38,8 @@ signoff: final views eco
 # revision's steps run beside the base's in a second lane, since neither waits for the other. Every step
 # runs, and the last line counts them.
 CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad \
-            bench-bad trace-compare trace-compare-bad
-CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare
+            bench-bad trace-compare trace-compare-bad prove-open-run prove-open-run-bad
+CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-prove-open-run
 
 ci:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/ci-eco.count

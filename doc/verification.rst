@@ -45,7 +45,9 @@ passes at depths 24, 32 and 40.
        timeout written in mid-batch, timeout bounds, full batches (R2, R9)
    * - ``test=limits_table``
      - Every tag in use, the freed tag reused, five pages of one set, an open run across a
-       send-back
+       send-back; batches that end without an allocation, with no run open or in the cycle
+       after a run's end, while every credit is used up, each queued descriptor checked in
+       order
    * - ``test=limits_queue``
      - Queue and fault buffer full, zero credits then the enable, the enable while enabled,
        credit saturation, credit pulses meeting issues, long replay backpressure, a full tag
@@ -111,17 +113,42 @@ Own checks
    * - ``ir``
      - The flow's static IR drop with the sign-off's feed points; fails on feed points off
        their straps (``tests/cases/ir/``)
+   * - ``prove-open-run``, ``eco-prove-open-run``
+     - Sequential equivalence of the top against the scheduler's open-run mutant
+       (``tests/cases/mutants/open_run_end.patch``), in the base and the ECO RTL: the scheduler
+       and the in-flight table as RTL, the other blocks and the macros cut, every compared port
+       equal in every cycle from the zero state, and the induction step of the invariant from
+       any equal state. ``prove-open-run-bad`` fails it on ``batch_end`` held at 1 and on an
+       enqueue that reads ``run_ending`` alone (``tests/cases/mutants/``)
 
 Sign-off figures
 ----------------
 
 Run ``signoff-02`` measured 100% of lines and branches, and caught 29 of 30 mutants over all
-modules and 19 of 20 in control logic. The one control survivor holds the scheduler's open-run
-end at 1 in ``open | (run_valid & !run_ending)``. A directed case in ``test=limits_table``
-sends back the batch's last entries in three ways and checks the exact descriptors, and
-focused random runs give port traces equal to the unmutated RTL. We read it as a change that no
-input can show, because a run is never valid in the cycle after the mutated term acts, but no
-proof was completed, so it stays listed here.
+modules and 19 of 20 in control logic; run ``signoff-07`` caught 30 of 30 and 19 of 20 in both
+revisions. The one control survivor holds the scheduler's open-run end at 1 in
+``open | (run_valid & !run_ending)``, in the next state of ``run_ending`` only. It changes
+``run_ending`` only in a cycle after ``batch_end`` rises with no new run (``open`` low) and no run
+that goes on (``run_valid & !run_ending`` low): a batch whose last entry allocates nothing, with
+no run open because the batch before cut its run at its own end, or in the cycle after a run's
+end, when two batch ends come from the retry buffer on consecutive cycles. In that cycle
+``run_valid`` is 0 in both designs, and every reader of ``run_ending`` masks it with
+``run_valid``: the enqueue, the next states of ``run_valid`` and ``run_ending``, the in-flight
+table's extend term, and ``entry_last``, which the descriptor queue writes only with
+``entry_valid``. A cut at an aligned block or at a change of the writable bit opens the next run
+in the same cycle, so it never reaches that state. ``make prove-open-run`` proves it: the miter
+of the top against the mutant, with the scheduler and the in-flight table as RTL and the other
+blocks and the macros cut (their outputs shared inputs, their inputs compared), has no frame in
+which a compared port differs from the zero state with every input and the core reset free, and
+the invariant above (all flops equal, ``run_ending`` while ``run_valid`` and ``entry_last`` while
+``entry_valid``) holds across one step from any pair of states that meet it. The same proof
+passes on the ECO RTL (``make eco-prove-open-run``). A copy of the bench that printed the
+scheduler's state showed ``test=limits_table`` reaching it in three cycles, one in its earlier
+retry-buffer part and two in the directed cases at its end, and the run passing on the original
+and the mutant RTL with equal port traces. The sign-off still counts the mutant as a survivor,
+since its own equivalence attempt for it does not end within its time limit. An earlier form of
+the proof script, with no block cut, ended equivalent in 675 s, but its bad input reached no
+verdict in 1,800 s, so that form is not kept as a check.
 
 The survivor over all modules in runs ``signoff-05`` and ``signoff-06`` of both revisions held
 bit 1 of an entry's stored access type at 0 in the sort array's merge compare
