@@ -26,3 +26,7 @@ handoff,handoff-1.0,d17ef4f,0.128,0.000,0.0094,,,,,make handoff in the release c
 ci,ci-1.0,d17ef4f,,,,,,,,.ci/run in a fresh clone: ci: 14 passed 0 failed in 19 min 56 s
 signoff,mutants-01,9c38c5b,,,,,,,,signoff --only lock design bench coverage mutants of both revisions with test=merge_order: sort array mutant caught; 30 of 30 and 19 of 20 in both
 signoff,signoff-07,42bbe8f,0.137,0.000,0.0099,0,0,5804.6,34049,make signoff --record of both revisions with the merge order run: SIGNOFF PASS at fbs and fbs_eco; record equal to release 1.0; mutants 30 of 30 and 19 of 20 in both
+signoff,proofs-01,061a506,,,,,,,,make prove-open-run and eco-prove-open-run: open-run mutant unobservable in both revisions (19 s / 21 s); prove-open-run-bad counterexamples on both bad patches
+signoff,signoff-08,8d5ab9e,0.137,0.000,0.0099,0,0,5804.6,34049,release 1.0.1: make signoff --release from a clean checkout: SIGNOFF PASS at fbs and fbs_eco; records equal signoff-05 and signoff-07; own checks and proofs pass
+handoff,handoff-1.0.1,8d5ab9e,,,,,,,,make handoff in the release checkout: both revisions' views and reports; LEFs same outline and pins
+ci,ci-1.0.1,8d5ab9e,,,,,,,,.ci/run in a fresh clone: ci: 17 passed 0 failed in 21 min 3 s
