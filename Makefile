@@ -18,6 +18,7 @@ include eco/eco.mk
 include tools/eco.mk
 include tools/handoff.mk
 include proofs/proofs.mk
+include scripts/power.mk
 
 # Sign-off
 lock:

@@ -564,3 +564,99 @@ floorplan keeps free for the ECO (Floorplan, Room for the ECO). Each new flop is
 buffer of the core tree within reach, so the tree is not rebuilt, and joins the nearest scan
 chain by location. Macros, the power grid on M8 and M9, the clock tree, pins and outline stay
 as the base routed them.
+
+Power
+-----
+
+Release 1.0.1 draws 81.06 mW in ``fbs`` and 81.10 mW in ``fbs_eco`` at TT on the workload run
+(``power-01``). The next release must draw at most 65.0 mW at TT on the same run in both
+revisions. The SRAMs take most of it, and their clock pins the larger part of theirs:
+
+.. list-table:: Power at TT on the workload run, release 1.0.1 (``power-01``)
+   :header-rows: 1
+
+   * - Group
+     - ``fbs`` (mW)
+     - ``fbs_eco`` (mW)
+   * - SRAM clock pins, 17 pins
+     - 36.58
+     - 36.58
+   * - SRAM fixed, 3.0 mW per macro
+     - 33.00
+     - 33.00
+   * - SRAM leakage
+     - 1.42
+     - 1.42
+   * - SRAM single-bit pins and read data nets
+     - 0.14
+     - 0.14
+   * - Clock tree
+     - 2.55
+     - 2.56
+   * - Flops
+     - 6.01
+     - 6.03
+   * - Logic
+     - 1.30
+     - 1.31
+   * - Standard-cell leakage
+     - 0.06
+     - 0.06
+   * - Total
+     - 81.06
+     - 81.10
+
+The SRAM figures are estimates, because the SRAM models are typical only. Their Liberty views
+put 1.345 pJ on every edge of a clock pin, whether the port is enabled or not, so each of the
+17 clock pins draws 2.15 mW at 800 MHz while its port is idle most of the time.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin gets a clock gate of its own, enabled by its port's enable, so that the pin
+sees edges only in cycles in which the port reads or writes. A single-port RAM's ``clk`` is
+gated by ``ce_in``, a register file's ``rclk`` by ``ren_in`` and its ``wclk`` by ``wen_in``. A
+pin's saving is its power times the fraction of the run in which its enable is low. The duties
+are the same in both revisions:
+
+.. list-table:: Expected saving by SRAM port on the workload run (``power-01``)
+   :header-rows: 1
+
+   * - Ports
+     - Enable high
+     - Saving (mW)
+   * - Fault buffer banks, 4 ports
+     - 19.8%
+     - 6.91
+   * - Descriptor queue halves, read and write, 4 ports
+     - 14.7%
+     - 7.35
+   * - Tracker, 1 port
+     - 29.3%
+     - 1.52
+   * - Table ways, read, 4 ports
+     - 65.8%
+     - 2.95
+   * - Table ways, write, 4 ports
+     - 40.9%, 12.3%, 0.9%, 0.8%
+     - 7.43
+   * - All 17 ports
+     -
+     - 26.15
+
+The gate's own clock pin and the tree up to it keep drawing power. By the Liberty of
+``ICGx1_ASAP7_75t_L`` at TT, whose 46 fF output limit covers a macro's 25 fF clock pin, the gate
+takes at most 1.8 fJ a cycle, enabled or not, at a 40 ps clock slew, and its 2.3 fF clock pin
+adds 0.9 uW of switching to the tree. That is at most 2.3 uW a gate and 0.04 mW for all 17
+(``power-01``). The eleven tree buffers that drive the SRAM clock pins today draw 0.22 mW and
+go on driving the gates. They then see a 2.3 fF pin in place of a 25 fF one, which saves a
+little more than the table counts. We therefore expect 54.95 mW in ``fbs`` and 54.99 mW in
+``fbs_eco``, about 10 mW below the target.
+
+The nets into the macros' address and data buses toggle 0.01 to 0.23 times a cycle a bit, and
+their drivers draw 0.06 mW of switching in all, other loads on those nets included. The macro
+Liberty also puts 0.013 pJ on every edge of those pins, 0.46 mW over the run, which the
+sign-off's power leaves out. Holding the buses still in idle cycles would save part of that
+0.5 mW at most, which is not worth the added logic.
+
+Register groups are judged for clock gates in the register-group table of ``power-01``.

@@ -30,3 +30,4 @@ signoff,proofs-01,061a506,,,,,,,,make prove-open-run and eco-prove-open-run: ope
 signoff,signoff-08,8d5ab9e,0.137,0.000,0.0099,0,0,5804.6,34049,release 1.0.1: make signoff --release from a clean checkout: SIGNOFF PASS at fbs and fbs_eco; records equal signoff-05 and signoff-07; own checks and proofs pass
 handoff,handoff-1.0.1,8d5ab9e,,,,,,,,make handoff in the release checkout: both revisions' views and reports; LEFs same outline and pins
 ci,ci-1.0.1,8d5ab9e,,,,,,,,.ci/run in a fresh clone: ci: 17 passed 0 failed in 21 min 3 s
+power,power-01,42bbe8f,,,,,,,,power breakdown of signoff-07 (figures of signoff-08) at TT on test=workload: fbs 81.06 mW and fbs_eco 81.10 mW; SRAM clock pins 36.58 mW and fixed 33.00 mW; gating each SRAM clock pin by its enable saves an estimated 26.15 mW
