@@ -1,7 +1,7 @@
 diff -ruN a/rtl/fbs.sv b/rtl/fbs.sv
---- a/rtl/fbs.sv	2026-12-20 21:20:35.825830659 +0000
-+++ b/rtl/fbs.sv	2026-12-20 21:26:43.081971816 +0000
-@@ -150,6 +150,9 @@
+--- a/rtl/fbs.sv
++++ b/rtl/fbs.sv
+@@ -151,6 +151,9 @@
    logic [ENGINES-1:0] replay_engines;
    logic release_valid;
    logic [7:0] release_tag;
@@ -11,7 +11,7 @@ diff -ruN a/rtl/fbs.sv b/rtl/fbs.sv
    logic run_valid;
    logic run_ending;
    logic [7:0] run_asid;
-@@ -194,6 +197,9 @@
+@@ -196,6 +199,9 @@
      .replay_engines(replay_engines),
      .release_valid(release_valid),
      .release_tag(release_tag),
@@ -21,7 +21,7 @@ diff -ruN a/rtl/fbs.sv b/rtl/fbs.sv
      .run_valid(run_valid),
      .run_ending(run_ending),
      .run_asid(run_asid),
-@@ -242,6 +248,8 @@
+@@ -245,6 +251,8 @@
      .lookup_batch(lookup_batch),
      .release_valid(release_valid),
      .release_tag(release_tag),
@@ -30,7 +30,7 @@ diff -ruN a/rtl/fbs.sv b/rtl/fbs.sv
      .run_valid(run_valid),
      .run_ending(run_ending),
      .run_asid(run_asid),
-@@ -299,6 +307,7 @@
+@@ -302,6 +310,7 @@
      .clear_tag(clear_tag),
      .clear_last(clear_last),
      .clear_accept(clear_accept),
@@ -39,8 +39,8 @@ diff -ruN a/rtl/fbs.sv b/rtl/fbs.sv
      .replay_asid(replay_asid),
      .replay_vpn(replay_vpn),
 diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
---- a/rtl/fbs_ms.sv	2026-12-20 21:20:35.826375631 +0000
-+++ b/rtl/fbs_ms.sv	2026-12-20 21:39:18.430757930 +0000
+--- a/rtl/fbs_ms.sv
++++ b/rtl/fbs_ms.sv
 @@ -3,7 +3,9 @@
  // The table's allocations extend the open run or open a new one with a free tag, which a search over the
  // free map keeps ready ahead of the decision, and a run's descriptor enters the queue when the run is cut.
@@ -52,7 +52,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
  module fbs_ms
    import fbs_pkg::*;
  (
-@@ -22,6 +24,8 @@
+@@ -23,6 +25,8 @@
    input  logic [13:0] lookup_batch,
    input  logic release_valid,
    input  logic [7:0] release_tag,
@@ -61,7 +61,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
  
    // Open run and tag pool
    output logic run_valid,
-@@ -106,6 +110,15 @@
+@@ -107,6 +111,15 @@
    logic [1:0] run_access;
    logic [13:0] run_batch;
  
@@ -77,7 +77,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    assign open = allocate & !allocate_extend;
    assign enqueue = run_valid & (run_ending | open);
  
-@@ -175,6 +188,8 @@
+@@ -176,6 +189,8 @@
    logic [5:0] entry_pages;
    logic entry_writable;
    logic entry_last;
@@ -86,7 +86,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    logic [ENGINES-1:0] entry_engines;
    logic [1:0] entry_access;
    logic [13:0] entry_batch;
-@@ -185,7 +200,7 @@
+@@ -186,7 +201,7 @@
        entry_valid <= 1'b0;
        sequence_count <= '0;
      end else begin
@@ -95,7 +95,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
        if (entry_valid) begin
          sequence_count <= sequence_count + 32'd1;
        end
-@@ -193,20 +208,36 @@
+@@ -194,20 +209,36 @@
    end
  
    // The entry copies the run in every cycle, so that the late enqueue decision loads entry_valid alone.
@@ -140,7 +140,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    logic [6:0] write_row;
    logic [6:0] read_row;
    logic [7:0] unfetched;
-@@ -216,7 +247,10 @@
+@@ -217,7 +248,10 @@
    logic [125:0] hold;
    logic [63:0] queue_low;
    logic [63:0] queue_high;
@@ -152,7 +152,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    logic [125:0] queue_head;
    logic head_valid;
    logic [125:0] head;
-@@ -229,8 +263,8 @@
+@@ -231,8 +265,8 @@
      .read_data(queue_low),
      .write_enable(entry_valid),
      .write_address(write_row),
@@ -163,7 +163,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    );
  
    fbs_regfile_128x64 u_dq_hi (
-@@ -246,8 +280,10 @@
+@@ -249,8 +283,10 @@
    // Only rows written at an earlier edge count as unfetched, so a fetch never reads the row being written.
    // head_valid is its own flop, equal to hold_valid or fetched, to keep the head select's load off issue.
    assign queue_head = {queue_high, queue_low[63], queue_low[60:0]};
@@ -175,7 +175,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    assign fetch = (unfetched != 8'd0) & (!head_valid | issue);
  
    always_ff @(posedge clk) begin
-@@ -279,11 +315,13 @@
+@@ -282,11 +318,13 @@
    always_ff @(posedge clk) begin
      if (fetched & !issue) begin
        hold <= queue_head;
@@ -190,7 +190,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    logic [7:0] reserved;
    logic [7:0] reserved_if_open;
    logic [7:0] reserved_if_not;
-@@ -295,7 +333,7 @@
+@@ -298,7 +336,7 @@
      if (reset) begin
        reserved <= '0;
      end else begin
@@ -199,7 +199,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
      end
    end
  
-@@ -311,6 +349,36 @@
+@@ -314,6 +352,36 @@
    logic spare_ready;
    logic [7:0] spare_tag;
  
@@ -236,7 +236,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    assign found = lowest_one_hot(free_map);
    assign found_tag = index_of(found);
    assign refill = (|free_map) & !(tag_ready & spare_ready);
-@@ -322,7 +390,7 @@
+@@ -325,7 +393,7 @@
        tag_candidate <= '0;
        spare_ready <= 1'b0;
      end else begin
@@ -245,7 +245,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
        if (open) begin
          tag_ready <= spare_ready | refill;
          tag_candidate <= spare_ready ? spare_tag : found_tag;
-@@ -357,19 +425,22 @@
+@@ -360,19 +428,22 @@
      end
    end
  
@@ -272,7 +272,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    assign descriptor_issued = issue;
  
    always_ff @(posedge clk) begin
-@@ -442,15 +513,14 @@
+@@ -445,16 +516,15 @@
    end
  
    // Tracker
@@ -285,6 +285,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
  
    fbs_ram_256x64 u_trk (
      .clk(clk),
+     .scan_en(scan_en),
 -    .enable(track_read | issue),
 -    .write(issue),
 +    .enable(track_read | (issue & !head_upgrade)),
@@ -293,8 +294,8 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
      .write_data({12'd0, issue_port, head[57:52], head[15:8], head[51:16]}),
      .read_data(track_word)
 diff -ruN a/rtl/fbs_pkg.sv b/rtl/fbs_pkg.sv
---- a/rtl/fbs_pkg.sv	2026-12-20 21:20:35.826447216 +0000
-+++ b/rtl/fbs_pkg.sv	2026-12-20 21:20:40.532247914 +0000
+--- a/rtl/fbs_pkg.sv
++++ b/rtl/fbs_pkg.sv
 @@ -20,9 +20,12 @@
    // Table entry states
    localparam logic [1:0] STATE_FREE = 2'd0;
@@ -309,8 +310,8 @@ diff -ruN a/rtl/fbs_pkg.sv b/rtl/fbs_pkg.sv
    // Table entry, one 64-bit word of a way
    typedef struct packed {
 diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
---- a/rtl/fbs_pt.sv	2026-12-20 21:20:35.826510033 +0000
-+++ b/rtl/fbs_pt.sv	2026-12-20 21:26:43.081512625 +0000
+--- a/rtl/fbs_pt.sv
++++ b/rtl/fbs_pt.sv
 @@ -6,7 +6,8 @@
  // buffer. T2 decides from these flags and the youngest pending update, and the update is written to the way
  // from the pending-update register one cycle later. A clear in T2 takes in the sorted entries of its page in
@@ -321,7 +322,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
  module fbs_pt
    import fbs_pkg::*;
  (
-@@ -37,6 +38,9 @@
+@@ -38,6 +39,9 @@
    output logic [ENGINES-1:0] replay_engines,
    output logic release_valid,
    output logic [7:0] release_tag,
@@ -331,7 +332,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
  
    // Scheduler state
    input  logic run_valid,
-@@ -263,6 +267,7 @@
+@@ -268,6 +272,7 @@
    logic [WAYS-1:0] t2_view_free;
    logic [WAYS-1:0] t2_p2_cover;
    logic t2_hit_writable;
@@ -339,7 +340,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    logic [ENGINES-1:0] t2_hit_engines;
    logic [7:0] t2_hit_tag;
    logic t2_hit_tag_match;
-@@ -344,9 +349,11 @@
+@@ -349,9 +354,11 @@
    logic [WAYS-1:0] t1_view_free;
    logic [WAYS-1:0] t1_tag_match;
    logic [WAYS-1:0] set_writable;
@@ -351,7 +352,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    logic [ENGINES-1:0] t1_hit_engines;
    logic [7:0] t1_hit_tag;
  
-@@ -359,6 +366,7 @@
+@@ -364,6 +371,7 @@
  
    always_comb begin
      t1_hit_writable = 1'b0;
@@ -359,7 +360,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
      t1_hit_engines = '0;
      t1_hit_tag = '0;
      for (int w = 0; w < WAYS; w++) begin
-@@ -368,6 +376,7 @@
+@@ -373,6 +381,7 @@
          t1_same_page_way[w] = t1_p2_same_page;
          t1_tag_match[w] = t1_p2_same_tag;
          set_writable[w] = p2_entry.writable;
@@ -367,7 +368,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
          set_engines[w] = p2_entry.engines;
          set_tag[w] = p2_entry.tag;
        end else begin
-@@ -375,6 +384,7 @@
+@@ -380,6 +389,7 @@
          t1_same_page_way[w] = way_entry[w].page_tag == t1_page_tag;
          t1_tag_match[w] = way_entry[w].tag == t1.tag;
          set_writable[w] = way_entry[w].writable;
@@ -375,7 +376,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
          set_engines[w] = way_entry[w].engines;
          set_tag[w] = way_entry[w].tag;
        end
-@@ -382,6 +392,7 @@
+@@ -387,6 +397,7 @@
        t1_match[w] = !t1_stale[w] & t1_live[w] & t1_same_page_way[w];
        t1_free[w] = !t1_stale[w] & !t1_live[w];
        t1_hit_writable = t1_hit_writable | (t1_match[w] & set_writable[w]);
@@ -383,7 +384,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
        t1_hit_engines = t1_hit_engines | ({ENGINES{t1_match[w]}} & set_engines[w]);
        t1_hit_tag = t1_hit_tag | ({8{t1_match[w]}} & set_tag[w]);
      end
-@@ -435,6 +446,7 @@
+@@ -440,6 +451,7 @@
    logic hit;
    logic any_free;
    logic hit_writable;
@@ -391,7 +392,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    logic [ENGINES-1:0] hit_engines;
    logic [7:0] hit_tag;
    logic hit_tag_match;
-@@ -472,6 +484,7 @@
+@@ -477,6 +489,7 @@
    assign allocate_way[3] = free[3] & !(|free[2:0]);
  
    assign hit_writable = (from_p1 & p1_entry.writable) | (from_p2 & p2_entry.writable) | (from_read & t2_hit_writable);
@@ -399,7 +400,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    assign hit_engines = ({ENGINES{from_p1}} & p1_entry.engines) | ({ENGINES{from_p2}} & p2_entry.engines)
                       | ({ENGINES{from_read}} & t2_hit_engines);
    assign hit_tag = ({8{from_p1}} & p1_entry.tag) | ({8{from_p2}} & p2_entry.tag) | ({8{from_read}} & t2_hit_tag);
-@@ -486,14 +499,18 @@
+@@ -491,14 +504,18 @@
    logic send_back;
    logic clear_hit;
    logic write;
@@ -420,7 +421,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    assign clear_hit = clear_decide & hit & hit_tag_match;
    assign write = attach | allocate | clear_hit;
    assign allocate_extend = extend;
-@@ -514,7 +531,17 @@
+@@ -519,7 +536,17 @@
    end
  
    // Next update
@@ -439,7 +440,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    assign write_entry.writable = hit ? hit_writable : t2_writable;
    assign write_entry.page_tag = t2_page_tag;
    assign write_entry.engines = t2.engines | hit_engines;
-@@ -527,44 +554,88 @@
+@@ -532,44 +559,88 @@
    assign way_write = {WAYS{init_busy}} | ({WAYS{p1_valid}} & p1_way);
    assign way_data = init_busy ? '0 : p1_entry;
  
@@ -546,7 +547,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    assign release_valid = clear_decide & t2.last;
    assign release_tag = t2.tag;
  
-@@ -667,6 +738,7 @@
+@@ -672,6 +743,7 @@
      t2_view_free <= t1_view_free;
      t2_p2_cover <= t1_stale;
      t2_hit_writable <= t1_hit_writable;
@@ -554,7 +555,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
      t2_hit_engines <= t1_hit_engines;
      t2_hit_tag <= t1_hit_tag;
      t2_hit_tag_match <= |(t1_match & t1_tag_match);
-@@ -675,7 +747,7 @@
+@@ -680,7 +752,7 @@
      t2_follows_run <= t1_follows_run;
      t2_aligned <= t1_aligned;
      t2_writable <= t1_writable;
@@ -564,8 +565,8 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
      t2_p1_tag_match <= p1_tag_match_next;
      t2_p2_same_page <= t1_p1_same_page;
 diff -ruN a/rtl/fbs_rp.sv b/rtl/fbs_rp.sv
---- a/rtl/fbs_rp.sv	2026-12-20 21:20:35.826773738 +0000
-+++ b/rtl/fbs_rp.sv	2026-12-20 21:21:35.938091367 +0000
+--- a/rtl/fbs_rp.sv
++++ b/rtl/fbs_rp.sv
 @@ -40,6 +40,7 @@
    output logic [7:0] clear_tag,
    output logic clear_last,

@@ -19,25 +19,42 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # half of the platform's figure for clock wires.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins
-# The tree builder gives macros a branch of their own, which clocks them well ahead of the registers that
-# they talk to. We take their clock pins off the net for the tree, and afterwards give each macro a buffer of
-# its own beside its clock pin, fed from the net that feeds the nearest register leaf. A macro's clock pins
-# load about 25 fF each, so the buffer is a strong one, and the macro is clocked inside the spread of its
-# registers' arrivals.
+# SRAM clock gates
+# Each SRAM clock pin has a clock gate of its own, enabled by its port. The tree builder would give the gates
+# and macros a branch of their own, which clocks them well ahead of the registers that they talk to. We take
+# the gates' clock pins off the net for the tree and place each gate beside the clock pin that it drives.
+# Afterwards the gates of a macro get a buffer of their own beside them, fed from the net that feeds the
+# nearest register leaf, so the macro is clocked inside the spread of its registers' arrivals. A macro's clock
+# pin loads 25 fF, so the gate is an x2, and the buffer drives only gate pins, so it is an x4.
 set block [ord::get_db_block]
-set sram_clocks {}
+set units [$block getDbUnitsPerMicron]
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        dict lappend sram_clocks $inst [list $iterm [$net getName]]
-        $iterm disconnect
+        set gate ""
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver getIoType] eq "OUTPUT"} { set gate [$driver getInst] }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "clock: [$inst getName] [[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        if {[[$gate_clock getNet] getName] ne "core_clk"} {
+            error "clock: [$gate getName] is clocked by [[$gate_clock getNet] getName]"
+        }
+        set pin [$iterm getBBox]
+        $gate swapMaster $gate_master
+        $gate setLocation [expr {[$pin xMin] + $side * round(2.0 * $units)}] [$pin yMin]
+        $gate setPlacementStatus PLACED
+        $gate_clock disconnect
+        dict lappend sram_gates $inst $gate
     }
 }
-puts "clock: [dict size $sram_clocks] SRAMs taken off the tree"
+puts "clock: [llength [concat {*}[dict values $sram_gates]]] SRAM clock gates of [dict size $sram_gates] SRAMs taken off the tree"
 
 # Trees
 # Both trees are built of LVT buffers. Skew is bounded, so that the port registers stay within the window of
@@ -81,16 +98,14 @@ proc net_driver_location {net} {
 }
 
 set leaves [register_leaves core_clk]
-set units [$block getDbUnitsPerMicron]
-dict for {macro pins} $sram_clocks {
-    lassign [lindex $pins 0] first_pin original
-    if {$original ne "core_clk"} { error "clock: [$macro getName] was clocked by $original" }
-    set pin [$first_pin getBBox]
+dict for {macro gates} $sram_gates {
+    set first_gate [lindex $gates 0]
+    lassign [$first_gate getLocation] gate_x gate_y
     set best ""
     foreach net $leaves {
         lassign [net_driver_location $net] x y
         if {$x eq ""} continue
-        set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
@@ -101,16 +116,16 @@ dict for {macro pins} $sram_clocks {
     set feed [[$leaf_buffer findITerm A] getNet]
 
     set name "clkbuf_sram_[string map {. _} [$macro getName]]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
     set side [expr {[$macro getOrient] eq "R0" ? -1 : 1}]
-    $buffer setLocation [expr {[$pin xMin] + $side * round(2.0 * $units)}] [$pin yMin]
+    $buffer setLocation [expr {$gate_x + $side * round(3.0 * $units)}] $gate_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
     set sram_net [odb::dbNet_create $block "${name}_net"]
     $sram_net setSigType CLOCK
     [$buffer findITerm Y] connect $sram_net
-    foreach entry $pins { [lindex $entry 0] connect $sram_net }
-    puts [format "clock: %s fed beside its clock pin from %s, %.1f um away" [$macro getName] [$feed getName] \
+    foreach gate $gates { [$gate findITerm CLK] connect $sram_net }
+    puts [format "clock: %s gates fed from %s, %.1f um away" [$macro getName] [$feed getName] \
         [expr {$best_distance / double($units)}]]
 }
 global_connect

@@ -81,6 +81,7 @@ module fbs
   fbs_fi u_fi (
     .clk(core_clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .ports_open(ports_open),
     .fi_valid(fi_valid),
     .fi_data(fi_data),
@@ -94,6 +95,7 @@ module fbs
   fbs_fb u_fb (
     .clk(core_clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .fault_valid(fault_valid),
     .fault_data(fault_data),
     .fault_ready(fault_ready),
@@ -173,6 +175,7 @@ module fbs
   fbs_pt u_pt (
     .clk(core_clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .drain_valid(drain_valid),
     .drain_asid(drain_asid),
     .drain_vpn(drain_vpn),
@@ -231,6 +234,7 @@ module fbs
   fbs_ms u_ms (
     .clk(core_clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .allocate(allocate),
     .allocate_extend(allocate_extend),
     .batch_end(batch_end),

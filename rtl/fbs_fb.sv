@@ -7,6 +7,7 @@
 module fbs_fb (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        fault_valid,
   input  logic [63:0] fault_data,
@@ -99,6 +100,7 @@ module fbs_fb (
   // Banks
   fbs_ram_256x64 u_bank0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (bank_enable),
     .write     (bank_write),
     .address   (bank_address),
@@ -108,6 +110,7 @@ module fbs_fb (
 
   fbs_ram_256x64 u_bank1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (bank_enable),
     .write     (bank_write),
     .address   (bank_address),
@@ -117,6 +120,7 @@ module fbs_fb (
 
   fbs_ram_256x64 u_bank2 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (bank_enable),
     .write     (bank_write),
     .address   (bank_address),
@@ -126,6 +130,7 @@ module fbs_fb (
 
   fbs_ram_256x64 u_bank3 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (bank_enable),
     .write     (bank_write),
     .address   (bank_address),
@@ -136,17 +141,39 @@ module fbs_fb (
   // Write side
   assign move_write_line = line_start && head_line_next == write_line_number;
 
-  always_ff @(posedge clk) begin
-    if (fault_in) begin
-      write_line[write_position[1:0]] <= fault_data;
+  // Each slot of the line is clocked only in the cycle that it takes a fault
+  for (genvar k = 0; k < 4; k++) begin : g_write_slot
+    logic slot_clk;
+    logic [63:0] slot;
+
+    fbs_clock_gate u_clock_gate (
+      .clk      (clk),
+      .enable   (fault_in && write_position[1:0] == 2'(k)),
+      .scan_en  (scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot <= fault_data;
     end
+
+    assign write_line[k] = slot;
   end
 
   // Read side
-  always_ff @(posedge clk) begin
+  logic read_line_clk;
+
+  fbs_clock_gate u_read_line_clock_gate (
+    .clk      (clk),
+    .enable   (move_write_line || bank_data_valid),
+    .scan_en  (scan_en),
+    .gated_clk(read_line_clk)
+  );
+
+  always_ff @(posedge read_line_clk) begin
     if (move_write_line) begin
       read_line <= write_line;
-    end else if (bank_data_valid) begin
+    end else begin
       read_line <= bank_read_data;
     end
   end

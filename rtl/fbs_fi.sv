@@ -8,6 +8,7 @@ module fbs_fi
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   input  logic                  ports_open,
 
   input  logic [STREAMS-1:0]    fi_valid,
@@ -95,10 +96,23 @@ module fbs_fi
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (accept[i]) begin
-        entry[i][write_pointer[i]] <= fi_data[64*i +: 64];
+    // Each entry is clocked only in the cycle that it takes a fault
+    for (genvar k = 0; k < 2; k++) begin : g_entry
+      logic entry_clk;
+      logic [63:0] data;
+
+      fbs_clock_gate u_clock_gate (
+        .clk      (clk),
+        .enable   (accept[i] && write_pointer[i] == 1'(k)),
+        .scan_en  (scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        data <= fi_data[64*i +: 64];
       end
+
+      assign entry[i][k] = data;
     end
   end
 

@@ -9,6 +9,7 @@ module fbs_ms
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   // Table decisions
   input  logic allocate,
@@ -224,6 +225,7 @@ module fbs_ms
 
   fbs_regfile_128x64 u_dq_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(fetch),
     .read_address(read_row),
     .read_data(queue_low),
@@ -235,6 +237,7 @@ module fbs_ms
 
   fbs_regfile_128x64 u_dq_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(fetch),
     .read_address(read_row),
     .read_data(queue_high),
@@ -409,16 +412,33 @@ module fbs_ms
     if (reset) begin
       issue_valid <= '0;
       count_descriptor <= 1'b0;
-      ce_desc <= '0;
     end else begin
       issue_valid <= {PORTS{issue}} & select;
       count_descriptor <= issue;
-      for (int p = 0; p < PORTS; p++) begin
-        if (issue & select[p]) begin
-          ce_desc[128*p +: 128] <= {head[125:61], issue_port, head[60:0]};
-        end
+    end
+  end
+
+  // Each port's descriptor register is clocked only when it loads or clears
+  for (genvar p = 0; p < PORTS; p++) begin : g_descriptor
+    logic descriptor_clk;
+    logic [127:0] descriptor;
+
+    fbs_clock_gate u_clock_gate (
+      .clk      (clk),
+      .enable   (reset || (issue && select[p])),
+      .scan_en  (scan_en),
+      .gated_clk(descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      if (reset) begin
+        descriptor <= '0;
+      end else begin
+        descriptor <= {head[125:61], issue_port, head[60:0]};
       end
     end
+
+    assign ce_desc[128*p +: 128] = descriptor;
   end
 
   assign ce_valid = issue_valid & {PORTS{!reset}};
@@ -449,6 +469,7 @@ module fbs_ms
 
   fbs_ram_256x64 u_trk (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(track_read | issue),
     .write(issue),
     .address(track_read ? track_tag : head[7:0]),

@@ -12,6 +12,7 @@ module fbs_pt
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   // Sort array
   input  logic drain_valid,
@@ -202,6 +203,7 @@ module fbs_pt
 
   fbs_regfile_128x64 u_way0 (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(t0_valid),
     .read_address(t0_set),
     .read_data(way_read[0]),
@@ -212,6 +214,7 @@ module fbs_pt
 
   fbs_regfile_128x64 u_way1 (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(t0_valid),
     .read_address(t0_set),
     .read_data(way_read[1]),
@@ -222,6 +225,7 @@ module fbs_pt
 
   fbs_regfile_128x64 u_way2 (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(t0_valid),
     .read_address(t0_set),
     .read_data(way_read[2]),
@@ -232,6 +236,7 @@ module fbs_pt
 
   fbs_regfile_128x64 u_way3 (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(t0_valid),
     .read_address(t0_set),
     .read_data(way_read[3]),
