@@ -36,10 +36,19 @@ puts "eco: [dict size $base] base cells, fill aside"
 remove_fillers
 source $::env(ECO_NETLIST_HOOK)
 
+# The update can give a new cell the name of a removed one. Such a cell is counted as removed and added, and
+# leaves the base record, so that it is placed like any new cell.
 set added {}
 set removed {}
 foreach inst [$block getInsts] {
-    if {![dict exists $base [$inst getName]]} { lappend added $inst }
+    set name [$inst getName]
+    if {![dict exists $base $name]} {
+        lappend added $inst
+    } elseif {[dict get $base $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        lappend added $inst
+        lappend removed $name
+        dict unset base $name
+    }
 }
 dict for {name record} $base {
     if {[$block findInst $name] eq "NULL"} { lappend removed $name }
@@ -219,6 +228,17 @@ set_dont_touch [get_cells $held_cells]
 set_dont_touch [get_nets $held_nets]
 puts "eco: repair may change [dict size $touched] nets"
 
+# Setup repair legalizes what it sizes and moves neighbours aside, held cells too, so base cells stay locked
+# through every repair of this stage.
+set repair_locked {}
+foreach name $held_cells {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+        lappend repair_locked [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 repair_design
 repair_timing -setup -setup_margin 20
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -325,6 +345,8 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement
 
+foreach entry $repair_locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
+
 # Frozen cells
 set moved 0
 set resized 0
@@ -333,7 +355,10 @@ dict for {name record} $base {
     if {$inst eq "NULL"} continue
     lassign $record master x y orient
     if {[[$inst getMaster] getName] ne $master} { incr resized }
-    if {[lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y || [$inst getOrient] ne $orient} { incr moved }
+    if {[lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y || [$inst getOrient] ne $orient} {
+        puts "eco: base cell $name moved from $x $y $orient to [$inst getLocation] [$inst getOrient]"
+        incr moved
+    }
 }
 set added_now 0
 foreach inst [$block getInsts] {

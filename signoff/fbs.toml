@@ -102,3 +102,8 @@ max = 179.28
 [[goal]]
 figure = "die_height_um"
 max = 149.04
+
+# Power at TT on the workload run, 20% below release 1.0.1
+[[goal]]
+figure = "power_mw"
+max = 65.0

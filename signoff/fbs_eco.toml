@@ -24,10 +24,10 @@ except = [
     "u_ms.pass_held$_SDFF_PP0_", "u_ms.track_read_late$_SDFF_PP0_", "u_ms.walk_port[0]$_DFFE_PP_",
     "u_ms.walk_port[1]$_DFFE_PP_", "u_pt.t2_hit_state[0]$_DFF_P_", "u_pt.t2_hit_state[1]$_DFF_P_",
     "u_pt.upgrade_cleared$_SDFFE_PP0P_",
-    "_34603_", "_34608_", "_34785_", "_35828_", "_44298_", "_47663_", "_58375_", "_58376_", "_58377_",
-    "_58378_", "_58379_", "_58380_", "_58382_", "_58383_", "_58384_", "_58750_", "_58753_", "_58754_",
-    "_59132_", "_59176_", "_59177_", "_60119_", "_60120_", "_60187_", "hold6254", "rebuffer1839",
-    "u_ms.u_dq_lo.u_mem_3764", "u_ms.u_dq_lo.u_mem_3766", "u_pt.p1_entry[63]$_DFF_P__3779"
+    "_32832_", "_32856_", "_32857_", "_33038_", "_33039_", "_41900_", "_42885_", "_43685_", "_44111_",
+    "_45712_", "_54837_", "_54838_", "_54839_", "_54840_", "_54841_", "_54842_", "_54843_", "_54844_",
+    "_54845_", "_54846_", "_55589_", "_55632_", "_55633_", "hold7192", "u_ms.u_dq_lo.u_mem_3379",
+    "u_ms.u_dq_lo.u_mem_3380", "u_ms.u_dq_lo.u_mem_3382", "u_pt.p1_entry[63]$_DFF_P__3383"
 ]
 reason = "the ECO's new flops hang on existing leaves, and the dead gates of the changed cones are removed"
 
@@ -131,3 +131,8 @@ max = 179.28
 [[goal]]
 figure = "die_height_um"
 max = 149.04
+
+# Power at TT on the workload run, 20% below release 1.0.1
+[[goal]]
+figure = "power_mw"
+max = 65.0
