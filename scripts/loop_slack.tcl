@@ -37,7 +37,8 @@ if {$stage eq "eco"} {
 # The decision starts at the registers of T2, the pending updates and the retry buffer, that is every register
 # of the table but the T1 lookup and the initialization counter, and at the scheduler's open run and tag pool.
 # It ends at the same registers, the way write pins, the scheduler and the replay FIFO. Paths into the T1
-# lookup, the way read pins and the walk are the T0 stage.
+# lookup, the way read pins and the walk are the T0 stage. Each way's write clock gate takes its enable from the
+# decision and its read clock gate from T0, a latch setup ahead of the macro pins.
 proc registers_of {patterns {except {}}} {
     set cells {}
     foreach cell [all_registers -cells] {
@@ -64,8 +65,11 @@ set ways [get_cells {u_pt.u_way*.u_mem}]
 set way_write_pins [get_pins {u_pt.u_way*.u_mem/wen_in u_pt.u_way*.u_mem/waddr_in* u_pt.u_way*.u_mem/wdata_in*}]
 set way_read_pins [get_pins {u_pt.u_way*.u_mem/ren_in u_pt.u_way*.u_mem/raddr_in*}]
 set way_data [get_pins {u_pt.u_way*.u_mem/rdata_out*}]
-if {![llength $decision] || ![llength $scheduler_state] || [llength $ways] != 4 || ![llength $way_write_pins]} {
-    error "loop: the loop's registers or the way pins are missing from the placed design"
+set way_write_gates [get_pins {u_pt.u_way*.u_write_clock_gate.u_icg/ENA}]
+set way_read_gates [get_pins {u_pt.u_way*.u_read_clock_gate.u_icg/ENA}]
+if {![llength $decision] || ![llength $scheduler_state] || [llength $ways] != 4 || ![llength $way_write_pins]
+    || [llength $way_write_gates] != 4 || [llength $way_read_gates] != 4} {
+    error "loop: the loop's registers, the way pins or the way clock gates are missing from the design"
 }
 
 # One line per path: slack, levels, buffers among them, start and end
@@ -121,6 +125,8 @@ lappend worst [report_group to_replay 5 -from $decision -to [registers_of u_rp.*
 lappend worst [report_group set_compare 5 -from $way_data -to [get_cells u_pt.*]]
 lappend worst [report_group t1_stage 5 -from [registers_of u_pt.* u_pt.init_*] -to [registers_of u_pt.t2*]]
 lappend worst [report_group t0_stage 5 -to [concat $way_read_pins [registers_of u_pt.t1*]]]
+lappend worst [report_group write_gate 5 -from $loop_starts -to $way_write_gates]
+lappend worst [report_group read_gate 5 -to $way_read_gates]
 lappend worst [report_group clear_accept 5 -from $decision -to [registers_of {u_rp.walk* u_rp.reserved*}]]
 lappend worst [report_group u_pt_any 5 -to [get_cells u_pt.*]]
 
