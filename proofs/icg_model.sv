@@ -2,9 +2,8 @@
 //
 // This is a plain model written for the proofs, not the kit's model. The enable, or the scan enable,
 // is caught by a latch that is open while the clock is low, and the gated clock is the clock ANDed
-// with the latch. The only clock gate is in the sort array, which the open-run proof cuts, so there
-// the front end reads this model only to parse the sort array, and a check of the proof fails if an
-// instance of it remains.
+// with the latch. The open-run proof keeps the cell as a black box and takes only its ports from here.
+// It reads each gate as a clock enable, which is exact for the behaviour written below.
 module ICGx1_ASAP7_75t_L (
   input  logic ENA,
   input  logic SE,

@@ -10,7 +10,19 @@ inputs that both copies share, and its inputs become outputs that the miter comp
 together with the top's outputs. A cut block whose inputs are equal in both copies in every cycle gives
 equal outputs, since it is the same block from the same state, so the proof holds for the whole top.
 Both kept blocks run on core_clk alone, which a check confirms, so one AIGER frame is one core clock
-cycle, and checks confirm that no instance of another module, such as the clock gate, remains.
+cycle, and checks confirm that no instance of another module remains.
+
+The front end reads the kit's clock gate cell as a black box, and the script reads each gate as a clock
+enable. The gate's latch is open while the clock is low and catches ENA | SE, and its output is the
+clock ANDed with the latch, so the output rises exactly at the clock edges before which ENA | SE was 1
+in the low phase. A flop on that output therefore equals a flop on the gate's clock that loads only
+when ENA | SE is 1. The script makes that change in each copy's netlist (the flop moves to the gate's
+clock, a multiplexer holds its value while ENA | SE is 0, and the gate is removed), and scan_en stays a
+free input. A gate whose output reaches no load at all is removed as it is. These are the SRAM
+wrappers' gates, whose only load is a macro clock pin that the cut models ignore. That loses nothing,
+since the ENA of each is a compared port and its SE a shared input, which a check confirms, so both
+copies' macros see the same edges. A gate whose output reaches anything but the rising-edge clock of a
+flop stops the run.
 
 Both copies start with every flop at 0. Every input and the core reset are free in every frame, so
 every reset sequence is covered, and so is none.
@@ -31,6 +43,7 @@ port that differs, and the invariant does not hold. Any other ending fails with 
 """
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -45,6 +58,10 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 MACRO_MODULES = {"fakeram_256x64", "fakeregfile_128x64"}
 CUT_BLOCKS = {"fbs_fi": 1, "fbs_fb": 1, "fbs_sd": 1, "fbs_rp": 1, "fbs_cfg": 1, "fbs_reset_sync": 2}
 CUT_MACROS = {"proof_cut_ram_256x64": 1, "proof_cut_regfile_128x64": 6}
+
+# The kit's clock gate cell, and the flop cells that may sit on its output
+GATE_CELL = "ICGx1_ASAP7_75t_L"
+GATED_FLOPS = {"$dff", "$dffe", "$adff", "$adffe"}
 
 # The invariant of the induction step: every flop of one copy equals the same flop of the other, except
 # each flop named here, which equals the other copy's only while the guard flop named with it is 1. With the surviving mutant, run_ending may differ only while run_valid is 0, and entry_last
@@ -134,17 +151,195 @@ def prepare_sources(rtl_files, patch, out):
     return gold, gate
 
 
-def copy_script(files, name):
-    """Yosys commands that read one copy, cut it, check it and stash it under name."""
+def front_script(files, name, out):
+    """Yosys commands that read one copy with the clock gate cell and the cut blocks as black boxes."""
     counts = dict(CUT_MACROS)
     counts.update(CUT_BLOCKS)
     options = "--top fbs --allow-use-before-declare --ignore-assertions"
-    options += "".join(f" --blackboxed-module {module}" for module in sorted(counts))
+    options += "".join(f" --blackboxed-module {module}" for module in sorted(set(counts) | {GATE_CELL}))
     lines = [
         f"read_slang {' '.join(files)} {options}",
         "hierarchy -top fbs",
         "proc",
         "delete t:$scopeinfo",
+        f"write_rtlil {out}/{name}_front.il",
+        f"write_json {out}/{name}_front.json",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def rtlil_cells(lines, start, end):
+    """The cells of the module between two lines: name -> (first line with its attributes, cell line, end line)."""
+    cells = {}
+    number = start
+    while number < end:
+        match = re.match(r"  cell (\S+) (\S+)$", lines[number])
+        if match:
+            first = number
+            while first > start and lines[first - 1].startswith("  attribute "):
+                first -= 1
+            last = number + 1
+            while lines[last] != "  end":
+                last += 1
+            cells[match.group(2)] = (first, number, last)
+            number = last
+        number += 1
+    return cells
+
+
+def cell_connection(lines, block, port):
+    first, cell, last = block
+    for number in range(cell + 1, last):
+        match = re.match(r"    connect \\(\S+) (.+)$", lines[number])
+        if match and match.group(1) == port:
+            return number, match.group(2)
+    fail(f"cell {lines[cell].split()[2]} has no connection of {port}")
+
+
+def enable_gated_flops(out, name):
+    """Reads every clock gate of one copy as a clock enable and writes the copy's netlist without gates.
+    Returns the number of gates that clock flops, of flop bits that they clock and of gates removed
+    because they clock nothing."""
+    with open(f"{out}/{name}_front.json") as handle:
+        design = json.load(handle)
+    module = design["modules"].get("fbs")
+    if module is None:
+        fail(f"the {name} copy has no module fbs")
+    for other, body in design["modules"].items():
+        if other != "fbs" and any(cell["type"] == GATE_CELL for cell in body.get("cells", {}).values()):
+            fail(f"a clock gate remains in module {other} of the {name} copy")
+    cells = module["cells"]
+
+    # Readers of every net bit; module outputs count as readers
+    readers = {}
+    for cell_name, cell in cells.items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            if port not in directions:
+                fail(f"no direction for port {port} of cell {cell_name} ({cell['type']})")
+            if directions[port] != "output":
+                for index, bit in enumerate(bits):
+                    readers.setdefault(bit, []).append((cell_name, port, index))
+    for port_name, port in module["ports"].items():
+        if port["direction"] != "input":
+            for bit in port["bits"]:
+                readers.setdefault(bit, []).append((None, port_name, 0))
+
+    # Nets joined by buffers, the nets compared in every frame and the shared inputs
+    joined = {}
+
+    def find(bit):
+        while joined.get(bit, bit) != bit:
+            bit = joined[bit]
+        return bit
+
+    for cell in cells.values():
+        if cell["type"] == "$buf":
+            for a, y in zip(cell["connections"]["A"], cell["connections"]["Y"]):
+                joined[find(y)] = find(a)
+    compared, shared = set(), set()
+    for cell in cells.values():
+        if cell["type"] in CUT_BLOCKS or cell["type"] in CUT_MACROS:
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"][port] == "input":
+                    compared.update(find(bit) for bit in bits)
+    for port in module["ports"].values():
+        (shared if port["direction"] == "input" else compared).update(find(bit) for bit in port["bits"])
+
+    # The flops on each gate's output, through buffers
+    gates = {}
+    for cell_name, cell in cells.items():
+        if cell["type"] != GATE_CELL:
+            continue
+        connections = cell["connections"]
+        if sorted(connections) != ["CLK", "ENA", "GCLK", "SE"] or any(len(bits) != 1 for bits in connections.values()):
+            fail(f"clock gate {cell_name} does not connect one bit to each of CLK, ENA, GCLK and SE")
+        pending, flops = list(connections["GCLK"]), []
+        if not isinstance(pending[0], int):
+            fail(f"the output of clock gate {cell_name} is tied to a constant")
+        while pending:
+            bit = pending.pop()
+            for reader, port, index in readers.get(bit, []):
+                kind = cells[reader]["type"] if reader else "output port"
+                if kind == "$buf" and port == "A":
+                    pending.append(cells[reader]["connections"]["Y"][index])
+                elif kind in GATED_FLOPS and port == "CLK" and int(cells[reader]["parameters"]["CLK_POLARITY"], 2) == 1:
+                    flops.append(reader)
+                else:
+                    fail(f"the output of clock gate {cell_name} reaches {kind} {reader or port} at {port}, "
+                         "which is not the rising-edge clock of a flop")
+        # A gate that clocks nothing must still give both copies the same edges
+        if not flops and (find(connections["ENA"][0]) not in compared or find(connections["SE"][0]) not in shared):
+            fail(f"clock gate {cell_name} clocks nothing, but its ENA is not compared or its SE is not a shared input")
+        gates[cell_name] = flops
+
+    def rtlil_name(cell_name):
+        return cell_name if cells[cell_name]["hide_name"] else "\\" + cell_name
+
+    lines = read_lines(f"{out}/{name}_front.il")
+    try:
+        top = lines.index("module \\fbs")
+        bottom = lines.index("end", top)
+    except ValueError:
+        fail(f"no module fbs in {out}/{name}_front.il")
+    blocks = rtlil_cells(lines, top + 1, bottom)
+    if any("$proof$" in line for line in lines):
+        fail(f"{out}/{name}_front.il already names a net $proof$")
+    wires, added, removed = [], [], set()
+    flop_bits = 0
+    flop_count = 0
+    for number, (gate, flops) in enumerate(sorted(gates.items())):
+        block = blocks[rtlil_name(gate)]
+        removed.update(range(block[0], block[2] + 1))
+        if not flops:
+            continue
+        clock = cell_connection(lines, block, "CLK")[1]
+        enable = f"$proof$enable${number}"
+        wires.append(f"  wire {enable}")
+        added += [
+            f"  cell $or $proof$or${number}",
+            "    parameter \\A_SIGNED 0", "    parameter \\A_WIDTH 1",
+            "    parameter \\B_SIGNED 0", "    parameter \\B_WIDTH 1", "    parameter \\Y_WIDTH 1",
+            f"    connect \\A {cell_connection(lines, block, 'ENA')[1]}",
+            f"    connect \\B {cell_connection(lines, block, 'SE')[1]}",
+            f"    connect \\Y {enable}",
+            "  end",
+        ]
+        # Each flop takes the gate's clock, and its data input holds the flop's value while the enable is 0
+        for flop in flops:
+            flop_block = blocks[rtlil_name(flop)]
+            width = int(cells[flop]["parameters"]["WIDTH"], 2)
+            flop_bits += width
+            flop_count += 1
+            load = f"$proof$load${flop_count}"
+            wires.append(f"  wire width {width} {load}")
+            clock_line, _ = cell_connection(lines, flop_block, "CLK")
+            data_line, data = cell_connection(lines, flop_block, "D")
+            lines[clock_line] = f"    connect \\CLK {clock}"
+            lines[data_line] = f"    connect \\D {load}"
+            added += [
+                f"  cell $mux $proof$hold${flop_count}",
+                f"    parameter \\WIDTH {width}",
+                f"    connect \\A {cell_connection(lines, flop_block, 'Q')[1]}",
+                f"    connect \\B {data}",
+                f"    connect \\S {enable}",
+                f"    connect \\Y {load}",
+                "  end",
+            ]
+    kept = [line for number, line in enumerate(lines[:bottom]) if number not in removed]
+    with open(f"{out}/{name}.il", "w") as handle:
+        handle.write("\n".join(kept[:top + 1] + wires + kept[top + 1:] + added + lines[bottom:]) + "\n")
+    used = sum(1 for flops in gates.values() if flops)
+    return used, flop_bits, len(gates) - used
+
+
+def copy_script(path, name):
+    """Yosys commands that read one copy without clock gates, cut it, check it and stash it under name."""
+    counts = dict(CUT_MACROS)
+    counts.update(CUT_BLOCKS)
+    lines = [
+        f"read_rtlil {path}",
+        "hierarchy -top fbs",
     ]
     for module, count in sorted(counts.items()):
         lines.append(f"select -assert-count {count} t:{module}")
@@ -165,8 +360,8 @@ def copy_script(files, name):
     return lines
 
 
-def yosys_script(gold, gate, out):
-    lines = copy_script(gold, "gold") + copy_script(gate, "gate")
+def yosys_script(out):
+    lines = copy_script(f"{out}/gold.il", "gold") + copy_script(f"{out}/gate.il", "gate")
     lines += [
         "design -copy-from gold -as gold gold",
         "design -copy-from gate -as gate gate",
@@ -485,10 +680,26 @@ def main():
         fail("empty RTL list")
     gold, gate = prepare_sources(rtl_files, args.patch, out)
 
+    # Front end of each copy, then its clock gates as clock enables
+    seconds = 0.0
+    enabled = {}
+    for name, files in (("gold", gold), ("gate", gate)):
+        script = os.path.join(out, f"{name}_front.ys")
+        with open(script, "w") as handle:
+            handle.write(front_script(files, name, out))
+        seconds += run(["yosys", "-q", "-l", f"{out}/{name}_front.log", script], f"{out}/{name}_front.out",
+                       args.timeout, f"Yosys on the {name} copy's front end")
+        enabled[name] = enable_gated_flops(out, name)
+    for name in ("gold", "gate"):
+        used, bits, unused = enabled[name]
+        if name == "gold" or enabled["gate"] != enabled["gold"]:
+            note(f"{name} clock gates: {used} read as clock enables of {bits} flop bits, "
+                 f"{unused} that clock nothing removed")
+
     script = os.path.join(out, "miter.ys")
     with open(script, "w") as handle:
-        handle.write(yosys_script(gold, gate, out))
-    seconds = run(["yosys", "-q", "-l", f"{out}/yosys.log", script], f"{out}/yosys.out", args.timeout, "Yosys")
+        handle.write(yosys_script(out))
+    seconds += run(["yosys", "-q", "-l", f"{out}/yosys.log", script], f"{out}/yosys.out", args.timeout, "Yosys")
     for path in ("proof.aig", "proof.map", "trace.aag", "trace.map"):
         if not os.path.isfile(f"{out}/{path}") or os.path.getsize(f"{out}/{path}") == 0:
             fail(f"Yosys wrote no {out}/{path}")
