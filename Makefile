@@ -19,6 +19,7 @@ include tools/eco.mk
 include tools/handoff.mk
 include proofs/proofs.mk
 include scripts/power.mk
+include scripts/clock.mk
 
 # Sign-off
 lock:
@@ -28,8 +29,9 @@ lock:
 # off as fbs_eco, and the own checks of both run. Every step runs, and any failing fails the target.
 signoff: final views eco
 	status=0; \
-	$(MAKE) check-scan check-floorplan check-reset-x prove-open-run || status=1; \
-	$(MAKE) eco-checks eco-equivalence eco-loop-slack eco-prove-open-run || status=1; \
+	$(MAKE) check-scan check-floorplan check-reset-x prove-open-run loop-slack-routed release-compare || status=1; \
+	for corner in SS TT FF; do $(MAKE) clock-arrivals CORNER=$$corner || status=1; done; \
+	$(MAKE) eco-checks eco-equivalence eco-loop-slack eco-prove-open-run eco-except eco-release-compare || status=1; \
 	signoff run signoff/fbs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	signoff run signoff/fbs_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco || status=1; \
 	exit $$status
@@ -39,8 +41,9 @@ signoff: final views eco
 # revision's steps run beside the base's in a second lane, since neither waits for the other. Every step
 # runs, and the last line counts them.
 CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad \
-            bench-bad trace-compare trace-compare-bad prove-open-run prove-open-run-bad
-CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-prove-open-run
+            bench-bad trace-compare trace-compare-bad prove-open-run prove-open-run-bad release-compare release-compare-bad \
+            power-breakdown-bad
+CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-prove-open-run eco-release-compare
 
 ci:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/ci-eco.count

@@ -121,6 +121,41 @@ Own checks
        any equal state. ``prove-open-run-bad`` fails it on ``batch_end`` held at 1 and on an
        enqueue that reads ``run_ending`` alone (``tests/cases/mutants/``)
 
+Release 1.1 RTL against release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the RTL for power only. The SRAM clock pins and several register groups are
+clocked through ``fbs_clock_gate`` by their own enables, and no port may see the difference. Each
+revision's bench therefore runs on the RTL of release 1.0.1 and on the current RTL, and the port
+traces must be equal in every cycle, as for the table loop above. The release's RTL is kept in
+``rtl/release_1_0_1/`` and its ECO patch in ``eco/release_1_0_1_rtl.patch``, both generated from
+commit 8d5ab9e by ``make release-reference``. No design.json names them, so the bench and the
+synthesis never read them. ``make release-reference-check`` rebuilds them from the commit and
+fails if they differ. It needs the repository's history, so the comparisons don't run it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Target
+     - Compares
+     - Run ``release-compare-01``
+   * - ``release-compare``
+     - The base bench's twelve runs on the release's RTL and on the current RTL
+     - 12 runs, 157,152 core cycles equal
+   * - ``eco-release-compare``
+     - The ECO bench's twelve runs on the release's RTL with its ECO patch and on the current
+       ECO RTL, with no run allowed to differ
+     - 12 runs, 192,704 core cycles equal
+   * - ``release-compare-bad``
+     - The base comparison on a register file whose read port is clocked by the write enable
+       (``tests/cases/release/``), which must fail with a differing trace line
+     - It fails, and a trace line differs in all 12 runs
+
+The bench fails that register file as well, so the bad case shows the comparison failing but
+not a slip that only the comparison finds. The loop comparison ``trace-compare`` now takes the
+first loop's files into the release's RTL, so it spans the loop restructuring and release 1.1.
+
 Sign-off figures
 ----------------
 
