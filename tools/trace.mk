@@ -4,8 +4,12 @@
 # once in Verilator, every bench run of design.json runs in both with +trace, and their TRACE and APB lines
 # must be equal line for line. A run that fails, prints no TRACE line or differs fails the comparison.
 TRACE_DIR := $(BUILD)/trace
-TRACE_FIRST_RTL := $(foreach file,$(SIM_RTL),$(or $(wildcard rtl/loop_first/$(notdir $(file))),$(file)))
-TRACE_BAD_RTL := $(foreach file,$(SIM_RTL),$(or $(wildcard tests/cases/trace/$(notdir $(file))),$(file)))
+# The first loop's files replace their modules in release 1.0.1's RTL (rtl/release_1_0_1/, below), which has the
+# same ports as the first loop, so the comparison also spans the later RTL changes.
+RELEASE_RTL := rtl/release_1_0_1/fbs_pkg.sv $(filter-out %/fbs_pkg.sv,$(wildcard rtl/release_1_0_1/*.sv)) \
+	$(wildcard rtl/release_1_0_1/macros/*.sv)
+TRACE_FIRST_RTL := $(foreach file,$(RELEASE_RTL),$(or $(wildcard rtl/loop_first/$(notdir $(file))),$(file)))
+TRACE_BAD_RTL := $(foreach file,$(RELEASE_RTL),$(or $(wildcard tests/cases/trace/$(notdir $(file))),$(file)))
 TRACE_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
 .PHONY: trace-compare trace-compare-bad trace-events loop-slack loop-slack-routed
@@ -115,3 +119,85 @@ loop-slack-routed: $(FLOW_DIR)/6_final.def scripts/loop_slack.tcl
 	$(FLOW_ENV) LOOP_STAGE=final laypnr -exit scripts/loop_slack.tcl > $(FLOW_DIR)/loop_slack_routed.log 2>&1 \
 	    || (tail -20 $(FLOW_DIR)/loop_slack_routed.log; exit 1)
 	grep "^loop:" $(FLOW_DIR)/loop_slack_routed.log
+
+# Release 1.1 RTL against release 1.0.1's
+#
+# rtl/release_1_0_1/ and eco/release_1_0_1_rtl.patch hold the release's RTL and ECO RTL patch as committed in
+# 8d5ab9e, written by scripts/release_reference.sh. They are in no design.json, so neither the bench nor the
+# synthesis reads them. Each revision's bench runs on the release's RTL and on the current RTL, and every run
+# must pass in both with equal port traces.
+RELEASE_DIR := $(BUILD)/release
+RELEASE_BAD_RTL := $(foreach file,$(SIM_RTL),$(or $(wildcard tests/cases/release/$(notdir $(file))),$(file)))
+
+.PHONY: release-reference release-reference-check release-compare release-compare-bad eco-release-compare
+
+release-reference:
+	scripts/release_reference.sh
+
+release-reference-check:
+	@scripts/release_reference.sh --check
+
+# Base bench
+$(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/new/obj/Vfbs_tb $(RELEASE_DIR)/bad/obj/Vfbs_tb: TRACE_DIR := $(RELEASE_DIR)
+
+$(RELEASE_DIR)/reference/obj/Vfbs_tb: $(RELEASE_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
+	$(call trace_build,reference,$(RELEASE_RTL))
+
+$(RELEASE_DIR)/new/obj/Vfbs_tb: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
+	$(call trace_build,new,$(SIM_RTL))
+
+$(RELEASE_DIR)/bad/obj/Vfbs_tb: $(RELEASE_BAD_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
+	$(call trace_build,bad,$(RELEASE_BAD_RTL))
+
+release-compare: TRACE_DIR := $(RELEASE_DIR)
+release-compare: $(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/new/obj/Vfbs_tb
+	@$(call trace_compare,reference,new)
+
+# ECO bench, taken from the copy that make eco-source writes (build/eco/src, eco.mk's ECO_SRC, which is read
+# after this file). The release's ECO RTL is its patch applied to a copy of its RTL without the generated-copy
+# lines.
+RELEASE_ECO_DIR := $(RELEASE_DIR)/eco
+RELEASE_ECO_SRC := $(BUILD)/eco/src
+RELEASE_ECO_RTL := $(patsubst rtl/release_1_0_1/%,$(RELEASE_ECO_DIR)/src/rtl/%,$(RELEASE_RTL))
+RELEASE_ECO_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('eco/design.json'))['bench']['plusargs']))")
+
+$(RELEASE_ECO_DIR)/src/applied: $(RELEASE_RTL) eco/release_1_0_1_rtl.patch
+	rm -rf $(@D) && mkdir -p $(@D)
+	for file in $(RELEASE_RTL); do \
+	    copy=$(@D)/rtl/$${file#rtl/release_1_0_1/}; \
+	    mkdir -p $$(dirname $$copy) && tail -n +2 $$file > $$copy || exit 1; \
+	done
+	patch -d $(@D) -p1 --no-backup-if-mismatch --forward -s -i $(CURDIR)/eco/release_1_0_1_rtl.patch
+	touch $@
+
+$(RELEASE_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_ECO_DIR)/new/obj/Vfbs_tb: TRACE_DIR := $(RELEASE_ECO_DIR)
+$(RELEASE_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_ECO_DIR)/new/obj/Vfbs_tb: \
+	TB_FILES := $(patsubst $(TB_DIR)/%,$(RELEASE_ECO_SRC)/tb/%,$(TB_FILES))
+$(RELEASE_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_ECO_DIR)/new/obj/Vfbs_tb: \
+	VERILATOR_FLAGS := $(subst +incdir+$(TB_DIR),+incdir+$(RELEASE_ECO_SRC)/tb,$(VERILATOR_FLAGS))
+
+$(RELEASE_ECO_DIR)/reference/obj/Vfbs_tb: $(RELEASE_ECO_DIR)/src/applied $(RELEASE_ECO_SRC)/applied $(TB_CELLS) tools/trace.mk
+	$(call trace_build,reference,$(RELEASE_ECO_RTL))
+
+$(RELEASE_ECO_DIR)/new/obj/Vfbs_tb: $(RELEASE_ECO_SRC)/applied eco/design.json $(TB_CELLS) tools/trace.mk
+	$(call trace_build,new,$(ECO_BENCH_RTL))
+
+eco-release-compare: TRACE_DIR := $(RELEASE_ECO_DIR)
+eco-release-compare: TRACE_RUNS := $(RELEASE_ECO_RUNS)
+eco-release-compare: $(RELEASE_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_ECO_DIR)/new/obj/Vfbs_tb
+	@$(call trace_compare,reference,new)
+
+# The comparison must fail on the register file in tests/cases/release/, whose read port is clocked by the
+# write enable, with a trace line that differs in at least one run (a trace cut short is not enough). Run this
+# target and
+# release-compare one at a time, since both write the reference's run logs.
+release-compare-bad: TRACE_DIR := $(RELEASE_DIR)
+release-compare-bad: $(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/bad/obj/Vfbs_tb tests/cases/release/fbs_regfile_128x64.sv
+	@! { $(call trace_compare,reference,bad); }
+	@differ=0; \
+	for trace in $(RELEASE_DIR)/bad/run*.trace; do \
+	    cmp $(RELEASE_DIR)/reference/$$(basename $$trace) $$trace | grep -q ' differ: ' && differ=$$((differ + 1)); \
+	done; \
+	echo "release-compare-bad: a trace line differs in $$differ runs"; \
+	[ $$differ -gt 0 ]
+	@echo "release comparison fails on the altered register file, as it must"
