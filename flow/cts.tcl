@@ -23,12 +23,13 @@ set_wire_rc -clock -layer M5
 # Each SRAM clock pin has a clock gate of its own, enabled by its port. The tree builder would give the gates
 # and macros a branch of their own, which clocks them well ahead of the registers that they talk to. We take
 # the gates' clock pins off the net for the tree and place each gate beside the clock pin that it drives.
-# Afterwards the gates of a macro get a buffer of their own beside them, fed from the net that feeds the
-# nearest register leaf, so the macro is clocked inside the spread of its registers' arrivals. A macro's clock
-# pin loads 25 fF, so the gate is an x2, and the buffer drives only gate pins, so it is an x4.
+# Afterwards the gates of a macro get an x4 buffer beside them, fed from the net that feeds the nearest
+# register leaf, so that the macro is clocked close to its registers and the feed net takes no long spur.
+# A macro's clock pin and its wire load about 30 fF, which an ICGx8DC drives in about 33 ps at the slow
+# corner, against 85 ps for an x2.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
