@@ -25,8 +25,8 @@ except = [
     "u_ms.walk_port[1]$_DFFE_PP_", "u_pt.t2_hit_state[0]$_DFF_P_", "u_pt.t2_hit_state[1]$_DFF_P_",
     "u_pt.upgrade_cleared$_SDFFE_PP0P_",
     "_32832_", "_32856_", "_32857_", "_33038_", "_33039_", "_41900_", "_42885_", "_43685_", "_44111_",
-    "_45712_", "_54837_", "_54838_", "_54839_", "_54840_", "_54841_", "_54842_", "_54843_", "_54844_",
-    "_54845_", "_54846_", "_55589_", "_55632_", "_55633_", "hold7192", "u_ms.u_dq_lo.u_mem_3379",
+    "_44152_", "_45712_", "_54837_", "_54838_", "_54839_", "_54840_", "_54841_", "_54842_", "_54843_",
+    "_54844_", "_54845_", "_54846_", "_55589_", "_55632_", "_55633_", "u_ms.u_dq_lo.u_mem_3379",
     "u_ms.u_dq_lo.u_mem_3380", "u_ms.u_dq_lo.u_mem_3382", "u_pt.p1_entry[63]$_DFF_P__3383"
 ]
 reason = "the ECO's new flops hang on existing leaves, and the dead gates of the changed cones are removed"
