@@ -644,14 +644,13 @@ are the same in both revisions:
      -
      - 26.15
 
-The gate's own clock pin and the tree up to it keep drawing power. By the Liberty of
-``ICGx1_ASAP7_75t_L`` at TT, whose 46 fF output limit covers a macro's 25 fF clock pin, the gate
-takes at most 1.8 fJ a cycle, enabled or not, at a 40 ps clock slew, and its 2.3 fF clock pin
-adds 0.9 uW of switching to the tree. That is at most 2.3 uW a gate and 0.04 mW for all 17
-(``power-01``). The eleven tree buffers that drive the SRAM clock pins today draw 0.22 mW and
-go on driving the gates. They then see a 2.3 fF pin in place of a 25 fF one, which saves a
-little more than the table counts. We therefore expect 54.95 mW in ``fbs`` and 54.99 mW in
-``fbs_eco``, about 10 mW below the target.
+The gate's own clock pin and the tree up to it keep drawing power. Each gate is an
+``ICGx8DC`` placed beside the macro's clock pin, since an ``ICGx2`` takes about 85 ps at the slow
+corner to drive the pin's 25 fF and its wire, and the x8 about 33 ps (see the clocking
+document). The gates of a macro hang on a ``BUFx4`` beside them, which replaces the ``BUFx12f``
+that drove the macro's clock pins in release 1.0.1. By the kit's Liberty at TT, a gate costs a
+few microwatts, enabled or not, so the 17 gates take well under 0.1 mW of the saving. We
+therefore expected about 55 mW in both revisions, about 10 mW below the target.
 
 The nets into the macros' address and data buses toggle 0.01 to 0.23 times a cycle a bit, and
 their drivers draw 0.06 mW of switching in all, other loads on those nets included. The macro
@@ -659,4 +658,55 @@ Liberty also puts 0.013 pJ on every edge of those pins, 0.46 mW over the run, wh
 sign-off's power leaves out. Holding the buses still in idle cycles would save part of that
 0.5 mW at most, which is not worth the added logic.
 
-Register groups are judged for clock gates in the register-group table of ``power-01``.
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+After the SRAMs, the flops draw the most: 6.0 mW for 6,943 flops, about 1 uW each whatever their
+data do, since nearly all of it is the clock pin. Register groups that load together and hold
+for many cycles get a gate for each enable. The duties are those of the workload run
+(``power-03``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Enable
+     - Gates
+     - Flops
+     - Enable high
+     - Flop power before (mW)
+   * - Fault-ingress entries
+     - the stream accepts a fault into this entry
+     - 8
+     - 512
+     - 5.0%
+     - 0.506
+   * - Descriptor registers
+     - core reset, or an issue to this port
+     - 4
+     - 512
+     - 3.7%
+     - 0.504
+   * - Fault-buffer write line slots
+     - a fault is taken into this slot
+     - 4
+     - 256
+     - 10.0%
+     - 0.257
+   * - Fault-buffer read line
+     - the write line moves, or bank data returns
+     - 1
+     - 200
+     - 9.8%
+     - 0.199
+
+We expected about 1.3 mW from these flops and the leaves behind the gates. The other large groups
+do not pay. The tag bitmaps (``u_ms.free_map``, ``u_ms.issued``) have an enable for every bit,
+the sort array already has its gate, and the counters and pipeline registers load in most cycles
+or come in groups of a few dozen flops, whose gate and leaf would eat most of the saving.
+
+Results
+~~~~~~~
+
+The table gives the sign-off's figures at TT on the workload run, before and after, for both
+revisions. The README names the runs.
