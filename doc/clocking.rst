@@ -20,7 +20,7 @@ Trees
      - Built skew at SS
    * - ``core_clk``
      - ``core_clk``, west edge
-     - 6,664 scan flops, one clock gate, eleven SRAMs
+     - 6,664 scan flops, 18 register clock gates, 17 SRAM clock gates on eleven SRAMs
      - ``BUFx16f``
      - 222.2 to 235.8 ps
      - 13.5 ps
@@ -46,31 +46,94 @@ The clock wires are estimated as M5 wires, which have 19 ohm/um against the plat
 51 ohm/um, and they are routed on M4 to M7. The upper half of each tree's levels gets the
 router's non-default rule for clock nets (double spacing).
 
-Gated branch of the sort array
-------------------------------
+Clock gates
+-----------
 
-The sort array's flops sit behind one integrated clock gate (``u_sd.u_clock_gate.u_icg``, an
-``ICGx3``), whose test enable is ``scan_en``. The gate hangs near the top of the tree, and the
-tree builder reports that ``core_clk`` reaches it 148 ps before its last register. The builder
-balances the branch behind the gate against the free registers. So the gated registers have the
-same latency as the rest, and the gate's enable path has up to about 148 ps less time than a
-register-to-register path. Its setup check is timed like any other path and closes with the rest.
+Release 1.1 gates the clock wherever a group of registers or an SRAM port is idle for most of
+the workload (the plan's power section gives the reasons and the savings). Every gate is the
+kit's integrated clock gate behind ``fbs_clock_gate``, with ``scan_en`` on its test enable, so
+every gate is open in scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Instances
+     - Cell
+     - Drives
+   * - Sort array
+     - ``u_sd.u_clock_gate``
+     - as sized by repair
+     - 2,480 flops
+   * - Fault-ingress entries
+     - ``u_fi.g_stream[*].g_entry[*].u_clock_gate``, 8
+     - as sized by repair
+     - 64 flops each
+   * - Fault-buffer write slots and read line
+     - ``u_fb.g_write_slot[*].u_clock_gate``, 4, and ``u_fb.u_read_line_clock_gate``
+     - as sized by repair
+     - 64 flops each, and 200 flops
+   * - Descriptor registers
+     - ``u_ms.g_descriptor[*].u_clock_gate``, 4
+     - as sized by repair
+     - 128 flops each
+   * - SRAM clock pins
+     - ``*.u_clock_gate``, ``*.u_read_clock_gate``, ``*.u_write_clock_gate`` in the eleven SRAM
+       wrappers, 17
+     - ``ICGx8DC``
+     - one macro clock pin each
+
+The register gates stay on the tree. The tree builder hangs each one near the top of the tree
+and balances the branch behind it against the free registers, so the gated registers have the
+same latency as the rest, and each gate's enable has less time than a register-to-register
+path: at the slow corner the sort array's gate is clocked at 86.8 ps and the other register
+gates at about 138 to 176 ps, against 220.6 to 240.5 ps at the registers. Their setup checks
+are timed like any other path and close with the rest.
 
 SRAM clock pins
 ---------------
 
-The tree builder would put the eleven SRAMs on a branch of their own and clock them well ahead
-of the registers that write and read them. We therefore take the SRAMs' clock pins (``clk``, or
-``wclk`` and ``rclk``) off the clock net before the tree is built. Afterwards each SRAM gets a
-buffer of its own (``clkbuf_sram_*``, a ``BUFx12f``) placed beside its clock pin and fed from the
-net that feeds the nearest register leaf. The SRAMs' clock pins load about 25 fF each, so a
-leaf buffer that also carried them was seen to clock them 80 ps after their registers, with a
-slew of 160 ps (run ``cts-01``). With a buffer of their own they are clocked between 233 and
-264 ps at the slow corner, inside the span of the registers (235 to 270 ps), with slews of 25 to
-56 ps. These figures are the latest arrivals in a timing session of our own on the tree of run
-``route-04``, with placement wire estimates and without derates. Its wire estimates are not the
-tree builder's, so its register span is not the builder's 222.2 to 235.8 ps. Every SRAM input
-still needs 50 ps of hold, which the hold repair provides with delay cells.
+The tree builder would put the eleven SRAMs and their gates on a branch of their own and clock
+them well ahead of the registers that write and read them. We therefore take the SRAM gates'
+clock pins off the clock net before the tree is built, and place each gate beside the macro
+clock pin that it drives. Afterwards the gates of each SRAM get a buffer of their own
+(``clkbuf_sram_*``, a ``BUFx4``) beside them, fed from the net that feeds the nearest register
+leaf, so the gates are clocked inside the registers' span and the feed net takes no long spur.
+A macro clock pin and its wire load about 30 fF. An ``ICGx2`` drove that in about 85 ps at the
+slow corner, which left the SRAMs 76 ps after their registers (run ``power-03``), so the gates
+are ``ICGx8DC``, which take about 33 ps.
+
+``make clock-arrivals`` reports the rising-edge arrival at every sink kind on the routed design,
+late arrivals with the 5% derate. On the layout of ``signoff-09`` it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers of ``core_clk``
+     - SRAM gates' clock pins
+     - SRAM clock pins
+     - Registers of ``apb_clk``
+   * - SS
+     - 220.6 to 240.5 ps (mean 232.3)
+     - 217.7 to 235.8 ps
+     - 255.1 to 275.6 ps (mean 270.2)
+     - 93.7 to 97.2 ps
+   * - TT
+     - 164.8 to 181.2 ps (mean 172.4)
+     -
+     - 187.9 to 204.7 ps (mean 199.8)
+     - 69.0 to 72.4 ps
+   * - FF
+     - 132.5 to 148.6 ps (mean 139.4)
+     -
+     - 150.1 to 165.2 ps (mean 160.5)
+     - 54.9 to 58.5 ps
+
+So the SRAMs are clocked about 38 ps after the mean of the registers at the slow corner and 21 ps
+at the fast one. That helps setup into the SRAMs and costs hold: every SRAM input needs the
+macro's 50 ps of hold plus that skew, which the hold repair provides with delay cells. The
+release 1.0.1 tree clocked the SRAMs from a ``BUFx12f`` alone, inside the registers' span.
 
 Port registers
 --------------
@@ -113,6 +176,6 @@ hold slack, above the 5 ps in hand, and the repair there added no hold buffer.
 Scan shift
 ----------
 
-In the shift mode both clocks run at 10 ns through the same ports and the clock gate is open by
-its test enable, so every scan flop shifts on every edge. The shift simulation that checks the
+In the shift mode both clocks run at 10 ns through the same ports and every clock gate is open by
+its test enable, so every scan flop shifts on every edge and every SRAM port is clocked. The shift simulation that checks the
 chains is described with the floorplan's scan section.

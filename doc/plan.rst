@@ -708,5 +708,49 @@ or come in groups of a few dozen flops, whose gate and leaf would eat most of th
 Results
 ~~~~~~~
 
-The table gives the sign-off's figures at TT on the workload run, before and after, for both
-revisions. The README names the runs.
+The sign-off's figures at TT on the workload run, before (``power-01``) and after
+(``signoff-09``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - ``fbs`` before
+     - ``fbs`` after
+     - ``fbs_eco`` before
+     - ``fbs_eco`` after
+   * - SRAM clock pins
+     - 36.58
+     - 10.44
+     - 36.58
+     - 10.44
+   * - SRAM fixed, leakage and pins
+     - 34.56
+     - 34.49
+     - 34.56
+     - 34.49
+   * - Clock tree
+     - 2.55
+     - 2.14
+     - 2.56
+     - 2.14
+   * - Flops
+     - 6.01
+     - 4.69
+     - 6.03
+     - 4.71
+   * - Logic and standard-cell leakage
+     - 1.36
+     - 1.26
+     - 1.37
+     - 1.27
+   * - Total
+     - 81.06
+     - 53.02
+     - 81.10
+     - 53.06
+
+The SRAM clock pins saved what the duties predicted, and the register gates 1.3 mW in the flops
+and 0.4 mW in the tree. Both revisions are 12 mW under the target. Of the rest, 33 mW is the
+fixed figure of the eleven macros and 10.4 mW the SRAM ports' real accesses, 5.7 mW of it the
+table ways' reads in 66% of the cycles.

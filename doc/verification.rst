@@ -200,6 +200,30 @@ catches the mutant in both revisions: mutant 19 of ``fbs`` by ``test=merge_order
 of ``fbs_eco`` by ``test=upgrade`` (its merge order part), in run ``mutants-01``, which then
 catches 30 of 30 mutants over all modules in each revision (``runs/mutants-01.rst``).
 
+Release 1.1 measures 99.4% of lines (713 of 717) and 99.0% of branches (293 of 296) in run
+``signoff-09``. Every line and branch missed is an idle branch of the two SRAM models, which
+leave their output unknown after a cycle without a read: with each SRAM clock gated by its port's
+enable, the model's clocked block runs only in enabled cycles, so that branch can no longer be
+reached. The same run caught 29 of 30 mutants over all modules and 18 of 20 in control logic.
+Beside the open-run mutant above, two survive, and the bench, which is locked for this release,
+gained no test for them:
+
+- Mutant 3 (all) loads the descriptor queue's holding register ``hold`` from the queue head in
+  every cycle, not only after a fetch that does not issue at once (``fetched & !issue`` held at
+  1). With the queue's register files clocked only when they read, their read data stay at the
+  last row read, so the extra loads write ``hold`` with the value it already has, or write it
+  while ``hold_valid`` is 0, until the next load that the RTL makes itself. The mutant was not
+  drawn in earlier runs, so no run tells whether the ungated release would have shown it.
+- Mutant 106 (control) holds the tracker's enable ``track_read | issue`` at 1. It adds reads of
+  the tracker in idle cycles, which only clock the macro and change read data that no register
+  takes, so it costs power and nothing that the ports show.
+
+The ECO revision's run caught 29 of 30 and 18 of 20 as well. Its survivors are the same
+holding-register mutant (19, all), the open-run mutant (107, control) and ``hold_valid`` held at
+0 (101, control), which takes the queue head from the register files' read data in place of
+``hold``. For the same reason as mutant 3, the read data still hold the row that ``hold`` would
+hold, so the ports show nothing.
+
 Write-upgrade revision
 ----------------------
 

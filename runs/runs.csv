@@ -31,3 +31,8 @@ signoff,signoff-08,8d5ab9e,0.137,0.000,0.0099,0,0,5804.6,34049,release 1.0.1: ma
 handoff,handoff-1.0.1,8d5ab9e,,,,,,,,make handoff in the release checkout: both revisions' views and reports; LEFs same outline and pins
 ci,ci-1.0.1,8d5ab9e,,,,,,,,.ci/run in a fresh clone: ci: 17 passed 0 failed in 21 min 3 s
 power,power-01,42bbe8f,,,,,,,,power breakdown of signoff-07 (figures of signoff-08) at TT on test=workload: fbs 81.06 mW and fbs_eco 81.10 mW; SRAM clock pins 36.58 mW and fixed 33.00 mW; gating each SRAM clock pin by its enable saves an estimated 26.15 mW
+power,power-02,cdbe392,0.131,0.000,0.0045,0,0,,,SRAM clock pins gated by their ports' enables; signoff --only power slack clocks electrical: 54.66 mW; FF hold +4.5 ps under release 1.0.1's +9.1 ps
+power,power-03,1e6420e,0.130,0.000,0.0145,0,0,5880.5,31762,register groups gated and a 14 ps hold margin on extracted wires: whole sign-off of fbs passes but for the record; 53.03 mW; SRAM pins 76 ps after their registers at SS
+signoff,proofs-02,3975b9c,,,,,,,,open-run proof on the gated RTL: both revisions PASS in 22 s; both bad patches give counterexamples
+signoff,release-compare-01,cdbe392,,,,,,,,release 1.1 RTL against 1.0.1: 12 base runs (157152 cycles) and 12 ECO runs (192704 cycles) equal; fails on a register file clocked by the write enable
+signoff,signoff-09,e109ea7,0.158,0.000,0.0135,0,0,5801.0,31762,release 1.1: make signoff --record of both revisions: SIGNOFF PASS at fbs and fbs_eco; 53.02 and 53.06 mW at TT; own checks and proofs pass; new figures recorded
