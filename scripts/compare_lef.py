@@ -91,13 +91,18 @@ def read_abstract(path):
 
 
 def notch(outline, obstructions):
-    """Obstruction rectangles by layer that reach the macro's north-east corner."""
+    """Lower-left corner, by layer, of the widest obstruction that reaches the macro's north-east corner.
+
+    The abstract's own obstructions of routed metal can also end at that corner and differ between two
+    layouts, so each layer keeps only the furthest extent of the rectangles that reach it."""
     width, _, height = outline["SIZE"].split()
     corner = (number(width), number(height))
     found = {}
     for layer, kind, values in obstructions:
         if kind == "RECT" and (max(values[0], values[2]), max(values[1], values[3])) == corner:
-            found.setdefault(layer, set()).add(values)
+            low = (min(values[0], values[2]), min(values[1], values[3]))
+            known = found.get(layer, low)
+            found[layer] = (min(known[0], low[0]), min(known[1], low[1]))
     return found
 
 
