@@ -125,7 +125,7 @@ $(HANDOFF)/%/summary.txt: $(HANDOFF)/%/fbs_TT.lib $(HANDOFF)/%/fbs_shift.sdc $(H
 	grep -q 'create_clock -name core_clk -period 10000.0000 ' $(HANDOFF)/$*/fbs_shift.sdc
 	grep -q 'set_case_analysis 1 \[get_ports {scan_en}\]' $(HANDOFF)/$*/fbs_shift.sdc
 	! grep -q set_driving_cell $(HANDOFF)/$*/fbs_func.sdc $(HANDOFF)/$*/fbs_shift.sdc
-	test $$(sed -n '/^Worst of each group/,$$p' $(HANDOFF)/$*/timing/loop/loop_slack.rpt | wc -l) -eq 11
+	test $$(sed -n '/^Worst of each group/,$$p' $(HANDOFF)/$*/timing/loop/loop_slack.rpt | wc -l) -eq 13
 	{ echo "Hand-off of $*, made by make handoff"; \
 	  echo; \
 	  echo "Inputs (sha256):"; sed 's/^/  /' $(HANDOFF)/$*/inputs.txt; \
