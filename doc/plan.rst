@@ -675,32 +675,38 @@ for many cycles get a gate for each enable. The duties are those of the workload
      - Flops
      - Enable high
      - Flop power before (mW)
+     - Expected saving (mW)
    * - Fault-ingress entries
      - the stream accepts a fault into this entry
      - 8
      - 512
      - 5.0%
      - 0.506
+     - 0.48
    * - Descriptor registers
      - core reset, or an issue to this port
      - 4
      - 512
      - 3.7%
      - 0.504
+     - 0.49
    * - Fault-buffer write line slots
      - a fault is taken into this slot
      - 4
      - 256
      - 10.0%
      - 0.257
+     - 0.23
    * - Fault-buffer read line
      - the write line moves, or bank data returns
      - 1
      - 200
      - 9.8%
      - 0.199
+     - 0.18
 
-We expected about 1.3 mW from these flops and the leaves behind the gates. The other large groups
+The expected saving is the flops' power while the enable is low, 1.38 mW in all, and the leaves
+behind the gates save a little more. The other large groups
 do not pay. The tag bitmaps (``u_ms.free_map``, ``u_ms.issued``) have an enable for every bit,
 the sort array already has its gate, and the counters and pipeline registers load in most cycles
 or come in groups of a few dozen flops, whose gate and leaf would eat most of the saving.

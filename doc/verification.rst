@@ -119,7 +119,20 @@ Own checks
        and the in-flight table as RTL, the other blocks and the macros cut, every compared port
        equal in every cycle from the zero state, and the induction step of the invariant from
        any equal state. ``prove-open-run-bad`` fails it on ``batch_end`` held at 1 and on an
-       enqueue that reads ``run_ending`` alone (``tests/cases/mutants/``)
+       enqueue that reads ``run_ending`` alone (``tests/cases/mutants/``). The clock gates of the
+       kept blocks are read as clock enables of the flops behind them (``proofs-02``)
+   * - ``clock-arrivals``
+     - Clock arrival at the registers by gate, the clock gates and the SRAM clock pins of the
+       routed base at one corner; fails on an SRAM clock pin that no gate drives, a gate that
+       drives no register, or a missing file (``tests/cases/clock/``)
+   * - ``power-breakdown``
+     - The power of a sign-off run by group, unit, SRAM port and register group, the groups adding
+       up to the sign-off's figure; ``power-breakdown-bad`` fails it on a missing enable, an
+       unparsed line, a truncated table, a sum that differs and a missing file
+       (``tests/cases/power/``)
+   * - ``eco-except``
+     - The frozen exceptions of ``fbs_eco`` against the ECO stage's own change list;
+       ``eco-except-bad`` fails it on release 1.0.1's list (``tests/cases/eco/``)
 
 Release 1.1 RTL against release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

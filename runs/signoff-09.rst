@@ -7,6 +7,11 @@ own ECO stage before the ECO's sign-off began). It rebuilt the base from synthes
 ECO to the new routed database, ran the own checks of both revisions and both whole sign-offs,
 and wrote the new figures into ``runs/signoff.csv``. It took 47 minutes.
 
+Against ``power-03``, the one change is the SRAM gate, an ``ICGx8DC`` in place of an ``ICGx2``.
+The SRAM clock pins came 255.1 to 275.6 ps after the edge at SS, against 297.5 to 315.0 ps, with
+the registers at 220.6 to 240.5 ps. Setup at SS rose from +129.6 to +158.0 ps, the hold buffers
+fell from 3,808 to 3,288, and the power stayed at 53.02 mW (53.03 mW).
+
 .. code-block:: text
 
    fbs      scan: PASS, 8 chains of 952 952 952 952 952 952 952 279 flops shifted 968 cycles
