@@ -36,3 +36,6 @@ power,power-03,1e6420e,0.130,0.000,0.0145,0,0,5880.5,31762,register groups gated
 signoff,proofs-02,3975b9c,,,,,,,,open-run proof on the gated RTL: both revisions PASS in 22 s; both bad patches give counterexamples
 signoff,release-compare-01,cdbe392,,,,,,,,release 1.1 RTL against 1.0.1: 12 base runs (157152 cycles) and 12 ECO runs (192704 cycles) equal; fails on a register file clocked by the write enable
 signoff,signoff-09,e109ea7,0.158,0.000,0.0135,0,0,5801.0,31762,release 1.1: make signoff --record of both revisions: SIGNOFF PASS at fbs and fbs_eco; 53.02 and 53.06 mW at TT; own checks and proofs pass; new figures recorded
+signoff,signoff-10,8db8946,0.158,0.000,0.0135,0,0,5801.0,31762,release 1.1: make signoff --release from a clean checkout: SIGNOFF PASS at fbs and fbs_eco; records equal signoff-09; own checks and proofs pass
+handoff,handoff-1.1,8db8946,,,,,,,,make handoff in the release checkout: both revisions' views and reports; LEFs same outline pins and notch
+ci,ci-1.1,8db8946,,,,,,,,.ci/run in a fresh clone beside the release run: ci: 21 passed 0 failed in 30 min 44 s
