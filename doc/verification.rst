@@ -219,7 +219,8 @@ leave their output unknown after a cycle without a read: with each SRAM clock ga
 enable, the model's clocked block runs only in enabled cycles, so that branch can no longer be
 reached. The same run caught 29 of 30 mutants over all modules and 18 of 20 in control logic.
 Beside the open-run mutant above, two survive, and the bench, which is locked for this release,
-gained no test for them:
+gained no test for them. Their causes below come from reading the RTL; no proof was run for
+them:
 
 - Mutant 3 (all) loads the descriptor queue's holding register ``hold`` from the queue head in
   every cycle, not only after a fetch that does not issue at once (``fetched & !issue`` held at
