@@ -38,12 +38,13 @@ signoff: final views eco
 
 # Continuous integration: the bench with its coverage and mutants, the flow through placement with
 # equivalence and the early sign-off, and the own checks, each also seen to fail on its bad input. The ECO
-# revision's steps run beside the base's in a second lane, since neither waits for the other. Every step
-# runs, and the last line counts them.
+# revision's steps and the base's trace comparisons run beside the rest in a second lane, since neither
+# waits for the other, and the two lanes then take about as long. Every step runs, and the last line counts
+# them.
 CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad \
-            bench-bad trace-compare trace-compare-bad prove-open-run prove-open-run-bad release-compare release-compare-bad \
-            power-breakdown-bad
-CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-prove-open-run eco-release-compare
+            bench-bad prove-open-run prove-open-run-bad power-breakdown-bad
+CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-prove-open-run eco-release-compare \
+                trace-compare trace-compare-bad release-compare release-compare-bad
 
 ci:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/ci-eco.count
