@@ -39,4 +39,4 @@ signoff,signoff-09,e109ea7,0.158,0.000,0.0135,0,0,5801.0,31762,release 1.1: make
 signoff,signoff-10,8db8946,0.158,0.000,0.0135,0,0,5801.0,31762,release 1.1: make signoff --release from a clean checkout: SIGNOFF PASS at fbs and fbs_eco; records equal signoff-09; own checks and proofs pass
 handoff,handoff-1.1,8db8946,,,,,,,,make handoff in the release checkout: both revisions' views and reports; LEFs same outline pins and notch
 ci,ci-1.1,8db8946,,,,,,,,.ci/run in a fresh clone beside the release run: ci: 21 passed 0 failed in 30 min 44 s
-ci,ci-1.1-lanes,5e14bea,,,,,,,,.ci/run alone in a fresh clone with the trace comparisons in the ECO lane: ci: 21 passed 0 failed in 26 min 40 s (31 min 55 s alone at 9e99af1+1 with them in the base lane)
+ci,ci-1.1-lanes,5e14bea,,,,,,,,.ci/run alone in a fresh clone with the trace comparisons in the ECO lane: ci: 21 passed 0 failed in 26 min 40 s (31 min 55 s alone at 268a1b8 with them in the base lane)
