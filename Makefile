@@ -25,15 +25,24 @@ include scripts/clock.mk
 lock:
 	signoff lock
 
-# Both revisions: the base is rebuilt and signed off, the ECO is applied to its routed database and signed
-# off as fbs_eco, and the own checks of both run. Every step runs, and any failing fails the target.
+# Both revisions at both grades, from one layout of each: the base is rebuilt and signed off as fbs (800 MHz)
+# and fbs_1g (1 GHz), and the ECO is applied to its routed database and signed off as fbs_eco and fbs_eco_1g.
+# The own checks that time the design run once for each grade's period. Every step runs, and any failing
+# fails the target. A release names its levels, for example SIGNOFF_LEVELS="fbs fbs_eco" with --release.
+SIGNOFF_LEVELS ?= fbs fbs_eco fbs_1g fbs_eco_1g
+GRADE_PERIODS := 1250 1000
+
 signoff: final views eco
 	status=0; \
-	$(MAKE) check-scan check-floorplan check-reset-x prove-open-run loop-slack-routed release-compare || status=1; \
-	for corner in SS TT FF; do $(MAKE) clock-arrivals CORNER=$$corner || status=1; done; \
-	$(MAKE) eco-checks eco-equivalence eco-loop-slack eco-prove-open-run eco-except eco-release-compare || status=1; \
-	signoff run signoff/fbs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
-	signoff run signoff/fbs_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco || status=1; \
+	$(MAKE) check-scan check-floorplan check-reset-x prove-open-run release-compare || status=1; \
+	for period in $(GRADE_PERIODS); do \
+	    CORE_PERIOD_PS=$$period $(MAKE) loop-slack-routed eco-loop-slack || status=1; \
+	    for corner in SS TT FF; do CORE_PERIOD_PS=$$period $(MAKE) clock-arrivals CORNER=$$corner || status=1; done; \
+	done; \
+	$(MAKE) eco-checks eco-equivalence eco-prove-open-run eco-except eco-release-compare || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
 	exit $$status
 
 # Continuous integration: the bench with its coverage and mutants, the flow through placement with

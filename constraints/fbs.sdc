@@ -8,7 +8,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 
 # Core clock
-set core_period [expr {$mode eq "shift" ? 10000 : 1250}]
+# The layout is built at the 1 GHz grade. The 800 MHz level sets CORE_PERIOD_PS to 1250 in its mode's
+# variables, and scripts that time the design outside the sign-off set it in the environment.
+set core_grade_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} { set core_grade_period $::env(CORE_PERIOD_PS) }
+if {[info exists ::CORE_PERIOD_PS]} { set core_grade_period $::CORE_PERIOD_PS }
+set core_period [expr {$mode eq "shift" ? 10000 : $core_grade_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -1,5 +1,5 @@
 # Power breakdown of a sign-off run
-POWER_REPORT ?= build/signoff/full
+POWER_REPORT ?= build/signoff/fbs
 POWER_MACRO_MW ?= 3.0
 POWER_CASES := tests/cases/power
 
