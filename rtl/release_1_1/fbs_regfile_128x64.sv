@@ -1,0 +1,44 @@
+// Generated copy of release 1.1's rtl/fbs_regfile_128x64.sv (8db8946) by scripts/release_reference.sh
+// Two-port 128x64 register file, one read port and one write port, each clocked only when enabled
+module fbs_regfile_128x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  logic read_clk;
+  logic write_clk;
+
+  // Port clocks
+  fbs_clock_gate u_read_clock_gate (
+    .clk      (clk),
+    .enable   (read_enable),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  fbs_clock_gate u_write_clock_gate (
+    .clk      (clk),
+    .enable   (write_enable),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
+  fakeregfile_128x64 u_mem (
+    .rclk     (read_clk),
+    .ren_in   (read_enable),
+    .raddr_in (read_address),
+    .rdata_out(read_data),
+    .wclk     (write_clk),
+    .wen_in   (write_enable),
+    .waddr_in (write_address),
+    .wdata_in (write_data),
+    .wmask_in ({64{1'b1}})
+  );
+
+endmodule
