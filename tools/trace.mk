@@ -4,12 +4,16 @@
 # once in Verilator, every bench run of design.json runs in both with +trace, and their TRACE and APB lines
 # must be equal line for line. A run that fails, prints no TRACE line or differs fails the comparison.
 TRACE_DIR := $(BUILD)/trace
-# The first loop's files replace their modules in release 1.0.1's RTL (rtl/release_1_0_1/, below), which has the
-# same ports as the first loop, so the comparison also spans the later RTL changes.
-RELEASE_RTL := rtl/release_1_0_1/fbs_pkg.sv $(filter-out %/fbs_pkg.sv,$(wildcard rtl/release_1_0_1/*.sv)) \
-	$(wildcard rtl/release_1_0_1/macros/*.sv)
-TRACE_FIRST_RTL := $(foreach file,$(RELEASE_RTL),$(or $(wildcard rtl/loop_first/$(notdir $(file))),$(file)))
-TRACE_BAD_RTL := $(foreach file,$(RELEASE_RTL),$(or $(wildcard tests/cases/trace/$(notdir $(file))),$(file)))
+# A release's RTL files in a generated reference copy (below), the package first
+release_rtl = rtl/$(1)/fbs_pkg.sv $(filter-out %/fbs_pkg.sv,$(wildcard rtl/$(1)/*.sv)) $(wildcard rtl/$(1)/macros/*.sv)
+
+# The first loop's files replace their modules in release 1.0.1's RTL, which has the same ports as the first
+# loop, so the comparison also spans the later RTL changes. We keep the 1.0.1 copy for this comparison only.
+# Release 1.1 gave the scheduler and the table a scan_en port for their clock gates, which the first loop
+# lacks.
+LOOP_BASE_RTL := $(call release_rtl,release_1_0_1)
+TRACE_FIRST_RTL := $(foreach file,$(LOOP_BASE_RTL),$(or $(wildcard rtl/loop_first/$(notdir $(file))),$(file)))
+TRACE_BAD_RTL := $(foreach file,$(LOOP_BASE_RTL),$(or $(wildcard tests/cases/trace/$(notdir $(file))),$(file)))
 TRACE_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
 .PHONY: trace-compare trace-compare-bad trace-events loop-slack loop-slack-routed
@@ -120,22 +124,29 @@ loop-slack-routed: $(FLOW_DIR)/6_final.def scripts/loop_slack.tcl
 	    || (tail -20 $(FLOW_DIR)/loop_slack_routed.log; exit 1)
 	grep "^loop:" $(FLOW_DIR)/loop_slack_routed.log
 
-# Release 1.1 RTL against release 1.0.1's
+# Current RTL against release 1.1's
 #
-# rtl/release_1_0_1/ and eco/release_1_0_1_rtl.patch hold the release's RTL and ECO RTL patch as committed in
-# 8d5ab9e, written by scripts/release_reference.sh. They are in no design.json, so neither the bench nor the
-# synthesis reads them. Each revision's bench runs on the release's RTL and on the current RTL, and every run
-# must pass in both with equal port traces.
+# rtl/release_1_1/ and eco/release_1_1_rtl.patch hold the release's RTL and ECO RTL patch as committed in
+# 8db8946, and rtl/release_1_0_1/ and eco/release_1_0_1_rtl.patch those of 8d5ab9e, all written by
+# scripts/release_reference.sh. Only the loop comparison above reads the 1.0.1 copy, and no target reads its
+# patch, which the script writes with it. No design.json names them, so neither the bench nor the synthesis
+# reads them. Each revision's bench runs on release 1.1's RTL and on the current RTL, and every run must pass
+# in both with equal port traces.
 RELEASE_DIR := $(BUILD)/release
+RELEASE_RTL := $(call release_rtl,release_1_1)
 RELEASE_BAD_RTL := $(foreach file,$(SIM_RTL),$(or $(wildcard tests/cases/release/$(notdir $(file))),$(file)))
 
 .PHONY: release-reference release-reference-check release-compare release-compare-bad eco-release-compare
 
 release-reference:
-	scripts/release_reference.sh
+	scripts/release_reference.sh 1.0.1 8d5ab9e
+	scripts/release_reference.sh 1.1 8db8946
 
 release-reference-check:
-	@scripts/release_reference.sh --check
+	@status=0; \
+	scripts/release_reference.sh --check 1.0.1 8d5ab9e || status=1; \
+	scripts/release_reference.sh --check 1.1 8db8946 || status=1; \
+	exit $$status
 
 # Base bench
 $(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/new/obj/Vfbs_tb $(RELEASE_DIR)/bad/obj/Vfbs_tb: TRACE_DIR := $(RELEASE_DIR)
@@ -158,16 +169,16 @@ release-compare: $(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/new/obj/Vfb
 # lines.
 RELEASE_ECO_DIR := $(RELEASE_DIR)/eco
 RELEASE_ECO_SRC := $(BUILD)/eco/src
-RELEASE_ECO_RTL := $(patsubst rtl/release_1_0_1/%,$(RELEASE_ECO_DIR)/src/rtl/%,$(RELEASE_RTL))
+RELEASE_ECO_RTL := $(patsubst rtl/release_1_1/%,$(RELEASE_ECO_DIR)/src/rtl/%,$(RELEASE_RTL))
 RELEASE_ECO_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('eco/design.json'))['bench']['plusargs']))")
 
-$(RELEASE_ECO_DIR)/src/applied: $(RELEASE_RTL) eco/release_1_0_1_rtl.patch
+$(RELEASE_ECO_DIR)/src/applied: $(RELEASE_RTL) eco/release_1_1_rtl.patch
 	rm -rf $(@D) && mkdir -p $(@D)
 	for file in $(RELEASE_RTL); do \
-	    copy=$(@D)/rtl/$${file#rtl/release_1_0_1/}; \
+	    copy=$(@D)/rtl/$${file#rtl/release_1_1/}; \
 	    mkdir -p $$(dirname $$copy) && tail -n +2 $$file > $$copy || exit 1; \
 	done
-	patch -d $(@D) -p1 --no-backup-if-mismatch --forward -s -i $(CURDIR)/eco/release_1_0_1_rtl.patch
+	patch -d $(@D) -p1 --no-backup-if-mismatch --forward -s -i $(CURDIR)/eco/release_1_1_rtl.patch
 	touch $@
 
 $(RELEASE_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_ECO_DIR)/new/obj/Vfbs_tb: TRACE_DIR := $(RELEASE_ECO_DIR)
@@ -189,8 +200,7 @@ eco-release-compare: $(RELEASE_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_ECO_DIR)
 
 # The comparison must fail on the register file in tests/cases/release/, whose read port is clocked by the
 # write enable, with a trace line that differs in at least one run (a trace cut short is not enough). Run this
-# target and
-# release-compare one at a time, since both write the reference's run logs.
+# target and release-compare one at a time, since both write the reference's run logs.
 release-compare-bad: TRACE_DIR := $(RELEASE_DIR)
 release-compare-bad: $(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/bad/obj/Vfbs_tb tests/cases/release/fbs_regfile_128x64.sv
 	@! { $(call trace_compare,reference,bad); }
