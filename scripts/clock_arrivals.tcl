@@ -220,7 +220,8 @@ proc figures_text {figures} {
     return [format "%5d %7.1f %7.1f %7.1f %7.1f" {*}$figures]
 }
 
-puts "clock-arrivals: corner $corner, DEF $::env(CHECK_DEF), SPEF $::env(CHECK_SPEF)"
+puts [format "clock-arrivals: corner %s, core_clk period %.0f ps, DEF %s, SPEF %s" $corner \
+          [get_property [get_clocks core_clk] period] $::env(CHECK_DEF) $::env(CHECK_SPEF)]
 puts "clock-arrivals: rising edge in ps, late arrival (cells and wires derated by 1.05), early arrival in brackets"
 
 foreach clock $clocks {

@@ -33,6 +33,8 @@ if {$stage eq "eco"} {
     read_spef $build/7_eco.spef
 }
 
+puts [format "loop: core_clk period %.0f ps, stage %s" [get_property [get_clocks core_clk] period] $stage]
+
 # Loop registers
 # The decision starts at the registers of T2, the pending updates and the retry buffer, that is every register
 # of the table but the T1 lookup and the initialization counter, and at the scheduler's open run and tag pool.
