@@ -1,7 +1,7 @@
 diff -ruN a/rtl/fbs.sv b/rtl/fbs.sv
 --- a/rtl/fbs.sv
 +++ b/rtl/fbs.sv
-@@ -151,6 +151,9 @@
+@@ -153,6 +153,9 @@
    logic [ENGINES-1:0] replay_engines;
    logic release_valid;
    logic [7:0] release_tag;
@@ -11,7 +11,7 @@ diff -ruN a/rtl/fbs.sv b/rtl/fbs.sv
    logic run_valid;
    logic run_ending;
    logic [7:0] run_asid;
-@@ -196,6 +199,9 @@
+@@ -199,6 +202,9 @@
      .replay_engines(replay_engines),
      .release_valid(release_valid),
      .release_tag(release_tag),
@@ -21,7 +21,7 @@ diff -ruN a/rtl/fbs.sv b/rtl/fbs.sv
      .run_valid(run_valid),
      .run_ending(run_ending),
      .run_asid(run_asid),
-@@ -245,6 +251,8 @@
+@@ -248,6 +254,8 @@
      .lookup_batch(lookup_batch),
      .release_valid(release_valid),
      .release_tag(release_tag),
@@ -30,14 +30,14 @@ diff -ruN a/rtl/fbs.sv b/rtl/fbs.sv
      .run_valid(run_valid),
      .run_ending(run_ending),
      .run_asid(run_asid),
-@@ -302,6 +310,7 @@
+@@ -305,6 +313,7 @@
      .clear_tag(clear_tag),
      .clear_last(clear_last),
      .clear_accept(clear_accept),
 +    .clear_skip(clear_skip),
+     .replay_write(replay_write),
      .replay_valid(replay_valid),
      .replay_asid(replay_asid),
-     .replay_vpn(replay_vpn),
 diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
 --- a/rtl/fbs_ms.sv
 +++ b/rtl/fbs_ms.sv
@@ -95,7 +95,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
        if (entry_valid) begin
          sequence_count <= sequence_count + 32'd1;
        end
-@@ -194,20 +209,36 @@
+@@ -194,27 +209,45 @@
    end
  
    // The entry copies the run in every cycle, so that the late enqueue decision loads entry_valid alone.
@@ -136,23 +136,21 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    // Descriptor queue
 -  // The port field is written as 0 and filled in at issue, so the head leaves it out.
 +  // The port field is filled in at issue, so the head leaves it out. An upgrade row keeps its port there, and
-+  // the head register keeps it beside the row.
++  // head_port reads it beside the head.
    logic [6:0] write_row;
    logic [6:0] read_row;
    logic [7:0] unfetched;
-@@ -217,7 +248,10 @@
-   logic [125:0] hold;
+   logic fetch;
    logic [63:0] queue_low;
    logic [63:0] queue_high;
 -  logic [1:0] queue_port_unused;
 +  logic [1:0] queue_port;
-+  logic [1:0] hold_port;
 +  logic [1:0] head_port;
 +  logic head_upgrade;
    logic [125:0] queue_head;
    logic head_valid;
    logic [125:0] head;
-@@ -231,8 +265,8 @@
+@@ -228,8 +261,8 @@
      .read_data(queue_low),
      .write_enable(entry_valid),
      .write_address(write_row),
@@ -163,24 +161,19 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    );
  
    fbs_regfile_128x64 u_dq_hi (
-@@ -249,8 +283,10 @@
-   // Only rows written at an earlier edge count as unfetched, so a fetch never reads the row being written.
-   // head_valid is its own flop, equal to hold_valid or fetched, to keep the head select's load off issue.
+@@ -247,8 +280,10 @@
+   // The register files' read clocks stop while fetch is low, so their read data keep the fetched row as the
+   // head until the next fetch. head_valid is its own flop to keep the head's load off issue.
    assign queue_head = {queue_high, queue_low[63], queue_low[60:0]};
 -  assign queue_port_unused = queue_low[62:61];
 +  assign queue_port = queue_low[62:61];
-   assign head = hold_valid ? hold : queue_head;
-+  assign head_port = hold_valid ? hold_port : queue_port;
+   assign head = queue_head;
++  assign head_port = queue_port;
 +  assign head_upgrade = head[59:58] == OPCODE_UPGRADE;
    assign fetch = (unfetched != 8'd0) & (!head_valid | issue);
  
    always_ff @(posedge clk) begin
-@@ -282,11 +318,13 @@
-   always_ff @(posedge clk) begin
-     if (fetched & !issue) begin
-       hold <= queue_head;
-+      hold_port <= queue_port;
-     end
+@@ -274,7 +309,8 @@
    end
  
    // Slot reservation
@@ -190,7 +183,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    logic [7:0] reserved;
    logic [7:0] reserved_if_open;
    logic [7:0] reserved_if_not;
-@@ -298,7 +336,7 @@
+@@ -286,7 +322,7 @@
      if (reset) begin
        reserved <= '0;
      end else begin
@@ -199,7 +192,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
      end
    end
  
-@@ -314,6 +352,36 @@
+@@ -302,6 +338,36 @@
    logic spare_ready;
    logic [7:0] spare_tag;
  
@@ -236,7 +229,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    assign found = lowest_one_hot(free_map);
    assign found_tag = index_of(found);
    assign refill = (|free_map) & !(tag_ready & spare_ready);
-@@ -325,7 +393,7 @@
+@@ -313,7 +379,7 @@
        tag_candidate <= '0;
        spare_ready <= 1'b0;
      end else begin
@@ -245,7 +238,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
        if (open) begin
          tag_ready <= spare_ready | refill;
          tag_candidate <= spare_ready ? spare_tag : found_tag;
-@@ -360,19 +428,22 @@
+@@ -348,19 +414,22 @@
      end
    end
  
@@ -272,7 +265,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    assign descriptor_issued = issue;
  
    always_ff @(posedge clk) begin
-@@ -445,16 +516,15 @@
+@@ -450,16 +519,15 @@
    end
  
    // Tracker
@@ -322,7 +315,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
  module fbs_pt
    import fbs_pkg::*;
  (
-@@ -38,6 +39,9 @@
+@@ -39,6 +40,9 @@
    output logic [ENGINES-1:0] replay_engines,
    output logic release_valid,
    output logic [7:0] release_tag,
@@ -332,7 +325,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
  
    // Scheduler state
    input  logic run_valid,
-@@ -268,6 +272,7 @@
+@@ -269,6 +273,7 @@
    logic [WAYS-1:0] t2_view_free;
    logic [WAYS-1:0] t2_p2_cover;
    logic t2_hit_writable;
@@ -340,7 +333,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    logic [ENGINES-1:0] t2_hit_engines;
    logic [7:0] t2_hit_tag;
    logic t2_hit_tag_match;
-@@ -349,9 +354,11 @@
+@@ -350,9 +355,11 @@
    logic [WAYS-1:0] t1_view_free;
    logic [WAYS-1:0] t1_tag_match;
    logic [WAYS-1:0] set_writable;
@@ -352,7 +345,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    logic [ENGINES-1:0] t1_hit_engines;
    logic [7:0] t1_hit_tag;
  
-@@ -364,6 +371,7 @@
+@@ -365,6 +372,7 @@
  
    always_comb begin
      t1_hit_writable = 1'b0;
@@ -360,7 +353,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
      t1_hit_engines = '0;
      t1_hit_tag = '0;
      for (int w = 0; w < WAYS; w++) begin
-@@ -373,6 +381,7 @@
+@@ -374,6 +382,7 @@
          t1_same_page_way[w] = t1_p2_same_page;
          t1_tag_match[w] = t1_p2_same_tag;
          set_writable[w] = p2_entry.writable;
@@ -368,7 +361,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
          set_engines[w] = p2_entry.engines;
          set_tag[w] = p2_entry.tag;
        end else begin
-@@ -380,6 +389,7 @@
+@@ -381,6 +390,7 @@
          t1_same_page_way[w] = way_entry[w].page_tag == t1_page_tag;
          t1_tag_match[w] = way_entry[w].tag == t1.tag;
          set_writable[w] = way_entry[w].writable;
@@ -376,7 +369,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
          set_engines[w] = way_entry[w].engines;
          set_tag[w] = way_entry[w].tag;
        end
-@@ -387,6 +397,7 @@
+@@ -388,6 +398,7 @@
        t1_match[w] = !t1_stale[w] & t1_live[w] & t1_same_page_way[w];
        t1_free[w] = !t1_stale[w] & !t1_live[w];
        t1_hit_writable = t1_hit_writable | (t1_match[w] & set_writable[w]);
@@ -384,7 +377,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
        t1_hit_engines = t1_hit_engines | ({ENGINES{t1_match[w]}} & set_engines[w]);
        t1_hit_tag = t1_hit_tag | ({8{t1_match[w]}} & set_tag[w]);
      end
-@@ -440,6 +451,7 @@
+@@ -441,6 +452,7 @@
    logic hit;
    logic any_free;
    logic hit_writable;
@@ -392,7 +385,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    logic [ENGINES-1:0] hit_engines;
    logic [7:0] hit_tag;
    logic hit_tag_match;
-@@ -477,6 +489,7 @@
+@@ -478,6 +490,7 @@
    assign allocate_way[3] = free[3] & !(|free[2:0]);
  
    assign hit_writable = (from_p1 & p1_entry.writable) | (from_p2 & p2_entry.writable) | (from_read & t2_hit_writable);
@@ -400,7 +393,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    assign hit_engines = ({ENGINES{from_p1}} & p1_entry.engines) | ({ENGINES{from_p2}} & p2_entry.engines)
                       | ({ENGINES{from_read}} & t2_hit_engines);
    assign hit_tag = ({8{from_p1}} & p1_entry.tag) | ({8{from_p2}} & p2_entry.tag) | ({8{from_read}} & t2_hit_tag);
-@@ -491,14 +504,18 @@
+@@ -492,14 +505,18 @@
    logic send_back;
    logic clear_hit;
    logic write;
@@ -421,7 +414,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    assign clear_hit = clear_decide & hit & hit_tag_match;
    assign write = attach | allocate | clear_hit;
    assign allocate_extend = extend;
-@@ -519,7 +536,17 @@
+@@ -520,7 +537,17 @@
    end
  
    // Next update
@@ -440,7 +433,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    assign write_entry.writable = hit ? hit_writable : t2_writable;
    assign write_entry.page_tag = t2_page_tag;
    assign write_entry.engines = t2.engines | hit_engines;
-@@ -532,44 +559,88 @@
+@@ -533,45 +560,89 @@
    assign way_write = {WAYS{init_busy}} | ({WAYS{p1_valid}} & p1_way);
    assign way_data = init_busy ? '0 : p1_entry;
  
@@ -537,8 +530,9 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    end
  
    // Replay and tag release
--  assign replay_valid = clear_decide;
 +  // A clear that holds its page or finds none sends no replay and gives its FIFO place back.
+   assign replay_write = clear_decide;
+-  assign replay_valid = clear_decide;
 +  assign replay_valid = clear_frees;
    assign replay_asid = t2.asid;
    assign replay_vpn = t2.vpn;
@@ -547,7 +541,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
    assign release_valid = clear_decide & t2.last;
    assign release_tag = t2.tag;
  
-@@ -672,6 +743,7 @@
+@@ -674,6 +745,7 @@
      t2_view_free <= t1_view_free;
      t2_p2_cover <= t1_stale;
      t2_hit_writable <= t1_hit_writable;
@@ -555,7 +549,7 @@ diff -ruN a/rtl/fbs_pt.sv b/rtl/fbs_pt.sv
      t2_hit_engines <= t1_hit_engines;
      t2_hit_tag <= t1_hit_tag;
      t2_hit_tag_match <= |(t1_match & t1_tag_match);
-@@ -680,7 +752,7 @@
+@@ -682,7 +754,7 @@
      t2_follows_run <= t1_follows_run;
      t2_aligned <= t1_aligned;
      t2_writable <= t1_writable;
@@ -574,8 +568,8 @@ diff -ruN a/rtl/fbs_rp.sv b/rtl/fbs_rp.sv
 +  input  logic clear_skip,
  
    // Replays from the table
-   input  logic replay_valid,
-@@ -193,8 +194,8 @@
+   input  logic replay_write,
+@@ -194,8 +195,8 @@
    end
  
    // Replay FIFO
@@ -584,9 +578,9 @@ diff -ruN a/rtl/fbs_rp.sv b/rtl/fbs_rp.sv
 +  // A clear holds a place from T0 until its replay leaves the port, or until the table decides it without a
 +  // replay. The head register drives the port and three more entries wait in a ring behind it.
    // rp_ready comes late in the cycle, so it loads only the head and the ring's counters, and a replay is
-   // written to the ring's free place whether or not it goes straight to the head.
-   localparam int RING = REPLAY_DEPTH - 1;
-@@ -241,11 +242,7 @@
+   // written to the ring's free place whether or not it goes straight to the head. The ring's data take every
+   // clear that the table decides (replay_write), and only its pointers and counts wait for replay_valid, which
+@@ -244,11 +245,7 @@
          ring_read <= {ring_read[RING-2:0], ring_read[RING-1]};
        end
        ring_count <= ring_count + 2'(ring_push) - 2'(ring_pop);

@@ -146,6 +146,7 @@ module fbs
   logic [7:0] clear_tag;
   logic clear_last;
   logic clear_accept;
+  logic replay_write;
   logic replay_valid;
   logic [7:0] replay_asid;
   logic [35:0] replay_vpn;
@@ -191,6 +192,7 @@ module fbs
     .clear_tag(clear_tag),
     .clear_last(clear_last),
     .clear_accept(clear_accept),
+    .replay_write(replay_write),
     .replay_valid(replay_valid),
     .replay_asid(replay_asid),
     .replay_vpn(replay_vpn),
@@ -303,6 +305,7 @@ module fbs
     .clear_tag(clear_tag),
     .clear_last(clear_last),
     .clear_accept(clear_accept),
+    .replay_write(replay_write),
     .replay_valid(replay_valid),
     .replay_asid(replay_asid),
     .replay_vpn(replay_vpn),

@@ -212,9 +212,6 @@ module fbs_ms
   logic [6:0] read_row;
   logic [7:0] unfetched;
   logic fetch;
-  logic fetched;
-  logic hold_valid;
-  logic [125:0] hold;
   logic [63:0] queue_low;
   logic [63:0] queue_high;
   logic [1:0] queue_port_unused;
@@ -247,10 +244,11 @@ module fbs_ms
   );
 
   // Only rows written at an earlier edge count as unfetched, so a fetch never reads the row being written.
-  // head_valid is its own flop, equal to hold_valid or fetched, to keep the head select's load off issue.
+  // The register files' read clocks stop while fetch is low, so their read data keep the fetched row as the
+  // head until the next fetch. head_valid is its own flop to keep the head's load off issue.
   assign queue_head = {queue_high, queue_low[63], queue_low[60:0]};
   assign queue_port_unused = queue_low[62:61];
-  assign head = hold_valid ? hold : queue_head;
+  assign head = queue_head;
   assign fetch = (unfetched != 8'd0) & (!head_valid | issue);
 
   always_ff @(posedge clk) begin
@@ -258,8 +256,6 @@ module fbs_ms
       write_row <= '0;
       read_row <= '0;
       unfetched <= '0;
-      fetched <= 1'b0;
-      hold_valid <= 1'b0;
       head_valid <= 1'b0;
     end else begin
       if (entry_valid) begin
@@ -273,15 +269,7 @@ module fbs_ms
       end else if (fetch & !entry_valid) begin
         unfetched <= unfetched - 8'd1;
       end
-      fetched <= fetch;
-      hold_valid <= head_valid & !issue;
       head_valid <= (head_valid & !issue) | fetch;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fetched & !issue) begin
-      hold <= queue_head;
     end
   end
 

@@ -32,6 +32,7 @@ module fbs_pt
   input  logic [7:0] clear_tag,
   input  logic clear_last,
   output logic clear_accept,
+  output logic replay_write,
   output logic replay_valid,
   output logic [7:0] replay_asid,
   output logic [35:0] replay_vpn,
@@ -566,6 +567,7 @@ module fbs_pt
   end
 
   // Replay and tag release
+  assign replay_write = clear_decide;
   assign replay_valid = clear_decide;
   assign replay_asid = t2.asid;
   assign replay_vpn = t2.vpn;

@@ -42,6 +42,7 @@ module fbs_rp
   input  logic clear_accept,
 
   // Replays from the table
+  input  logic replay_write,
   input  logic replay_valid,
   input  logic [7:0] replay_asid,
   input  logic [35:0] replay_vpn,
@@ -196,7 +197,9 @@ module fbs_rp
   // Every clear taken by the table makes one replay, so a clear holds its place from T0 until its replay
   // leaves the port. The head register drives the port and three more entries wait in a ring behind it.
   // rp_ready comes late in the cycle, so it loads only the head and the ring's counters, and a replay is
-  // written to the ring's free place whether or not it goes straight to the head.
+  // written to the ring's free place whether or not it goes straight to the head. The ring's data take every
+  // clear that the table decides (replay_write), and only its pointers and counts wait for replay_valid, which
+  // can come late in the cycle.
   localparam int RING = REPLAY_DEPTH - 1;
 
   replay_t head;
@@ -259,10 +262,17 @@ module fbs_rp
     end
   end
 
-  // With four places kept for replays, the ring's write place is free whenever a replay arrives.
+  // With four places kept for replays, the ring's write place is free whenever a clear is decided.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!replay_valid || replay_write);
+      assert (!(replay_write && ring_count == 2'(RING)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < RING; i++) begin
-      if (replay_valid & ring_write[i]) begin
+      if (replay_write & ring_write[i]) begin
         ring[i] <= replay_entry;
       end
     end
