@@ -23,8 +23,9 @@ set_wire_rc -clock -layer M5
 # Each SRAM clock pin has a clock gate of its own, enabled by its port. The tree builder would give the gates
 # and macros a branch of their own, which clocks them well ahead of the registers that they talk to. We take
 # the gates' clock pins off the net for the tree and place each gate beside the clock pin that it drives.
-# Afterwards the gates of a macro get an x4 buffer beside them, fed from the net that feeds the nearest
-# register leaf, so that the macro is clocked close to its registers and the feed net takes no long spur.
+# Afterwards the gates of a macro get an x4 buffer beside them, fed from the net one level above the nearest
+# register leaf's feed. The buffer and the gate then stand for the leaf's two levels, so that the macro's pins
+# are clocked with its registers rather than after them, and the SRAM inputs need fewer hold buffers.
 # A macro's clock pin and its wire load about 30 fF, which an ICGx8DC drives in about 33 ps at the slow
 # corner, against 85 ps for an x2.
 set block [ord::get_db_block]
@@ -115,6 +116,11 @@ dict for {macro gates} $sram_gates {
     if {$best eq ""} { error "clock: no register leaf found for [$macro getName]" }
     foreach iterm [$best getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { set leaf_buffer [$iterm getInst] } }
     set feed [[$leaf_buffer findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set feed [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
 
     set name "clkbuf_sram_[string map {. _} [$macro getName]]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]

@@ -290,17 +290,18 @@ detailed_route -output_drc $eco/7_eco_drc.rpt -verbose 1
 
 # Hold on the routed wires
 # The new clock loads move every register's clock by a few femtoseconds, so the base's own tightest hold paths
-# can end a little under the base's worst. Each endpoint under 10 ps at FF on the extracted wires gets hold
-# repair on its own net, with base cells held, and the router then completes the nets that changed.
+# can end a little under the base's worst. Each endpoint under 13 ps at FF on the extracted wires gets hold
+# repair on its own net, with base cells held, and the router then completes the nets that changed. The 13 ps
+# are the ECO revision's floor of 9.9 ps and the 2.9 ps by which the sign-off's extraction reads hold lower.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco/7_eco_routed.spef
 foreach corner $corners { read_spef -corner $corner $eco/7_eco_routed.spef }
 set late_nets {}
-foreach path [find_timing_paths -path_delay min -slack_max 10 -group_path_count 500 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max 13 -group_path_count 500 -endpoint_path_count 1] {
     set net [get_nets -of_objects [get_property $path endpoint]]
     if {[lsearch -exact $late_nets $net] < 0} { lappend late_nets $net }
 }
-puts "eco: [llength $late_nets] endpoints under 10 ps of hold on the routed wires"
+puts "eco: [llength $late_nets] endpoints under 13 ps of hold on the routed wires"
 if {[llength $late_nets]} {
     set late_names [lmap net $late_nets { get_full_name $net }]
     set other_nets {}
@@ -313,7 +314,7 @@ if {[llength $late_nets]} {
     set_dont_touch [get_nets $other_nets]
     global_route -start_incremental
     unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-    repair_timing -hold -hold_margin 12
+    repair_timing -hold -hold_margin 13
     set_dont_use {HB*}
     set locked {}
     foreach inst [$block getInsts] {
