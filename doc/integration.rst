@@ -24,10 +24,19 @@ Liberty             One timing model each at SS, TT and FF, each written in a
                     session of its own from constraints without input drivers
 Netlist             Verilog of the routed block, fill and taps left out
 SPEF                One file for each corner, from the kit's one set of rules
-SDC                 ``func`` and ``shift``
+SDC                 ``func`` and ``shift`` for each speed grade
 Timing reports      Worst setup and hold by mode and corner, the table loop, and
-                    the port slack by interface
+                    the port slack by interface, for each speed grade
 ==================  ===============================================================
+
+Both speed grades are signed off on the same routed layouts. The GDS, LEF, Liberty, netlist
+and SPEF do not depend on the clock period and are written once into the revision's folder,
+at the layout's own period. The constraints and timing reports of each grade go into a
+folder of their own below it, ``1g`` for 1 GHz with ``core_clk`` at 1000 ps and ``800m`` for
+800 MHz at 1250 ps, with the same file names in both. Scan shift runs at 10 ns in either
+grade, so its SDC is the same file in both folders. Each revision's ``summary.txt`` gives both
+grades' periods, worst slacks, loop groups and port tables, and the target fails if a grade's
+SDC or report is missing or was timed at another period.
 
 The target compares the two LEFs and fails if the outline or any pin differs. They differ
 only in the obstructions over the cells and wires that the ECO added.

@@ -1,5 +1,6 @@
 # Hand-off views of fbs at one corner (VIEW_CORNER): Liberty, parasitics, and at the slow corner the block's
-# LEF, netlist and SDC. VIEW_DB and VIEW_DIR name another routed database and output folder than the base's.
+# LEF, netlist and SDC. VIEW_DB and VIEW_DIR name another routed database and output folder than the base's,
+# and VIEW_SDC the SDC's name in that folder, or with an empty name no SDC.
 set corners [list $::env(VIEW_CORNER)]
 source flow/read.tcl
 source flow/checks.tcl
@@ -36,5 +37,5 @@ write_timing_model -library_name fbs_$::env(VIEW_CORNER) -cell_name fbs $views/f
 if {$::env(VIEW_CORNER) eq "SS"} {
     write_abstract_lef $views/fbs_abstract.lef
     write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $views/fbs.v
-    write_sdc $views/$sdc_name
+    if {$sdc_name ne ""} { write_sdc $views/$sdc_name }
 }

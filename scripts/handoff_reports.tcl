@@ -1,5 +1,6 @@
 # Timing reports of a routed revision at one corner (REPORT_CORNER) in one mode (SIGNOFF_MODE), on the database
-# REPORT_DB with that corner's parasitics REPORT_SPEF, written to REPORT_DIR
+# REPORT_DB with that corner's parasitics REPORT_SPEF, written to REPORT_DIR. The constraints take the core
+# period from CORE_PERIOD_PS, and every report names the period it was timed at.
 set corner $::env(REPORT_CORNER)
 set mode $::env(SIGNOFF_MODE)
 set corners [list $corner]
@@ -13,6 +14,7 @@ set ::clock_tree_built 1
 read_constraints constraints/fbs.sdc
 source $platform/setRC.tcl
 read_spef $::env(REPORT_SPEF)
+set period [format "%.0f" [get_property [get_clocks core_clk] period]]
 
 # Constraint check
 # The first timing update prints a message of the wire estimator, which check_constrained would take for an
@@ -41,7 +43,7 @@ proc failing_endpoints {delay} {
 
 # Path reports
 # Setup is reported at the slow corner, hold at every corner timed.
-set title "mode $mode, corner $corner, database $::env(REPORT_DB), parasitics $::env(REPORT_SPEF)"
+set title "mode $mode, corner $corner, core_clk period $period ps, database $::env(REPORT_DB), parasitics $::env(REPORT_SPEF)"
 if {$corner eq "SS"} {
     set out [open $reports/setup_$name.rpt w]
     puts $out "Worst setup paths by group, $title\n"
@@ -60,7 +62,7 @@ lassign [worst_path max] setup setup_end
 lassign [worst_path min] hold hold_end
 if {$setup eq "none" || $hold eq "none"} { error "reports: no timed path in mode $mode at $corner" }
 set out [open $reports/worst_$name.txt w]
-puts $out [format "%-6s %-6s %8s %8s %8s %8s  %s" $mode $corner $setup [failing_endpoints max] $hold [failing_endpoints min] \
+puts $out [format "%-6s %-6s %6s %8s %8s %8s %8s  %s" $mode $corner $period $setup [failing_endpoints max] $hold [failing_endpoints min] \
     "$setup_end | $hold_end"]
 close $out
 
@@ -92,7 +94,7 @@ foreach port [get_ports *] {
 # Input paths start at the interface's inputs and output paths end at its outputs. An interface that has no
 # timed setup path at all in this mode is an error, not a blank line.
 set out [open $reports/ports_$name.rpt w]
-puts $out [format "%-6s %-6s %-6s %4s %4s %9s %9s %9s %9s" mode corner iface in out in_setup in_hold out_setup out_hold]
+puts $out [format "%-6s %-6s %6s %-6s %4s %4s %9s %9s %9s %9s" mode corner period iface in out in_setup in_hold out_setup out_hold]
 foreach {interface patterns} $interfaces {
     set inputs {}
     set outputs {}
@@ -108,7 +110,7 @@ foreach {interface patterns} $interfaces {
     if {[lindex $figures 0] eq "none" && [lindex $figures 2] eq "none"} {
         error "reports: interface $interface has no timed setup path in mode $mode"
     }
-    puts $out [format "%-6s %-6s %-6s %4d %4d %9s %9s %9s %9s" $mode $corner $interface [llength $inputs] [llength $outputs] {*}$figures]
+    puts $out [format "%-6s %-6s %6s %-6s %4d %4d %9s %9s %9s %9s" $mode $corner $period $interface [llength $inputs] [llength $outputs] {*}$figures]
 }
 close $out
-puts "reports: $mode $corner setup $setup hold $hold"
+puts "reports: $mode $corner core_clk $period ps setup $setup hold $hold"
