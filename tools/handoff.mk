@@ -1,4 +1,5 @@
-# Hand-off of the base and ECO revisions, included by the top Makefile after tools/flow.mk and tools/eco.mk
+# Hand-off of the base and ECO revisions at both speed grades, included by the top Makefile after tools/flow.mk
+# and tools/eco.mk
 #
 # The hand-off target first brings the flow and the ECO stage up to date. Past that, no rule here names their
 # files as prerequisites, so that the views never set off a rebuild of their own.
@@ -9,13 +10,25 @@ HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 4
 TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 
-# Revision inputs: routed database, DEF, GDS, and the loop script's stage and file names
+# Grades and their core periods (ps)
+# Every session sets the period itself, so that a CORE_PERIOD_PS left in the caller's environment cannot reach
+# it. The views do not depend on the period and are written at the layout's own.
+HANDOFF_GRADES := 1g 800m
+handoff_period_1g := 1000
+handoff_period_800m := 1250
+handoff_frequency_1g := 1 GHz
+handoff_frequency_800m := 800 MHz
+HANDOFF_VIEW_PERIOD := 1000
+
+# Revision inputs: routed database, DEF, GDS, and the loop script's stage, file name and build folders
 handoff_inputs_fbs = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
-handoff_loop_fbs = LOOP_STAGE=final FLOW_BUILD=$(HANDOFF)/fbs/timing/loop
+handoff_stage_fbs = final
 handoff_loop_name_fbs = 6_final
+handoff_loop_fbs = FLOW_BUILD=$(HANDOFF)/fbs/$(1)/timing/loop
 handoff_inputs_fbs_eco = $(ECO_FLOW)/7_eco.odb $(ECO_FLOW)/7_eco.def $(ECO_FLOW)/7_eco.gds
-handoff_loop_fbs_eco = LOOP_STAGE=eco FLOW_BUILD=$(HANDOFF)/fbs_eco/timing/loop ECO_BUILD=$(HANDOFF)/fbs_eco/timing/loop
+handoff_stage_fbs_eco = eco
 handoff_loop_name_fbs_eco = 7_eco
+handoff_loop_fbs_eco = FLOW_BUILD=$(HANDOFF)/fbs_eco/$(1)/timing/loop ECO_BUILD=$(HANDOFF)/fbs_eco/$(1)/timing/loop
 
 handoff_database = $(word 1,$(handoff_inputs_$(1)))
 handoff_def = $(word 2,$(handoff_inputs_$(1)))
@@ -23,12 +36,13 @@ handoff_gds = $(word 3,$(handoff_inputs_$(1)))
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_TIMING := func_SS func_FF shift_SS shift_FF
+handoff_grade_files = $(addprefix $(1)/,fbs_func.sdc fbs_shift.sdc $(foreach run,$(HANDOFF_TIMING),timing/worst_$(run).txt) \
+    timing/loop/loop_slack.rpt)
 handoff_files = $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF)/$(revision)/,inputs.txt fbs_views.sdc \
-    $(foreach corner,$(HANDOFF_CORNERS),fbs_$(corner).lib) fbs_shift.sdc fbs.lef fbs.gds \
-    $(foreach run,$(HANDOFF_TIMING),timing/worst_$(run).txt) timing/loop/loop_slack.rpt))
+    $(foreach corner,$(HANDOFF_CORNERS),fbs_$(corner).lib) fbs.lef fbs.gds $(foreach grade,$(HANDOFF_GRADES),$(call handoff_grade_files,$(grade)))))
 .SECONDARY: $(handoff_files) $(HANDOFF)/lef_compare.txt
 
-.PHONY: handoff handoff-compare-bad
+.PHONY: handoff handoff-compare-bad handoff-grade-bad
 
 # Every file is made anew on each call, the revisions side by side, from the two routed databases, which
 # the flow and the ECO stage bring up to date first.
@@ -39,7 +53,7 @@ handoff: final eco
 
 # Inputs, and the constraints without the input drivers, which a timing model would otherwise count into every arc
 $(HANDOFF)/%/inputs.txt:
-	rm -rf $(@D) && mkdir -p $(@D)/logs $(@D)/timing/loop
+	rm -rf $(@D) && mkdir -p $(@D)/logs $(foreach grade,$(HANDOFF_GRADES),$(@D)/$(grade)/timing/loop)
 	sha256sum $(handoff_inputs_$*) constraints/fbs.sdc > $@.tmp
 	mv $@.tmp $@
 
@@ -48,21 +62,20 @@ $(HANDOFF)/%/fbs_views.sdc: $(HANDOFF)/%/inputs.txt constraints/fbs.sdc
 	! grep -q set_driving_cell $@
 
 # Views, each corner in a session of its own
-# The slow corner's session also writes the abstract, the netlist and the functional SDC. The shift SDC comes
-# from a session of its own.
+# The slow corner's session also writes the abstract and the netlist. Each grade's SDCs come from sessions of
+# their own.
 handoff_views = FLOW_BUILD=$(HANDOFF)/$(1) FLOW_THREADS=$(HANDOFF_THREADS) VIEW_DB=$(call handoff_database,$(1)) \
 	VIEW_DIR=$(HANDOFF)/$(1) VIEW_CORNER=$(2) $(3) laypnr -exit flow/views.tcl > $(HANDOFF)/$(1)/logs/$(4).log 2>&1 \
 	|| { tail -20 $(HANDOFF)/$(1)/logs/$(4).log; exit 1; }
 HANDOFF_VIEW_SCRIPTS := flow/views.tcl flow/read.tcl flow/checks.tcl
+handoff_view_mode := SIGNOFF_MODE=func CORE_PERIOD_PS=$(HANDOFF_VIEW_PERIOD)
 
 $(HANDOFF)/%/fbs_SS.lib: $(HANDOFF)/%/fbs_views.sdc $(HANDOFF_VIEW_SCRIPTS)
-	$(call handoff_views,$*,SS,SIGNOFF_MODE=func VIEW_SDC=fbs_func.sdc,views_SS)
+	$(call handoff_views,$*,SS,$(handoff_view_mode) VIEW_SDC=,views_SS)
 $(HANDOFF)/%/fbs_TT.lib: $(HANDOFF)/%/fbs_views.sdc $(HANDOFF_VIEW_SCRIPTS)
-	$(call handoff_views,$*,TT,SIGNOFF_MODE=func,views_TT)
+	$(call handoff_views,$*,TT,$(handoff_view_mode),views_TT)
 $(HANDOFF)/%/fbs_FF.lib: $(HANDOFF)/%/fbs_views.sdc $(HANDOFF_VIEW_SCRIPTS)
-	$(call handoff_views,$*,FF,SIGNOFF_MODE=func,views_FF)
-$(HANDOFF)/%/fbs_shift.sdc: $(HANDOFF)/%/fbs_views.sdc $(HANDOFF_VIEW_SCRIPTS)
-	$(call handoff_views,$*,SS,SIGNOFF_MODE=shift VIEW_SDC=fbs_shift.sdc VIEW_SDC_ONLY=1,sdc_shift)
+	$(call handoff_views,$*,FF,$(handoff_view_mode),views_FF)
 
 $(HANDOFF)/%/fbs.lef: $(HANDOFF)/%/fbs_SS.lib flow/notch_lef.py
 	$(PYTHON) flow/notch_lef.py $(HANDOFF)/$*/fbs_abstract.lef $(call handoff_def,$*) > $@.tmp
@@ -71,31 +84,40 @@ $(HANDOFF)/%/fbs.lef: $(HANDOFF)/%/fbs_SS.lib flow/notch_lef.py
 $(HANDOFF)/%/fbs.gds: $(HANDOFF)/%/inputs.txt
 	cp $(call handoff_gds,$*) $@
 
-# Timing reports, each mode and corner in a session of its own with that corner's parasitics
+# Timing reports, each grade, mode and corner in a session of its own with that corner's parasitics
 handoff_reports = FLOW_BUILD=$(HANDOFF)/$(1) FLOW_THREADS=$(HANDOFF_THREADS) SIGNOFF_MODE=$(2) REPORT_CORNER=$(3) \
-	REPORT_DB=$(call handoff_database,$(1)) REPORT_SPEF=$(HANDOFF)/$(1)/fbs_$(3).spef REPORT_DIR=$(HANDOFF)/$(1)/timing \
-	laypnr -exit scripts/handoff_reports.tcl > $(HANDOFF)/$(1)/logs/timing_$(2)_$(3).log 2>&1 \
-	|| { tail -20 $(HANDOFF)/$(1)/logs/timing_$(2)_$(3).log; exit 1; }
+	CORE_PERIOD_PS=$(handoff_period_$(4)) REPORT_DB=$(call handoff_database,$(1)) REPORT_SPEF=$(HANDOFF)/$(1)/fbs_$(3).spef \
+	REPORT_DIR=$(HANDOFF)/$(1)/$(4)/timing laypnr -exit scripts/handoff_reports.tcl > $(HANDOFF)/$(1)/logs/timing_$(4)_$(2)_$(3).log 2>&1 \
+	|| { tail -20 $(HANDOFF)/$(1)/logs/timing_$(4)_$(2)_$(3).log; exit 1; }
 HANDOFF_REPORT_SCRIPTS := scripts/handoff_reports.tcl constraints/fbs.sdc flow/read.tcl flow/checks.tcl
 
-$(HANDOFF)/%/timing/worst_func_SS.txt: $(HANDOFF)/%/fbs_SS.lib $(HANDOFF_REPORT_SCRIPTS)
-	$(call handoff_reports,$*,func,SS)
-$(HANDOFF)/%/timing/worst_shift_SS.txt: $(HANDOFF)/%/fbs_SS.lib $(HANDOFF_REPORT_SCRIPTS)
-	$(call handoff_reports,$*,shift,SS)
-$(HANDOFF)/%/timing/worst_func_FF.txt: $(HANDOFF)/%/fbs_FF.lib $(HANDOFF_REPORT_SCRIPTS)
-	$(call handoff_reports,$*,func,FF)
-$(HANDOFF)/%/timing/worst_shift_FF.txt: $(HANDOFF)/%/fbs_FF.lib $(HANDOFF_REPORT_SCRIPTS)
-	$(call handoff_reports,$*,shift,FF)
-
-# Table loop at SS
+# Constraints and reports of one grade, in the grade's folder of each revision
 # The loop script reads the stage's database and parasitics from its build folder and writes its reports there,
-# so it gets a folder of its own with links to the revision's database and the SS parasitics.
-$(HANDOFF)/%/timing/loop/loop_slack.rpt: $(HANDOFF)/%/fbs_SS.lib scripts/loop_slack.tcl
-	ln -sfn $(abspath $(call handoff_database,$*)) $(@D)/$(handoff_loop_name_$*).odb
-	ln -sfn ../../fbs_SS.spef $(@D)/$(handoff_loop_name_$*).spef
-	$(handoff_loop_$*) SIGNOFF_MODE=func FLOW_THREADS=$(HANDOFF_THREADS) laypnr -exit scripts/loop_slack.tcl > $(HANDOFF)/$*/logs/loop.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/$*/logs/loop.log; exit 1; }
-	test -s $@
+# so it gets a folder of its own with links to the revision's database and the SS parasitics. Its period line
+# goes to its log, which is kept beside the reports.
+define handoff_grade_rules
+$(HANDOFF)/%/$(1)/fbs_func.sdc: $(HANDOFF)/%/fbs_views.sdc $(HANDOFF_VIEW_SCRIPTS)
+	$$(call handoff_views,$$*,SS,SIGNOFF_MODE=func CORE_PERIOD_PS=$(handoff_period_$(1)) VIEW_SDC=$(1)/fbs_func.sdc VIEW_SDC_ONLY=1,sdc_$(1)_func)
+$(HANDOFF)/%/$(1)/fbs_shift.sdc: $(HANDOFF)/%/fbs_views.sdc $(HANDOFF_VIEW_SCRIPTS)
+	$$(call handoff_views,$$*,SS,SIGNOFF_MODE=shift CORE_PERIOD_PS=$(handoff_period_$(1)) VIEW_SDC=$(1)/fbs_shift.sdc VIEW_SDC_ONLY=1,sdc_$(1)_shift)
+
+$(HANDOFF)/%/$(1)/timing/worst_func_SS.txt: $(HANDOFF)/%/fbs_SS.lib $(HANDOFF_REPORT_SCRIPTS)
+	$$(call handoff_reports,$$*,func,SS,$(1))
+$(HANDOFF)/%/$(1)/timing/worst_shift_SS.txt: $(HANDOFF)/%/fbs_SS.lib $(HANDOFF_REPORT_SCRIPTS)
+	$$(call handoff_reports,$$*,shift,SS,$(1))
+$(HANDOFF)/%/$(1)/timing/worst_func_FF.txt: $(HANDOFF)/%/fbs_FF.lib $(HANDOFF_REPORT_SCRIPTS)
+	$$(call handoff_reports,$$*,func,FF,$(1))
+$(HANDOFF)/%/$(1)/timing/worst_shift_FF.txt: $(HANDOFF)/%/fbs_FF.lib $(HANDOFF_REPORT_SCRIPTS)
+	$$(call handoff_reports,$$*,shift,FF,$(1))
+
+$(HANDOFF)/%/$(1)/timing/loop/loop_slack.rpt: $(HANDOFF)/%/fbs_SS.lib scripts/loop_slack.tcl
+	ln -sfn $$(abspath $$(call handoff_database,$$*)) $$(@D)/$$(handoff_loop_name_$$*).odb
+	ln -sfn $$(abspath $(HANDOFF)/$$*/fbs_SS.spef) $$(@D)/$$(handoff_loop_name_$$*).spef
+	LOOP_STAGE=$$(handoff_stage_$$*) $$(call handoff_loop_$$*,$(1)) SIGNOFF_MODE=func CORE_PERIOD_PS=$(handoff_period_$(1)) \
+	    FLOW_THREADS=$(HANDOFF_THREADS) laypnr -exit scripts/loop_slack.tcl > $$(@D)/loop.log 2>&1 || { tail -20 $$(@D)/loop.log; exit 1; }
+	test -s $$@
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_grade_rules,$(grade))))
 
 # The two revisions' abstracts must have the same outline, pins and notch.
 $(HANDOFF)/lef_compare.txt: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/fbs.lef) scripts/compare_lef.py
@@ -103,47 +125,85 @@ $(HANDOFF)/lef_compare.txt: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$
 	    || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-# Checks of the views and the summary
+# Check of one grade's folder
+# Arguments: the folder, its core period and the loop's stage. A file that is missing fails as one that shows
+# another period. The loop prints its period to its log only, and its report ends in a heading and 12 groups.
+handoff_grade_check = { \
+    fault() { echo "handoff: $(1): $$*"; exit 1; }; \
+    grep -qs 'create_clock -name core_clk -period $(2).0000 ' $(1)/fbs_func.sdc || fault "fbs_func.sdc has no core_clk at $(2) ps"; \
+    grep -qs 'set_case_analysis 0 \[get_ports {scan_en}\]' $(1)/fbs_func.sdc || fault "fbs_func.sdc does not hold scan_en at 0"; \
+    grep -qs 'create_clock -name core_clk -period 10000.0000 ' $(1)/fbs_shift.sdc || fault "fbs_shift.sdc has no core_clk at 10000 ps"; \
+    grep -qs 'set_case_analysis 1 \[get_ports {scan_en}\]' $(1)/fbs_shift.sdc || fault "fbs_shift.sdc does not hold scan_en at 1"; \
+    ! grep -qs set_driving_cell $(1)/fbs_func.sdc $(1)/fbs_shift.sdc || fault "an SDC sets a driving cell"; \
+    for mode in func shift; do for corner in SS FF; do \
+        run=$${mode}_$$corner; period=$$([ $$mode = func ] && echo $(2) || echo 10000); \
+        awk -v mode=$$mode -v corner=$$corner -v period=$$period '$$1 == mode && $$2 == corner && $$3 == period { good++ } \
+            END { exit !(NR == 1 && good == 1) }' $(1)/timing/worst_$$run.txt 2> /dev/null \
+            || fault "timing/worst_$$run.txt is not one line of $$mode $$corner at $$period ps"; \
+        head -1 $(1)/timing/hold_$$run.rpt 2> /dev/null | grep -q ", corner $$corner, core_clk period $$period ps," \
+            || fault "timing/hold_$$run.rpt is not timed at $$period ps"; \
+        [ $$corner != SS ] || head -1 $(1)/timing/setup_$$run.rpt 2> /dev/null | grep -q ", corner SS, core_clk period $$period ps," \
+            || fault "timing/setup_$$run.rpt is not timed at $$period ps"; \
+        awk -v mode=$$mode -v corner=$$corner -v period=$$period 'NR > 1 && $$1 == mode && $$2 == corner && $$3 == period { good++ } \
+            END { exit !(NR == 8 && good == 7) }' $(1)/timing/ports_$$run.rpt 2> /dev/null \
+            || fault "timing/ports_$$run.rpt is not 7 interfaces of $$mode $$corner at $$period ps"; \
+    done; done; \
+    grep -qsx 'loop: core_clk period $(2) ps, stage $(3)' $(1)/timing/loop/loop.log \
+        || fault "timing/loop/loop.log has no core_clk period $(2) ps at stage $(3)"; \
+    [ "$$(sed -n '/^Worst of each group/,$$p' $(1)/timing/loop/loop_slack.rpt 2> /dev/null | wc -l)" -eq 13 ] \
+        || fault "timing/loop/loop_slack.rpt has not 12 groups after its heading"; \
+    }
+
+# Summary
 # Hold is given at FF and SS beside each other, from the two sessions' port tables, which list the interfaces
 # in the same order.
-handoff_port_table = paste $(HANDOFF)/$(1)/timing/ports_$(2)_SS.rpt $(HANDOFF)/$(1)/timing/ports_$(2)_FF.rpt | tail -n +2 \
-	| awk 'NF != 18 || $$2 != "SS" || $$11 != "FF" || $$3 != $$12 { print "handoff: unmatched port lines: " $$0 > "/dev/stderr"; exit 1 } \
-	       { printf "%-6s %-5s %4s %4s %9s %10s %10s %9s %11s %11s\n", $$1, $$3, $$4, $$5, $$6, $$16, $$7, $$8, $$18, $$9; lines++ } \
+handoff_port_table = paste $(1)/timing/ports_$(2)_SS.rpt $(1)/timing/ports_$(2)_FF.rpt | tail -n +2 \
+	| awk 'NF != 20 || $$2 != "SS" || $$12 != "FF" || $$1 != $$11 || $$3 != $$13 || $$4 != $$14 \
+	           { print "handoff: unmatched port lines: " $$0 > "/dev/stderr"; exit 1 } \
+	       { printf "%-6s %6s %-5s %4s %4s %9s %10s %10s %9s %11s %11s\n", $$1, $$3, $$4, $$5, $$6, $$7, $$18, $$8, $$9, $$20, $$10; lines++ } \
 	       END { if (lines != 7) exit 1 }'
 
-$(HANDOFF)/%/summary.txt: $(HANDOFF)/%/fbs_TT.lib $(HANDOFF)/%/fbs_shift.sdc $(HANDOFF)/%/fbs.lef $(HANDOFF)/%/fbs.gds \
-                          $(foreach run,$(HANDOFF_TIMING),$(HANDOFF)/%/timing/worst_$(run).txt) \
-                          $(HANDOFF)/%/timing/loop/loop_slack.rpt $(HANDOFF)/lef_compare.txt
+handoff_grade_summary = \
+	echo "Grade $(2), $(handoff_frequency_$(2)), from $(2)/fbs_func.sdc and $(2)/fbs_shift.sdc:"; \
+	grep -h 'create_clock -name core_clk' $(1)/$(2)/fbs_func.sdc $(1)/$(2)/fbs_shift.sdc | sed 's/^/  /'; \
+	echo; \
+	echo "Worst slack (ps) and failing endpoints, grade $(2)"; \
+	printf "%-6s %-6s %6s %8s %8s %8s %8s  %s\n" mode corner period setup failing hold failing "worst setup endpoint | worst hold endpoint"; \
+	cat $(foreach run,$(HANDOFF_TIMING),$(1)/$(2)/timing/worst_$(run).txt); \
+	echo; \
+	echo "Table loop, setup at SS in the functional mode (ps), worst of each group, grade $(2)"; \
+	grep -h '^loop: core_clk period' $(1)/$(2)/timing/loop/loop.log; \
+	sed -n '/^Worst of each group/,$$p' $(1)/$(2)/timing/loop/loop_slack.rpt | tail -n +2; \
+	echo; \
+	echo "Port slack by interface (ps): setup at SS, hold at FF and SS, grade $(2)"; \
+	printf "%-6s %6s %-5s %4s %4s %9s %10s %10s %9s %11s %11s\n" mode period iface in out in_setup in_hold_FF in_hold_SS out_setup out_hold_FF out_hold_SS; \
+	$(call handoff_port_table,$(1)/$(2),func) && $(call handoff_port_table,$(1)/$(2),shift) || exit 1; \
+	echo "none: no timed path. The resets have no outputs and no hold check."; \
+	echo
+
+$(HANDOFF)/%/summary.txt: $(HANDOFF)/%/fbs_TT.lib $(HANDOFF)/%/fbs.lef $(HANDOFF)/%/fbs.gds \
+                          $(foreach grade,$(HANDOFF_GRADES),$(addprefix $(HANDOFF)/%/,$(call handoff_grade_files,$(grade)))) \
+                          $(HANDOFF)/lef_compare.txt
 	cmp $(call handoff_gds,$*) $(HANDOFF)/$*/fbs.gds
 	for corner in $(HANDOFF_CORNERS); do \
 	    grep -q '^library (fbs_'$$corner')' $(HANDOFF)/$*/fbs_$$corner.lib && grep -q '^ *cell ("fbs")' $(HANDOFF)/$*/fbs_$$corner.lib \
 	        && grep -q '^\*D_NET' $(HANDOFF)/$*/fbs_$$corner.spef || { echo "handoff: $* $$corner views incomplete"; exit 1; }; \
 	done
 	grep -q '^module fbs' $(HANDOFF)/$*/fbs.v
-	grep -q 'create_clock -name core_clk -period 1250.0000 ' $(HANDOFF)/$*/fbs_func.sdc
-	grep -q 'set_case_analysis 0 \[get_ports {scan_en}\]' $(HANDOFF)/$*/fbs_func.sdc
-	grep -q 'create_clock -name core_clk -period 10000.0000 ' $(HANDOFF)/$*/fbs_shift.sdc
-	grep -q 'set_case_analysis 1 \[get_ports {scan_en}\]' $(HANDOFF)/$*/fbs_shift.sdc
-	! grep -q set_driving_cell $(HANDOFF)/$*/fbs_func.sdc $(HANDOFF)/$*/fbs_shift.sdc
-	test $$(sed -n '/^Worst of each group/,$$p' $(HANDOFF)/$*/timing/loop/loop_slack.rpt | wc -l) -eq 13
+	$(foreach grade,$(HANDOFF_GRADES),$(call handoff_grade_check,$(HANDOFF)/$*/$(grade),$(handoff_period_$(grade)),$(handoff_stage_$*)) &&) true
+	cmp $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$*/$(grade)/fbs_shift.sdc)
 	{ echo "Hand-off of $*, made by make handoff"; \
 	  echo; \
 	  echo "Inputs (sha256):"; sed 's/^/  /' $(HANDOFF)/$*/inputs.txt; \
-	  echo "Timing on each corner's own extraction, constraints/fbs.sdc with its drivers, one session per mode and corner."; \
-	  echo "TT has views only. Paths in timing/: setup_MODE_SS.rpt, hold_MODE_CORNER.rpt, ports_MODE_CORNER.rpt, loop/."; \
+	  echo "The views (fbs_CORNER.lib, fbs_CORNER.spef, fbs.lef, fbs.v, fbs.gds) do not depend on the core period and are"; \
+	  echo "written once, at the layout's own $(HANDOFF_VIEW_PERIOD) ps. Each speed grade has a folder of its own:"; \
+	  $(foreach grade,$(HANDOFF_GRADES),echo "  $(grade)/ $(handoff_frequency_$(grade)), core_clk $(handoff_period_$(grade)) ps in the functional mode";) \
+	  echo "with fbs_func.sdc, fbs_shift.sdc and timing/. The shift mode runs at 10 ns in both, and its SDCs are the same."; \
+	  echo "Timing on each corner's own extraction, constraints/fbs.sdc with its drivers, one session per grade, mode and"; \
+	  echo "corner. TT has views only. Paths in GRADE/timing/: setup_MODE_SS.rpt, hold_MODE_CORNER.rpt, ports_MODE_CORNER.rpt,"; \
+	  echo "loop/ with the loop's log."; \
 	  echo; \
-	  echo "Worst slack (ps) and failing endpoints"; \
-	  printf "%-6s %-6s %8s %8s %8s %8s  %s\n" mode corner setup failing hold failing "worst setup endpoint | worst hold endpoint"; \
-	  cat $(foreach run,$(HANDOFF_TIMING),$(HANDOFF)/$*/timing/worst_$(run).txt); \
-	  echo; \
-	  echo "Table loop, setup at SS in the functional mode (ps), worst of each group"; \
-	  sed -n '/^Worst of each group/,$$p' $(HANDOFF)/$*/timing/loop/loop_slack.rpt | tail -n +2; \
-	  echo; \
-	  echo "Port slack by interface (ps): setup at SS, hold at FF and SS"; \
-	  printf "%-6s %-5s %4s %4s %9s %10s %10s %9s %11s %11s\n" mode iface in out in_setup in_hold_FF in_hold_SS out_setup out_hold_FF out_hold_SS; \
-	  $(call handoff_port_table,$*,func) && $(call handoff_port_table,$*,shift) || exit 1; \
-	  echo "none: no timed path. The resets have no outputs and no hold check."; \
-	  echo; \
+	  $(foreach grade,$(HANDOFF_GRADES),$(call handoff_grade_summary,$(HANDOFF)/$*,$(grade));) \
 	  echo "Abstracts of the two revisions"; \
 	  cat $(HANDOFF)/lef_compare.txt; \
 	} > $@.tmp
@@ -161,3 +221,31 @@ handoff-compare-bad: tests/cases/handoff/pin_moved.awk scripts/compare_lef.py
 	@grep "^lef: FAIL pin md_valid: shapes differ" $(HANDOFF)/compare-bad/compare.log
 	@test $$(grep -c "^lef: FAIL" $(HANDOFF)/compare-bad/compare.log) -eq 1
 	@echo "handoff-compare-bad: the comparison fails on the moved pin as it should"
+
+# The grade check must pass on a copy of the base's 1 GHz folder and fail on each fault of the list, each on a
+# fresh copy and with the message that the list gives.
+HANDOFF_GRADE_FAULTS := tests/cases/handoff/grade_faults.tsv
+handoff-grade-bad: $(HANDOFF_GRADE_FAULTS)
+	@test -f $(HANDOFF)/fbs/summary.txt || { echo "handoff-grade-bad: no $(HANDOFF)/fbs/summary.txt; make handoff first"; exit 1; }
+	rm -rf $(HANDOFF)/grade-bad && mkdir -p $(HANDOFF)/grade-bad
+	cp -r $(HANDOFF)/fbs/1g $(HANDOFF)/grade-bad/good
+	@$(call handoff_grade_check,$(HANDOFF)/grade-bad/good,$(handoff_period_1g),$(handoff_stage_fbs))
+	@echo "handoff-grade-bad: the check passes on the good copy"
+	@cases=0; \
+	while IFS="$$(printf '\t')" read -r file edit message; do \
+	    case "$$file" in ''|'#'*) continue;; esac; \
+	    cases=$$((cases + 1)); copy=$(HANDOFF)/grade-bad/case$$cases; \
+	    cp -r $(HANDOFF)/grade-bad/good $$copy; \
+	    if [ "$$edit" = missing ]; then rm $$copy/$$file; else sed -i -e "$$edit" $$copy/$$file; fi; \
+	    if [ -f $$copy/$$file ] && cmp -s $$copy/$$file $(HANDOFF)/grade-bad/good/$$file; then \
+	        echo "handoff-grade-bad: case $$cases, the fault to $$file no longer applies"; exit 1; \
+	    fi; \
+	    if ( $(call handoff_grade_check,$$copy,$(handoff_period_1g),$(handoff_stage_fbs)) ) > $$copy.log 2>&1; then \
+	        echo "handoff-grade-bad: case $$cases passed: $$file $$edit"; exit 1; \
+	    fi; \
+	    grep -qxF "handoff: $$copy: $$message" $$copy.log \
+	        || { echo "handoff-grade-bad: case $$cases failed otherwise:"; cat $$copy.log; exit 1; }; \
+	    echo "case $$cases: $$(cat $$copy.log)"; \
+	done < $(HANDOFF_GRADE_FAULTS); \
+	[ $$cases -gt 0 ] || { echo "handoff-grade-bad: no case in $(HANDOFF_GRADE_FAULTS)"; exit 1; }; \
+	echo "handoff-grade-bad: the grade check fails on all $$cases faults as it should"
