@@ -2,7 +2,8 @@
 TOP := fbs
 BUILD := build
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_ARGS ?=
 
 .PHONY: all ci ci-signoff eco-ci-signoff signoff lock
@@ -29,7 +30,8 @@ lock:
 # Both revisions at both grades, from one layout of each: the base is rebuilt and signed off as fbs (800 MHz)
 # and fbs_1g (1 GHz), and the ECO is applied to its routed database and signed off as fbs_eco and fbs_eco_1g.
 # The own checks that time the design run once for each grade's period. Every step runs, and any failing
-# fails the target. A release names its levels, for example SIGNOFF_LEVELS="fbs fbs_eco" with --release.
+# fails the target. Two levels run side by side. A release names its levels, for example
+# SIGNOFF_LEVELS="fbs fbs_eco" with --release.
 SIGNOFF_LEVELS ?= fbs fbs_eco fbs_1g fbs_eco_1g
 GRADE_PERIODS := 1250 1000
 
@@ -41,9 +43,11 @@ signoff: final views eco
 	    for corner in SS TT FF; do CORE_PERIOD_PS=$$period $(MAKE) clock-arrivals CORNER=$$corner || status=1; done; \
 	done; \
 	$(MAKE) eco-checks eco-equivalence eco-prove-open-run eco-prove-descriptor-hold eco-except eco-release-compare || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || status=1; \
-	done; \
+	mkdir -p $(BUILD)/signoff; \
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL sh -c \
+	    'signoff run signoff/LEVEL.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/LEVEL > $(BUILD)/signoff/LEVEL.log 2>&1' \
+	    || status=1; \
+	for level in $(SIGNOFF_LEVELS); do cat $(BUILD)/signoff/$$level.log; done; \
 	exit $$status
 
 # Continuous integration: the bench with its coverage and mutants, the flow through placement with

@@ -134,15 +134,14 @@ Own checks
      - The frozen exceptions of ``fbs_eco`` against the ECO stage's own change list;
        ``eco-except-bad`` fails it on release 1.0.1's list (``tests/cases/eco/``)
 
-Release 1.1 RTL against release 1.0.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.2 RTL against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 changes the RTL for power only. The SRAM clock pins and several register groups are
-clocked through ``fbs_clock_gate`` by their own enables, and no port may see the difference. Each
-revision's bench therefore runs on the RTL of release 1.0.1 and on the current RTL, and the port
+Release 1.2 adds a 1 GHz speed grade, and no port may see a difference from release 1.1. Each
+revision's bench therefore runs on the RTL of release 1.1 and on the current RTL, and the port
 traces must be equal in every cycle, as for the table loop above. The release's RTL is kept in
-``rtl/release_1_0_1/`` and its ECO patch in ``eco/release_1_0_1_rtl.patch``, both generated from
-commit 8d5ab9e by ``make release-reference``. No design.json names them, so the bench and the
+``rtl/release_1_1/`` and its ECO patch in ``eco/release_1_1_rtl.patch``, both generated from
+commit 8db8946 by ``make release-reference``. No design.json names them, so the bench and the
 synthesis never read them. ``make release-reference-check`` rebuilds them from the commit and
 fails if they differ. It needs the repository's history, so the comparisons don't run it.
 
@@ -152,7 +151,7 @@ fails if they differ. It needs the repository's history, so the comparisons don'
 
    * - Target
      - Compares
-     - Run ``release-compare-01``
+     - Run ``release-compare-02``
    * - ``release-compare``
      - The base bench's twelve runs on the release's RTL and on the current RTL
      - 12 runs, 157,152 core cycles equal
@@ -166,8 +165,10 @@ fails if they differ. It needs the repository's history, so the comparisons don'
      - It fails, and a trace line differs in all 12 runs
 
 The bench fails that register file as well, so the bad case shows the comparison failing but
-not a slip that only the comparison finds. The loop comparison ``trace-compare`` now takes the
-first loop's files into the release's RTL, so it spans the loop restructuring and release 1.1.
+not a slip that only the comparison finds. The loop comparison ``trace-compare`` still takes the
+first loop's files into release 1.0.1's RTL, since release 1.1 gave the scheduler and the table a
+``scan_en`` port that the first loop lacks. That copy stays in ``rtl/release_1_0_1/``, generated
+from commit 8d5ab9e by the same two targets.
 
 Sign-off figures
 ----------------

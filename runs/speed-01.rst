@@ -85,10 +85,12 @@ balanced them near the mean arrival, so the inputs keep their budget. No change 
 
 Most of the misses are paths that synthesis built for 1.25 ns: ripple increments, a magnitude
 compare of low drive and a 40-wide OR. To separate that cause from the RTL's structure, we
-resynthesized release 1.1's RTL at 1.0 ns and ran it through the flow and the ECO stage in a
-build of its own (no RTL change, release 1.1's flow settings). That trial read at SS:
+resynthesized the RTL at 1.0 ns and ran it through the flow and the ECO stage in a build of its
+own, with release 1.1's flow settings. The RTL was release 1.1's with one change, the descriptor
+queue's holding register removed (S2 below), which was in the tree when the trial synthesized.
+That trial read at SS:
 
-.. list-table:: Release 1.1's RTL synthesized at 1.0 ns (trial)
+.. list-table:: Release 1.1's RTL without the holding register, synthesized at 1.0 ns (trial)
    :header-rows: 1
 
    * - Group
@@ -146,7 +148,8 @@ Fixes
    * - SRAM reads in the ECO
      - The descriptor queue's holding register goes (finding S2, proofs-03), which takes its
        select off the read data's path to ``issue`` and the credits
-     - One mux level, about 15 ps, on the +43.5 ps path
+     - One mux level on the read data's path to ``issue`` and the credits, which -37.4 ps on
+       release 1.1's ECO layout ran through. The trial already had the change and read +43.5 ps
    * - SRAM writes, hold buffers on them
      - The SRAM gates are fed one tree level higher, so that the macros are clocked with their
        registers, and the hold margin drops from 14 to 13 ps (``hold-01``)
@@ -157,5 +160,5 @@ Fixes
 
 These two RTL changes, and nothing else, go into the RTL freeze of release 1.2. The ECO patch is
 rebased onto them and keeps its function. What was not run: no trial on the frozen RTL is part of
-this record, and the trial's ECO used the descriptor change in the ECO copy only, so its netlist
-update met a base that still held the register.
+this record. The trial's ECO patch was being rebased onto the descriptor change while the trial
+ran, so its ECO figures show the loop's cause but are not a record of a finished patch.
