@@ -338,6 +338,43 @@ if {[llength $late_nets]} {
     detailed_route -output_drc $eco/7_eco_drc.rpt -verbose 1
 }
 
+# Setup on the routed wires
+# With the base held, a path that the update lengthened can end a few picoseconds short. Its LVT logic cells
+# change to their SLVT twins in place, which keeps every footprint and wire, and the round repeats on the new
+# delays. Flops, clock gates and hold buffers keep their threshold.
+set slvt_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $eco/7_eco_routed.spef
+    foreach corner $corners { read_spef -corner $corner $eco/7_eco_routed.spef }
+    set short [find_timing_paths -path_delay max -slack_max 10 -group_path_count 200 -endpoint_path_count 1]
+    if {![llength $short]} break
+    set swaps 0
+    foreach path $short {
+        foreach point [$path points] {
+            set pin [$point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_property -quiet $pin instance]
+            if {$cell eq ""} continue
+            set inst [$block findInst [get_full_name $cell]]
+            set master [[$inst getMaster] getName]
+            if {![string match *_ASAP7_75t_L $master] || [string match {*DFF*} $master] || [string match SDF* $master]
+                || [string match ICG* $master] || [string match HB* $master]} continue
+            set twin [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            incr swaps
+        }
+    }
+    puts "eco: round $round, [llength $short] endpoints under 10 ps of setup, $swaps cells to SLVT"
+    incr slvt_swaps $swaps
+    if {!$swaps} break
+}
+with_output_to_variable worst_hold { report_worst_slack -min }
+regexp {worst slack min (\S+)} $worst_hold -> hold_after_swaps
+if {$hold_after_swaps < 10} { error "eco: hold fell to $hold_after_swaps ps after the threshold swaps" }
+puts "eco: $slvt_swaps cells to SLVT on setup paths, worst hold $hold_after_swaps ps"
+
 set antennas [check_antennas -report_file $eco/7_eco_antenna.rpt]
 if {$antennas} { error "eco: $antennas antenna violations" }
 
