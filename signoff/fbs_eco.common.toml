@@ -5,19 +5,19 @@
 start = "build/flow/6_final.def"
 keep = ["clock_tree", "pins", "outline", "placement"]
 layers = ["M8", "M9"]
-# The 13 flops of the ECO join existing clock leaves, and the removed cells are the gates, ties and buffers of
+# The 11 flops of the ECO join existing clock leaves, and the removed cells are the gates, ties and buffers of
 # the changed registers' old input cones, which the netlist update found dead. The ECO stage writes both lists
 # (7_eco_changes.txt).
 except = [
     "u_ms.deferred$_SDFF_PP0_", "u_ms.entry_port[0]$_DFF_P_", "u_ms.entry_port[1]$_DFF_P_",
-    "u_ms.entry_upgrade$_SDFF_PP0_", "u_ms.hold_port[0]$_DFFE_PP_", "u_ms.hold_port[1]$_DFFE_PP_",
-    "u_ms.pass_held$_SDFF_PP0_", "u_ms.track_read_late$_SDFF_PP0_", "u_ms.walk_port[0]$_DFFE_PP_",
-    "u_ms.walk_port[1]$_DFFE_PP_", "u_pt.t2_hit_state[0]$_DFF_P_", "u_pt.t2_hit_state[1]$_DFF_P_",
-    "u_pt.upgrade_cleared$_SDFFE_PP0P_",
-    "_32832_", "_32856_", "_32857_", "_33038_", "_33039_", "_41900_", "_42885_", "_43685_", "_44111_",
-    "_44152_", "_45712_", "_54837_", "_54838_", "_54839_", "_54840_", "_54841_", "_54842_", "_54843_",
-    "_54844_", "_54845_", "_54846_", "_55589_", "_55632_", "_55633_", "u_ms.u_dq_lo.u_mem_3379",
-    "u_ms.u_dq_lo.u_mem_3380", "u_ms.u_dq_lo.u_mem_3382", "u_pt.p1_entry[63]$_DFF_P__3383"
+    "u_ms.entry_upgrade$_SDFF_PP0_", "u_ms.pass_held$_SDFF_PP0_", "u_ms.track_read_late$_SDFF_PP0_",
+    "u_ms.walk_port[0]$_DFFE_PP_", "u_ms.walk_port[1]$_DFFE_PP_", "u_pt.t2_hit_state[0]$_DFF_P_",
+    "u_pt.t2_hit_state[1]$_DFF_P_", "u_pt.upgrade_cleared$_SDFFE_PP0P_",
+    "_32475_", "_32478_", "_32480_", "_40013_", "_42122_", "_43129_", "_43130_", "_43291_", "_43312_",
+    "_53625_", "_53626_", "_53627_", "_53628_", "_53629_", "_53630_", "_53632_", "_53633_", "_53634_",
+    "_54003_", "_54004_", "_54005_", "_54007_", "_54048_", "_54049_", "_54396_", "_54420_", "_54421_",
+    "hold9997", "rebuffer4174", "u_ms.u_dq_lo.u_mem_4405", "u_ms.u_dq_lo.u_mem_4406",
+    "u_ms.u_dq_lo.u_mem_4408", "u_pt.p1_entry[63]$_DFF_P__4409"
 ]
 reason = "the ECO's new flops hang on existing leaves, and the dead gates of the changed cones are removed"
 
