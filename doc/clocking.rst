@@ -1,8 +1,9 @@
 Clocking
 ========
 
-``fbs`` has two clocks, ``core_clk`` at 1.25 ns and ``apb_clk`` at 10 ns, which are asynchronous
-to each other. Each is built as its own tree by ``flow/cts.tcl`` after placement. The figures below
+``fbs`` has two clocks, ``core_clk`` and ``apb_clk`` at 10 ns, which are asynchronous to each
+other. ``core_clk`` runs at 1.0 ns in the layout and at the 1 GHz speed grade, and the same layout
+is signed off at 1.25 ns for 800 MHz. Each is built as its own tree by ``flow/cts.tcl`` after placement. The figures below
 come from run ``route-04`` (see the run records), the layout of the frozen RTL, and from its
 sign-off ``signoff-02``, unless another run is named.
 

@@ -236,3 +236,76 @@ revision's bench runs are on the ECO's RTL (``make eco-bench``).
        R1 and S4 rule out run-wide and released-page upgrades. The interface states that the
        k-th held page waits k round trips.
      - ECO bench, ``upgrade_run``
+
+Review of the 1 GHz speed-grade plan
+------------------------------------
+
+Release 1.2 signs off both revisions at 1 GHz and at 800 MHz from one layout of each. Findings S1
+and S2 come from release 1.1's records, and G1 to G5 from reading the grade's plan against its
+budgets. The runs are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - Release 1.1 holds 3,288 HB cells against 1,980 in 1.0.1. The SRAM clock pins come about
+       38 ps after their registers at SS, and hold repair keeps a blanket 14 ps margin, so at
+       1 GHz the buffers in front of the SRAM inputs lie on the table's write paths.
+     - medium
+     - The gap between the router's and the sign-off's fast-corner hold comes from the
+       parasitics, at most 2.9 ps, on the fault-ingress entries' inputs. The margin is now the
+       9.9 ps floor plus that, 13 ps. The SRAM clock gates are fed one tree level higher, so
+       the macros are clocked with their registers.
+     - ``hold-01``: buffers by endpoint group before and after (the SRAM inputs' 1,562 down to
+       767); FF hold of all four levels in ``signoff-11``
+   * - S2
+     - With the register files' read clocks gated by their enables, the descriptor queue's
+       ``hold`` register (126 flops and a select in front of ``issue``) holds what the read
+       data already hold.
+     - medium
+     - Proved redundant in both revisions, resting on the read clock being stopped whenever
+       the read enable is low, and removed with ``fetched``. The ECO patch is rebased.
+     - ``make prove-descriptor-hold``, ``eco-prove-descriptor-hold`` and
+       ``prove-descriptor-hold-bad`` (three bad inputs), ``proofs-03``; the path report in
+       ``speed-01``
+   * - G1
+     - The design file gives the bench a 1.25 ns period, so the 1 GHz power would come from an
+       800 MHz workload.
+     - high
+     - The 1 GHz configurations pass ``+period_ns=1.0`` to their workload run in ``[power]``,
+       ahead of the period that the sign-off appends. The design file stays at 1.25 ns.
+     - The power check's period item at all four levels (``signoff-11``)
+   * - G2
+     - Removing the whole hold margin breaks the FF hold floors: at 5 ps the sign-off read
+       +4.5 ps, and the ECO costs about 3 ps more.
+     - high
+     - Only the router-to-sign-off gap is taken out of the margin, and the ECO stage repairs
+       its own endpoints to the same 13 ps on its routed wires.
+     - FF hold at both grades and both revisions in ``signoff-11``
+   * - G3
+     - A period set only in the sign-off leaves the flow, the ECO stage's repair, the loop
+       slack, the clock arrivals and the hand-off at 800 MHz.
+     - high
+     - The constraints' own period is 1.0 ns. The 800 MHz levels pass 1.25 ns through their
+       modes' variables, and the own timing scripts run once per grade and print the period.
+     - The loop slack at each grade in ``signoff-11``; ``make handoff`` checks each grade's
+       period (``handoff-grade-bad``)
+   * - G4
+     - An RTL change after layout tuning wastes the runs.
+     - medium
+     - Every RTL change of the grade, S2 included, was settled from the analysis before the
+       first 1.0 ns layout, in one freeze.
+     - ``speed-01``; the freeze is commit d1a2e7d
+   * - G5
+     - ``--release`` counts every pending item as a failure, so a release run over all four
+       levels can't pass while 1 GHz is open.
+     - medium
+     - ``make signoff`` takes the levels as ``SIGNOFF_LEVELS``. A release with 1 GHz open would
+       name ``fbs fbs_eco`` with ``--release`` and run the 1 GHz levels without it.
+     - The release run's command line in its record (``signoff-12``)

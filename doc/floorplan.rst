@@ -451,7 +451,8 @@ Clocking
 --------
 
 ``core_clk`` enters on the west edge and ``apb_clk`` on the north edge of the west leg. Both are
-ideal through placement. The constraints time the core at 1.25 ns and the APB side at 10 ns, with
+ideal through placement. The constraints time the core at 1.0 ns (1.25 ns for the 800 MHz levels
+of the sign-off) and the APB side at 10 ns, with
 30 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and nets and 10% on the SRAMs,
 whose models are typical only. Crossings between the two clocks are bounded to one core period
 and have no hold check. During layout ``scan_en`` is left free, so that the shift paths are

@@ -63,7 +63,8 @@ Pins, pin order, LEF outline, clocks, resets, the enable and every port budget a
 Clocks and latency
 ------------------
 
-``core_clk`` runs at 800 MHz and ``apb_clk`` at 100 MHz, and the two are asynchronous. Both
+``core_clk`` runs at 1 GHz or at 800 MHz, by speed grade, and ``apb_clk`` at 100 MHz, and the two
+are asynchronous. Both
 run at 100 MHz in scan shift. The parent balances its trees to the block's mean register
 clock arrival, which the sign-off measures from each clock pin:
 

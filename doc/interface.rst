@@ -31,7 +31,7 @@ the full budget of its interface.
      - in
      - 1
      -
-     - Core clock, 800 MHz in functional mode, 100 MHz in scan shift
+     - Core clock, 1 GHz or 800 MHz by speed grade in functional mode, 100 MHz in scan shift
    * - ``core_rst_n``
      - in
      - 1

@@ -23,7 +23,7 @@ Clocks, resets and modes
      - Domain
    * - ``core_clk``
      - ``core_clk``
-     - 1.25 ns (``func``), 10 ns (``shift``)
+     - 1.0 ns at the 1 GHz grade and 1.25 ns at 800 MHz (``func``), 10 ns (``shift``)
      - everything but the register side of ``u_cfg``
    * - ``apb_clk``
      - ``apb_clk``
