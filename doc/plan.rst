@@ -193,7 +193,10 @@ the four-entry tag queue, an unissued one is counted and dropped. The walk reads
 from the tracker and issues one clear per page. A clear enters T0 only with a place in the
 replay FIFO reserved for it. The replay FIFO has four entries and drives the replay ports
 from its head register. After the last clear of a walk is decided, the tag returns to the
-free map.
+free map. Because each clear keeps its place, the ring behind the head has a free place at
+every decided clear, so the ring's data are written on the decision (``replay_write``) and only
+its pointers and count wait for the replay's valid. Two assertions in ``fbs_rp`` check that a
+replay never comes without the decision and that the ring is never full at one.
 
 Map-done to replay
 ~~~~~~~~~~~~~~~~~~

@@ -133,6 +133,17 @@ Own checks
    * - ``eco-except``
      - The frozen exceptions of ``fbs_eco`` against the ECO stage's own change list;
        ``eco-except-bad`` fails it on release 1.0.1's list (``tests/cases/eco/``)
+   * - ``prove-descriptor-hold``, ``eco-prove-descriptor-hold``
+     - Sequential equivalence of the scheduler without the descriptor queue's holding register
+       against release 1.1's scheduler with it, in both revisions, every output compared in
+       every cycle from the zero state. It rests on the register files' read clocks being
+       stopped whenever their read enables are low, with ``scan_en`` at 0, which the script
+       prints. ``prove-descriptor-hold-bad`` fails it on an ungated read clock, a read clock
+       enabled on writes and a fetch while the head waits (``tests/cases/proofs/``, ``proofs-03``)
+   * - ``handoff-grade-bad``
+     - The hand-off's check of each grade's constraints and reports; fails on 21 faulty copies,
+       among them another period, a missing report and a driving cell
+       (``tests/cases/handoff/grade_faults.tsv``)
 
 Release 1.2 RTL against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,6 +249,13 @@ holding-register mutant (19, all), the open-run mutant (107, control) and ``hold
 0 (101, control), which takes the queue head from the register files' read data in place of
 ``hold``. For the same reason as mutant 3, the read data still hold the row that ``hold`` would
 hold, so the ports show nothing.
+
+Release 1.2 measures 99.4% of lines and 99.0% of branches in ``fbs`` (99.5% and 99.0% in
+``fbs_eco``) in run ``signoff-11``, for the same reason as release 1.1. With the holding register
+gone (``proofs-03``), its two mutants are gone from the draw. ``fbs`` caught 30 of 30 mutants
+over all modules and 18 of 20 in control logic, the survivors being the open-run mutant (103)
+and the tracker's enable held at 1 (106), and ``fbs_eco`` caught 30 of 30 and 19 of 20, the
+survivor being the open-run mutant (105).
 
 Write-upgrade revision
 ----------------------

@@ -40,3 +40,9 @@ signoff,signoff-10,8db8946,0.158,0.000,0.0135,0,0,5801.0,31762,release 1.1: make
 handoff,handoff-1.1,8db8946,,,,,,,,make handoff in the release checkout: both revisions' views and reports; LEFs same outline pins and notch
 ci,ci-1.1,8db8946,,,,,,,,.ci/run in a fresh clone beside the release run: ci: 21 passed 0 failed in 30 min 44 s
 ci,ci-1.1-lanes,5e14bea,,,,,,,,.ci/run alone in a fresh clone with the trace comparisons in the ECO lane: ci: 21 passed 0 failed in 26 min 40 s (31 min 55 s alone at 268a1b8 with them in the base lane)
+analysis,speed-01,e58ec8d,-0.092,-115.1,,,,,,release 1.1's routed layouts timed at 1.0 ns: sign-off -92.0 ps (fbs_1g) and -111.6 ps (fbs_eco_1g); groups and causes; a trial of the RTL resynthesized at 1.0 ns closed the base at +75.5 ps and left the ECO at -78.3 ps
+proofs,proofs-03,d1a2e7d,,,,,,,,make prove-descriptor-hold and eco-prove-descriptor-hold: PASS against release 1.1's scheduler in 42 s and 80 s; three bad inputs give counterexamples
+release-compare,release-compare-02,d1a2e7d,,,,,,,,release-compare and eco-release-compare against release 1.1's RTL: 157152 and 192704 core cycles equal
+hold,hold-01,e58ec8d,,,,,,,,router-to-sign-off FF hold gap traced to the parasitics (at most 2.9 ps); hold cells by endpoint group 4929 to 4172 (SRAM inputs 1562 to 767)
+route,speed-02,e569081,0.0733,0.000,0.01414,0,0,11059,,first 1 GHz layouts of the RTL freeze: router +73.3 ps (fbs) and +19.5 ps (fbs_eco after 27 SLVT swaps) at SS
+signoff,signoff-11,e569081,0.071,0.000,0.0138,0,0,5754.8,31069,release 1.2: make signoff --record at four levels: SIGNOFF PASS at fbs fbs_eco fbs_1g fbs_eco_1g; setup +71.0 and +32.6 ps at 1 GHz; 57.35 and 57.40 mW at 1 GHz; 52.98 and 53.02 mW at 800 MHz
