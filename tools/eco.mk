@@ -108,3 +108,10 @@ eco-loop-slack: $(ECO_FLOW)/7_eco.def scripts/loop_slack.tcl
 	$(ECO_ENV) LOOP_STAGE=eco laypnr -exit scripts/loop_slack.tcl > $(ECO_FLOW)/loop_slack.log 2>&1 \
 	    || (tail -20 $(ECO_FLOW)/loop_slack.log; exit 1)
 	grep "^loop:" $(ECO_FLOW)/loop_slack.log
+
+# SRAM port duties on the ECO bench's workload run, against the same ceilings as the base
+.PHONY: eco-sram-duty
+eco-sram-duty: $(ECO_SRC)/applied $(ECO_DESIGN) $(TB_CELLS) $(DUTY_CHECK)
+	@mkdir -p $(DUTY_DIR)
+	$(call duty_run,$(ECO_SRC)/tb,$(ECO_BENCH_RTL),$(DUTY_DIR)/fbs_eco.log)
+	python3 scripts/sram_duty.py $(DUTY_DIR)/fbs_eco.log scripts/sram_duty.tsv
