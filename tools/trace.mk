@@ -211,3 +211,70 @@ release-compare-bad: $(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/bad/obj
 	echo "release-compare-bad: a trace line differs in $$differ runs"; \
 	[ $$differ -gt 0 ]
 	@echo "release comparison fails on the altered register file, as it must"
+
+# Four-state form of both release comparisons
+#
+# The same runs in the simulator, which starts every flop and memory unknown and keeps unknowns through the
+# logic, so that a port must be unknown in the same cycles in both RTLs, where Verilator's two states would
+# compare whatever values it gave them. A variant's build writes a script in place of the Verilator binary,
+# which compiles and runs the bench on the variant's files with the run's plusargs, so that trace_compare
+# serves unchanged. The bad form runs the base comparison on an APB read mux that leaves the bits that no
+# register drives unknown in place of zero (tests/cases/release/read_value_unknown.sed). In two states those
+# bits settle to zero, and the Verilator comparison finds every trace equal; in four states they reach
+# apb_prdata, and every run must fail.
+RELEASE_X_DIR := $(BUILD)/release_x
+RELEASE_X_ECO_DIR := $(RELEASE_X_DIR)/eco
+
+.PHONY: release-compare-x release-compare-x-bad eco-release-compare-x
+
+# Arguments: variant folder, bench folder, files
+define xstate_runner
+	mkdir -p $(1)/obj
+	echo '#!/bin/sh' > $(1)/obj/Vfbs_tb.tmp
+	echo 'exec poppy sim --top fbs_tb --seed 1 --threads 1 +incdir+$(2) $(strip $(3)) "$$@"' >> $(1)/obj/Vfbs_tb.tmp
+	chmod +x $(1)/obj/Vfbs_tb.tmp
+	mv $(1)/obj/Vfbs_tb.tmp $(1)/obj/Vfbs_tb
+endef
+
+$(RELEASE_X_DIR)/reference/obj/Vfbs_tb: $(RELEASE_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
+	$(call xstate_runner,$(RELEASE_X_DIR)/reference,$(TB_DIR),$(RELEASE_RTL) $(TB_CELLS) $(TB_FILES))
+
+$(RELEASE_X_DIR)/new/obj/Vfbs_tb: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
+	$(call xstate_runner,$(RELEASE_X_DIR)/new,$(TB_DIR),$(SIM_RTL) $(TB_CELLS) $(TB_FILES))
+
+$(RELEASE_X_DIR)/bad/src/fbs_cfg.sv: rtl/fbs_cfg.sv tests/cases/release/read_value_unknown.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/release/read_value_unknown.sed rtl/fbs_cfg.sv > $@
+	! cmp -s rtl/fbs_cfg.sv $@
+
+$(RELEASE_X_DIR)/bad/obj/Vfbs_tb: $(SIM_RTL) $(RELEASE_X_DIR)/bad/src/fbs_cfg.sv $(TB_DEPS) $(TB_CELLS) tools/trace.mk
+	$(call xstate_runner,$(RELEASE_X_DIR)/bad,$(TB_DIR),$(filter-out rtl/fbs_cfg.sv,$(SIM_RTL)) $(RELEASE_X_DIR)/bad/src/fbs_cfg.sv $(TB_CELLS) $(TB_FILES))
+
+release-compare-x: TRACE_DIR := $(RELEASE_X_DIR)
+release-compare-x: $(RELEASE_X_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_DIR)/new/obj/Vfbs_tb
+	@$(call trace_compare,reference,new)
+
+release-compare-x-bad: TRACE_DIR := $(RELEASE_X_DIR)
+release-compare-x-bad: $(RELEASE_X_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_DIR)/bad/obj/Vfbs_tb
+	@! { $(call trace_compare,reference,bad); }
+	@runs=$$(grep -c '^trace: run' $(RELEASE_X_DIR)/bad.txt); \
+	failing=$$(grep -c '^trace: run.* FAIL' $(RELEASE_X_DIR)/bad.txt); \
+	if [ "$$runs" -eq 0 ] || [ "$$failing" -ne "$$runs" ]; then \
+	    echo "four-state release comparison: $$failing of $$runs runs fail on the read mux with unknown bits"; exit 1; \
+	fi; \
+	echo "four-state release comparison fails all $$runs runs on the read mux with unknown bits, as it must"
+
+# ECO bench: the release's ECO RTL and the current ECO RTL, each with the ECO bench from build/eco/src
+RELEASE_X_ECO_TB := $(RELEASE_ECO_SRC)/tb
+RELEASE_X_ECO_TB_FILES := $(patsubst $(TB_DIR)/%,$(RELEASE_X_ECO_TB)/%,$(TB_FILES))
+
+$(RELEASE_X_ECO_DIR)/reference/obj/Vfbs_tb: $(RELEASE_ECO_DIR)/src/applied $(RELEASE_ECO_SRC)/applied $(TB_CELLS) tools/trace.mk
+	$(call xstate_runner,$(RELEASE_X_ECO_DIR)/reference,$(RELEASE_X_ECO_TB),$(RELEASE_ECO_RTL) $(TB_CELLS) $(RELEASE_X_ECO_TB_FILES))
+
+$(RELEASE_X_ECO_DIR)/new/obj/Vfbs_tb: $(RELEASE_ECO_SRC)/applied eco/design.json $(TB_CELLS) tools/trace.mk
+	$(call xstate_runner,$(RELEASE_X_ECO_DIR)/new,$(RELEASE_X_ECO_TB),$(ECO_BENCH_RTL) $(TB_CELLS) $(RELEASE_X_ECO_TB_FILES))
+
+eco-release-compare-x: TRACE_DIR := $(RELEASE_X_ECO_DIR)
+eco-release-compare-x: TRACE_RUNS := $(RELEASE_ECO_RUNS)
+eco-release-compare-x: $(RELEASE_X_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_ECO_DIR)/new/obj/Vfbs_tb
+	@$(call trace_compare,reference,new)
