@@ -37,12 +37,12 @@ GRADE_PERIODS := 1250 1000
 
 signoff: final views eco
 	status=0; \
-	$(MAKE) check-scan check-floorplan check-reset-x sram-duty prove-open-run prove-descriptor-hold release-compare || status=1; \
+	$(MAKE) check-scan check-floorplan check-reset-x sram-duty prove-open-run prove-descriptor-hold release-compare release-compare-x || status=1; \
 	for period in $(GRADE_PERIODS); do \
 	    CORE_PERIOD_PS=$$period $(MAKE) loop-slack-routed eco-loop-slack || status=1; \
 	    for corner in SS TT FF; do CORE_PERIOD_PS=$$period $(MAKE) clock-arrivals CORNER=$$corner || status=1; done; \
 	done; \
-	$(MAKE) eco-checks eco-equivalence eco-sram-duty eco-prove-open-run eco-prove-descriptor-hold eco-except eco-release-compare || status=1; \
+	$(MAKE) eco-checks eco-equivalence eco-sram-duty eco-prove-open-run eco-prove-descriptor-hold eco-except eco-release-compare eco-release-compare-x || status=1; \
 	mkdir -p $(BUILD)/signoff; \
 	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL sh -c \
 	    'signoff run signoff/LEVEL.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/LEVEL > $(BUILD)/signoff/LEVEL.log 2>&1' \
@@ -59,8 +59,8 @@ CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-b
             bench-bad prove-open-run prove-open-run-bad prove-descriptor-hold prove-descriptor-hold-bad power-breakdown-bad \
             sram-duty sram-duty-bad
 CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-prove-open-run eco-prove-descriptor-hold eco-release-compare \
-                eco-sram-duty \
-                trace-compare trace-compare-bad release-compare release-compare-bad
+                eco-sram-duty eco-release-compare-x \
+                trace-compare trace-compare-bad release-compare release-compare-bad release-compare-x release-compare-x-bad
 
 ci:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/ci-eco.count
