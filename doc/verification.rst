@@ -140,6 +140,14 @@ Own checks
        stopped whenever their read enables are low, with ``scan_en`` at 0, which the script
        prints. ``prove-descriptor-hold-bad`` fails it on an ungated read clock, a read clock
        enabled on writes and a fetch while the head waits (``tests/cases/proofs/``, ``proofs-03``)
+   * - ``sram-duty``, ``eco-sram-duty``
+     - The share of core clock edges at which each of the 17 SRAM ports is enabled on the
+       workload run of each revision's bench, which runs unchanged under a monitor
+       (``scripts/sram_duty_tb.sv``), held to the plan's table of SRAM port duties plus one
+       point (``scripts/sram_duty.tsv``). ``sram-duty-bad`` fails it on the tracker's enable
+       held at 1 (``tests/cases/mutants/tracker_enable.patch``), which reads 100% against
+       30.3%, and on six bad logs: a missing port, an unparsed line, a failed run, a port over
+       its ceiling and a port given twice (``tests/cases/duty/``, ``mutants-02``)
    * - ``handoff-grade-bad``
      - The hand-off's check of each grade's constraints and reports; fails on 21 faulty copies,
        among them another period, a missing report and a driving cell
@@ -176,7 +184,35 @@ fails if they differ. It needs the repository's history, so the comparisons don'
      - It fails, and a trace line differs in all 12 runs
 
 The bench fails that register file as well, so the bad case shows the comparison failing but
-not a slip that only the comparison finds. The loop comparison ``trace-compare`` still takes the
+not a slip that only the comparison finds.
+
+Verilator has two states, so an unknown value is compared as whatever value it assigns. The same
+runs therefore also go through Poppy, which starts every flop and memory unknown and carries
+unknowns through the logic, so that a port must be unknown in the same cycles in both RTLs
+(run ``release-compare-03``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Target
+     - Compares
+     - Run ``release-compare-03``
+   * - ``release-compare-x``
+     - The base bench's twelve runs on the release's RTL and on the current RTL, in four states
+     - 12 runs, 157,152 core cycles equal
+   * - ``eco-release-compare-x``
+     - The ECO bench's twelve runs, as ``eco-release-compare``, in four states
+     - 12 runs, 192,704 core cycles equal
+   * - ``release-compare-x-bad``
+     - The base comparison on an APB read mux whose bits that no register drives are unknown in
+       place of zero (``tests/cases/release/read_value_unknown.sed``), which must fail in every
+       run
+     - All 12 runs fail: the bench, in four states, reads unknown bits on ``apb_prdata``
+
+In two states those bits settle to zero: the Verilator comparison of the same fault found the
+traces of ``test=reset_apb``, ``test=workload`` and ``test=random`` with seed 1 equal to the
+release's, and those benches passing. The other nine runs were not compared in two states. The loop comparison ``trace-compare`` still takes the
 first loop's files into release 1.0.1's RTL, since release 1.1 gave the scheduler and the table a
 ``scan_en`` port that the first loop lacks. That copy stays in ``rtl/release_1_0_1/``, generated
 from commit 8d5ab9e by the same two targets.
@@ -255,7 +291,13 @@ Release 1.2 measures 99.4% of lines and 99.0% of branches in ``fbs`` (99.5% and 
 gone (``proofs-03``), its two mutants are gone from the draw. ``fbs`` caught 30 of 30 mutants
 over all modules and 18 of 20 in control logic, the survivors being the open-run mutant (103)
 and the tracker's enable held at 1 (106), and ``fbs_eco`` caught 30 of 30 and 19 of 20, the
-survivor being the open-run mutant (105).
+survivor being the open-run mutant (105). The open-run mutant keeps its proof of port
+equivalence (``prove-open-run`` and its ECO form). The tracker's enable mutant changes only how
+often the tracker's clock runs, which no port shows, so no bench test can catch it. The SRAM duty
+check catches it, since the plan fixes each SRAM port's duty on the workload run: the tracker's
+enable is high at 29.35% of the edges in both revisions, and at 100% in the mutant (run
+``mutants-02``). The sign-off's mutant run reads only the locked bench, so its count still
+names mutant 106 a survivor.
 
 Write-upgrade revision
 ----------------------
