@@ -46,3 +46,6 @@ release-compare,release-compare-02,d1a2e7d,,,,,,,,release-compare and eco-releas
 hold,hold-01,e58ec8d,,,,,,,,router-to-sign-off FF hold gap traced to the parasitics (at most 2.9 ps); hold cells by endpoint group 4929 to 4172 (SRAM inputs 1562 to 767)
 route,speed-02,e569081,0.0733,0.000,0.01414,0,0,11059,,first 1 GHz layouts of the RTL freeze: router +73.3 ps (fbs) and +19.5 ps (fbs_eco after 27 SLVT swaps) at SS
 signoff,signoff-11,e569081,0.071,0.000,0.0138,0,0,5754.8,31069,release 1.2: make signoff --record at four levels: SIGNOFF PASS at fbs fbs_eco fbs_1g fbs_eco_1g; setup +71.0 and +32.6 ps at 1 GHz; 57.35 and 57.40 mW at 1 GHz; 52.98 and 53.02 mW at 800 MHz
+hold,hold-02,07b05ef+exp,0.07241,0.000,0.01275,0,,11050,,hold margin by endpoint group (scan inputs 10.5 ps; the rest 13 ps) from global route on: hold cells 4172 to 4066 (2737 to 2536 on scan inputs); from the clock tree on 3962 with setup -14.3 ps; not kept
+release-compare,release-compare-03,ce2af08,,,,,,,,release-compare-x and eco-release-compare-x in four states: 157152 and 192704 core cycles equal; the bad read mux fails all 12 runs
+mutants,mutants-02,ce2af08,,,,,,,,sram-duty and eco-sram-duty: 17 ports within the plan's duties; the tracker's enable mutant (sign-off mutant 106) reads 100% against 30.3% and fails
