@@ -49,3 +49,5 @@ signoff,signoff-11,e569081,0.071,0.000,0.0138,0,0,5754.8,31069,release 1.2: make
 hold,hold-02,07b05ef+exp,0.07241,0.000,0.01275,0,,11050,,hold margin by endpoint group (scan inputs 10.5 ps; the rest 13 ps) from global route on: hold cells 4172 to 4066 (2737 to 2536 on scan inputs); from the clock tree on 3962 with setup -14.3 ps; not kept
 release-compare,release-compare-03,ce2af08,,,,,,,,release-compare-x and eco-release-compare-x in four states: 157152 and 192704 core cycles equal; the bad read mux fails all 12 runs
 mutants,mutants-02,ce2af08,,,,,,,,sram-duty and eco-sram-duty: 17 ports within the plan's duties; the tracker's enable mutant (sign-off mutant 106) reads 100% against 30.3% and fails
+signoff,signoff-12,07b05ef,0.071,0.000,0.0138,0,0,5754.8,31069,release 1.2 from a clean checkout: make signoff SIGNOFF_ARGS=--release at fbs fbs_eco fbs_1g fbs_eco_1g: SIGNOFF PASS at all four with the records equal to signoff-11; 87 min 7 s
+handoff,handoff-1.2,07b05ef,,,,,,,,make handoff handoff-compare-bad handoff-grade-bad in the release checkout: both revisions at both grades; LEFs same outline pins and notch; grade check fails on all 21 faults; 45 s
