@@ -263,7 +263,8 @@ budgets. The runs are in runs/.
        9.9 ps floor plus that, 13 ps. The SRAM clock gates are fed one tree level higher, so
        the macros are clocked with their registers.
      - ``hold-01``: buffers by endpoint group before and after (the SRAM inputs' 1,562 down to
-       767); FF hold of all four levels in ``signoff-11``
+       767); FF hold of all four levels in ``signoff-11``; a margin by endpoint group tried in
+       ``hold-02``, which saved 106 to 210 hold cells and was not kept
    * - S2
      - With the register files' read clocks gated by their enables, the descriptor queue's
        ``hold`` register (126 flops and a select in front of ``issue``) holds what the read

@@ -212,10 +212,12 @@ unknowns through the logic, so that a port must be unknown in the same cycles in
 
 In two states those bits settle to zero: the Verilator comparison of the same fault found the
 traces of ``test=reset_apb``, ``test=workload`` and ``test=random`` with seed 1 equal to the
-release's, and those benches passing. The other nine runs were not compared in two states. The loop comparison ``trace-compare`` still takes the
-first loop's files into release 1.0.1's RTL, since release 1.1 gave the scheduler and the table a
-``scan_en`` port that the first loop lacks. That copy stays in ``rtl/release_1_0_1/``, generated
-from commit 8d5ab9e by the same two targets.
+release's, and those benches passing. The other nine runs were not compared in two states.
+
+The loop comparison ``trace-compare`` still takes the first loop's files into release 1.0.1's
+RTL, since release 1.1 gave the scheduler and the table a ``scan_en`` port that the first loop
+lacks. That copy stays in ``rtl/release_1_0_1/``, generated from commit 8d5ab9e by the same two
+targets.
 
 Sign-off figures
 ----------------

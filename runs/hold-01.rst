@@ -119,6 +119,6 @@ The SRAM inputs lost 795 of their 1,562 buffers, which is the part of the table'
 S1 was about. The scan inputs did not move: a chain's hop from one flop's output to the next one's
 scan input has no logic, and the repair pads it to the same 13 ps in every mode, although the
 parasitic gap on those endpoints is only about 0.3 ps. A margin by endpoint group would save part
-of them. It was not tried.
+of them. It was not tried in this run; ``hold-02`` tried it.
 
 The sign-off's figures on the new layouts are in speed-02.
