@@ -59,7 +59,7 @@ CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-b
             bench-bad prove-open-run prove-open-run-bad prove-descriptor-hold prove-descriptor-hold-bad power-breakdown-bad \
             sram-duty sram-duty-bad
 CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-prove-open-run eco-prove-descriptor-hold eco-release-compare \
-                eco-sram-duty eco-release-compare-x \
+                eco-early eco-sram-duty eco-release-compare-x \
                 trace-compare trace-compare-bad release-compare release-compare-bad release-compare-x release-compare-x-bad
 
 ci:
