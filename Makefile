@@ -66,15 +66,19 @@ ci:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/ci-eco.count
 	@( passed=0; failed=0; \
 	   for step in $(CI_ECO_STEPS); do \
-	       if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	       else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	       start=$$(date +%s); \
+	       if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	       else failed=$$((failed + 1)); result=failed; fi; \
+	       echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	   done; \
 	   echo "$$passed $$failed" > $(BUILD)/ci-eco.count ) > $(BUILD)/ci-eco.log 2>&1 & \
 	eco_lane=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	    else failed=$$((failed + 1)); result=failed; fi; \
+	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	wait $$eco_lane; \
 	cat $(BUILD)/ci-eco.log; \
