@@ -30,7 +30,7 @@ $(TB_CELLS): $(KIT_SEQ)
 	mv $@.tmp $@
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SIDEEFFECT \
-	--top-module fbs_tb +incdir+$(TB_DIR) -j 2
+	--top-module fbs_tb +incdir+$(TB_DIR) -j 4
 
 .PHONY: sim bench bench-bad sim-verilator
 

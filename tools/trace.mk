@@ -26,8 +26,17 @@ trace_build = mkdir -p $(TRACE_DIR)/$(1) && \
 $(TRACE_DIR)/first/obj/Vfbs_tb: $(TRACE_FIRST_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
 	$(call trace_build,first,$(TRACE_FIRST_RTL))
 
-$(TRACE_DIR)/new/obj/Vfbs_tb: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
-	$(call trace_build,new,$(SIM_RTL))
+# The base RTL with the base bench is the current side of the loop, release and ECO trace comparisons. It is
+# compiled once, with explicit paths, and each comparison takes a copy of the binary.
+BASE_TRACE_DIR := $(BUILD)/trace_base
+BASE_TRACE_BIN := $(BASE_TRACE_DIR)/obj/Vfbs_tb
+$(BASE_TRACE_BIN): $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
+	mkdir -p $(BASE_TRACE_DIR)
+	verilator $(VERILATOR_FLAGS) --assert -Mdir $(BASE_TRACE_DIR)/obj $(TB_FILES) $(SIM_RTL) $(TB_CELLS) \
+	    > $(BASE_TRACE_DIR)/build.log 2>&1 || { tail -30 $(BASE_TRACE_DIR)/build.log; exit 1; }
+
+$(TRACE_DIR)/new/obj/Vfbs_tb: $(BASE_TRACE_BIN)
+	mkdir -p $(@D) && cp $< $@
 
 $(TRACE_DIR)/bad/obj/Vfbs_tb: $(TRACE_BAD_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
 	$(call trace_build,bad,$(TRACE_BAD_RTL))
@@ -154,8 +163,8 @@ $(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/new/obj/Vfbs_tb $(RELEASE_DI
 $(RELEASE_DIR)/reference/obj/Vfbs_tb: $(RELEASE_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
 	$(call trace_build,reference,$(RELEASE_RTL))
 
-$(RELEASE_DIR)/new/obj/Vfbs_tb: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
-	$(call trace_build,new,$(SIM_RTL))
+$(RELEASE_DIR)/new/obj/Vfbs_tb: $(BASE_TRACE_BIN)
+	mkdir -p $(@D) && cp $< $@
 
 $(RELEASE_DIR)/bad/obj/Vfbs_tb: $(RELEASE_BAD_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
 	$(call trace_build,bad,$(RELEASE_BAD_RTL))
