@@ -116,11 +116,13 @@ eco-sram-duty: $(ECO_SRC)/applied $(ECO_DESIGN) $(TB_CELLS) $(DUTY_CHECK)
 	$(call duty_run,$(ECO_SRC)/tb,$(ECO_BENCH_RTL),$(DUTY_DIR)/fbs_eco.log)
 	python3 scripts/sram_duty.py $(DUTY_DIR)/fbs_eco.log scripts/sram_duty.tsv
 
-# Sign-off's early check of the ECO revision at both grades. CI does not place the ECO, which the ECO stage
-# makes on the routed base, so the check reads its synthesized netlist, where no taps are judged.
+# Sign-off's early check of the ECO revision at both grades, side by side as the base's. CI does not place the
+# ECO, which the ECO stage makes on the routed base, so the check reads its synthesized netlist, where no taps
+# are judged.
 .PHONY: eco-early
 eco-early: $(ECO_FLOW)/1_synth.v
-	status=0; \
-	signoff run signoff/fbs_eco.toml --early $(ECO_FLOW)/1_synth.v --out $(ECO_FLOW)/early || status=1; \
-	signoff run signoff/fbs_eco_1g.toml --early $(ECO_FLOW)/1_synth.v --out $(ECO_FLOW)/early_1g || status=1; \
+	signoff run signoff/fbs_eco.toml --early $(ECO_FLOW)/1_synth.v --out $(ECO_FLOW)/early > $(ECO_FLOW)/early.log 2>&1 & first=$$!; \
+	signoff run signoff/fbs_eco_1g.toml --early $(ECO_FLOW)/1_synth.v --out $(ECO_FLOW)/early_1g > $(ECO_FLOW)/early_1g.log 2>&1 & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; \
+	cat $(ECO_FLOW)/early.log $(ECO_FLOW)/early_1g.log; \
 	exit $$status

@@ -187,11 +187,13 @@ check-scan-bad: $(FLOW_DIR)/6_final.def $(SCAN_DIR)/cells.v scripts/scan_chains.
 	    > $(SCAN_DIR)/cut/chains.log 2>&1
 	grep "scan: chain 3 " $(SCAN_DIR)/cut/chains.log
 
-# Sign-off's early check on the placed DEF, at both grades of the base; both run, and either failing fails
+# Sign-off's early check on the placed DEF, at both grades of the base, side by side; both run to the end,
+# their outputs follow one another, and either failing fails
 early: $(FLOW_DIR)/3_place.odb
-	status=0; \
-	signoff run signoff/fbs.toml --early $(FLOW_DIR)/3_place.def --out $(FLOW_DIR)/early || status=1; \
-	signoff run signoff/fbs_1g.toml --early $(FLOW_DIR)/3_place.def --out $(FLOW_DIR)/early_1g || status=1; \
+	signoff run signoff/fbs.toml --early $(FLOW_DIR)/3_place.def --out $(FLOW_DIR)/early > $(FLOW_DIR)/early.log 2>&1 & first=$$!; \
+	signoff run signoff/fbs_1g.toml --early $(FLOW_DIR)/3_place.def --out $(FLOW_DIR)/early_1g > $(FLOW_DIR)/early_1g.log 2>&1 & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; \
+	cat $(FLOW_DIR)/early.log $(FLOW_DIR)/early_1g.log; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design. On a bad floorplan, the same check and the flow's
