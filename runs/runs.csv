@@ -51,3 +51,7 @@ release-compare,release-compare-03,ce2af08,,,,,,,,release-compare-x and eco-rele
 mutants,mutants-02,ce2af08,,,,,,,,sram-duty and eco-sram-duty: 17 ports within the plan's duties; the tracker's enable mutant (sign-off mutant 106) reads 100% against 30.3% and fails
 signoff,signoff-12,07b05ef,0.071,0.000,0.0138,0,0,5754.8,31069,release 1.2 from a clean checkout: make signoff SIGNOFF_ARGS=--release at fbs fbs_eco fbs_1g fbs_eco_1g: SIGNOFF PASS at all four with the records equal to signoff-11; 87 min 7 s
 handoff,handoff-1.2,07b05ef,,,,,,,,make handoff handoff-compare-bad handoff-grade-bad in the release checkout: both revisions at both grades; LEFs same outline pins and notch; grade check fails on all 21 faults; 45 s
+ci,ci-1.2a,85c33bd,,,,,,,,.ci/run in a fresh clone with an empty HOME: ci: 30 passed 0 failed in 29 min 24 s
+ci,ci-1.2b,f5d753e,,,,,,,,.ci/run with the early sign-off at all four levels: ci: 31 passed 0 failed in 30 min 19 s
+ci,ci-1.2c,8ace650,,,,,,,,.ci/run with one shared base trace build and four compile jobs: ci: 31 passed 0 failed in 20 min 24 s
+ci,ci-1.2,821d575,,,,,,,,.ci/run with the early runs side by side: ci: 31 passed 0 failed in 16 min 8 s
