@@ -187,7 +187,7 @@ The bench fails that register file as well, so the bad case shows the comparison
 not a slip that only the comparison finds.
 
 Verilator has two states, so an unknown value is compared as whatever value it assigns. The same
-runs therefore also go through Poppy, which starts every flop and memory unknown and carries
+runs therefore also go through the simulator, which starts every flop and memory unknown and carries
 unknowns through the logic, so that a port must be unknown in the same cycles in both RTLs
 (run ``release-compare-03``):
 

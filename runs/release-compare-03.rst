@@ -1,11 +1,11 @@
 release-compare-03: release 1.2 RTL against release 1.1 in four states
 ======================================================================
 
-``make release-compare-x``, ``make eco-release-compare-x`` and ``make release-compare-x-bad`` ran
-the twelve runs of each revision's bench in Poppy, on release 1.1's generated RTL copy and on the
-current RTL (the tree of commit 07b05ef with the four-state targets added; the RTL is that of the
-freeze, d1a2e7d). Poppy starts every flop and memory unknown, so a port that is unknown in one
-RTL and known in the other makes the traces differ.
+``make release-compare-x``, ``make eco-release-compare-x`` and ``make release-compare-x-bad``
+ran the twelve runs of each revision's bench in the simulator, on release 1.1's generated RTL
+copy and on the current RTL (the tree of commit 07b05ef with the four-state targets added; the
+RTL is that of the freeze, d1a2e7d). The simulator starts every flop and memory unknown, so a
+port that is unknown in one RTL and known in the other makes the traces differ.
 
 .. code-block:: text
 

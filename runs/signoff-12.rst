@@ -29,7 +29,7 @@ to ``runs/signoff.csv``, the figures of ``signoff-11``. It took 87 min 7 s.
    fbs      loop: core_clk period 1000 ps, stage final: table 164.7 ps
    fbs_eco  eco: 312 cells added, 33 removed, 0 moved, 27 resized
    fbs_eco  scan: PASS, 8 chains of 935 935 936 936 935 935 935 279 flops shifted 952 cycles
-   fbs_eco  eqcheck: Verdict: EQUIVALENT (exit 0), synthesized and routed netlists
+   fbs_eco  equivalence: EQUIVALENT (exit 0), synthesized and routed netlists
    fbs_eco  eco-prove-open-run: PASS: no compared port can differ in any frame (24 s in all)
    fbs_eco  eco-prove-descriptor-hold: PASS (54 s in all)
    fbs_eco  eco-except: PASS 11 flops and 33 removed cells, as the ECO stage lists them
