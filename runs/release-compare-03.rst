@@ -20,9 +20,9 @@ low). The comparison asks the two RTLs to agree on those too.
 
 The bad input, ``tests/cases/release/read_value_unknown.sed``, sets the APB read mux's default to
 unknown in place of zero. The bench fails all twelve runs on it in four states, since the read
-data's undriven bits are unknown. The same fault was built in Verilator by hand and run with
-``+trace`` on ``test=reset_apb``, ``test=workload`` and ``test=random`` with seed 1: each bench
-passed and each trace equalled release 1.1's, so the two-state comparison would have let the
-fault through in those runs. The other nine runs were not tried in two states.
+data's undriven bits are unknown. The same fault was built in Verilator outside the make
+targets and run with ``+trace`` on ``test=reset_apb``, ``test=workload`` and ``test=random`` with
+seed 1: each bench passed and each trace equalled release 1.1's, so the two-state comparison
+would have let the fault through in those runs. The other nine runs were not tried in two states.
 
 The four-state runs take about 18 s per revision, each run compiled afresh.
