@@ -66,6 +66,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -max_skew 50 -max_slew 60 -max_sink_slew 75 -sink_clustering_size 20
 
+# Spare cells
+# With the tree built, the spare flops are kept from repair and resizing like the spare gates.
+set_dont_touch [get_cells spare_*]
+
 # Leaf nets of a clock: nets that drive register clock pins and come from the clock port through buffers alone
 proc register_leaves {clock_port} {
     set leaves {}

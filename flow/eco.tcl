@@ -30,6 +30,19 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $base] base cells, fill aside"
 
+# Spare cells
+# The spares, their ties and their chain hops come over from the base as they are. They are kept from the
+# netlist update and the repairs, which would take a cell whose output nobody reads for dead logic.
+set spare_pins [dict create]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        dict set spare_pins "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+}
+set_dont_touch [get_cells spare_*]
+
 # Netlist update
 # The changed registers' input cones come from the resynthesized netlist. Cells that still serve stay where
 # they are, and the dead ones go.
@@ -171,13 +184,20 @@ foreach flop $new_flops {
 # Each new flop joins one of the shortest core chains, just ahead of that chain's nearest flop, and takes
 # that flop's shift input and scan enable net, so the core chains stay within one flop of each other. The
 # base's chains come from its chain record (ECO_CHAINS).
+# A spare flop's hops stay as they are, so no new flop goes in just ahead of a spare or just behind one.
 set chain_of [dict create]
 set chain_length [dict create]
+set spare_hops [dict create]
 set record [open $::env(ECO_CHAINS)]
+set last ""
 while {[gets $record line] >= 0} {
     lassign [split $line " "] kind index third name
     if {$kind eq "chain" && $index < 7} { dict set chain_length $index $third }
-    if {$kind eq "flop" && $index < 7} { dict set chain_of $name $index }
+    if {$kind eq "chain"} { set last "" }
+    if {$kind ne "flop"} continue
+    if {[string match spare_* $name] || [string match spare_* $last]} { dict set spare_hops $name 1 }
+    if {$index < 7} { dict set chain_of $name $index }
+    set last $name
 }
 close $record
 if {[dict size $chain_length] != 7} { error "eco: the chain record holds [dict size $chain_length] core chains" }
@@ -186,6 +206,7 @@ foreach flop $new_flops {
     set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
     set scan_flops {}
     dict for {name index} $chain_of {
+        if {[dict exists $spare_hops $name]} continue
         if {[dict get $chain_length $index] == $shortest} { lappend scan_flops [$block findInst $name] }
     }
     lassign [nearest $flop $scan_flops] next distance
@@ -276,6 +297,7 @@ detailed_placement
 foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
 check_placement
 unset_dont_touch [get_cells $held_cells]
+set_dont_touch [get_cells spare_*]
 unset_dont_touch [get_nets $held_nets]
 
 global_route -start_incremental
@@ -334,7 +356,66 @@ if {[llength $late_nets]} {
     }
     global_route -end_incremental
     unset_dont_touch [get_cells $held_cells]
+    set_dont_touch [get_cells spare_*]
     unset_dont_touch [get_nets $other_nets]
+    detailed_route -output_drc $eco/7_eco_drc.rpt -verbose 1
+}
+
+# Long wires on the routed paths
+# The update can make a base path critical whose wires were long but harmless before, such as the credit
+# logic near the registers feeding a descriptor clock gate at the south edge. The nets of paths that fail
+# setup on the extracted wires are opened for buffering, with every cell held, and the router completes the
+# nets that changed.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco/7_eco_routed.spef
+foreach corner $corners { read_spef -corner $corner $eco/7_eco_routed.spef }
+set long_nets {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    foreach point [$path points] {
+        set pin [$point pin]
+        if {[get_property $pin direction] ne "output" || [get_property -quiet $pin instance] eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [[$block findNet [get_full_name $net]] getSigType] eq "SIGNAL" && [lsearch -exact $long_nets $net] < 0} {
+            lappend long_nets $net
+        }
+    }
+}
+puts "eco: [llength $long_nets] nets on paths that fail setup on the routed wires"
+if {[llength $long_nets]} {
+    set long_names [lmap net $long_nets { get_full_name $net }]
+    set other_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getName] ni $long_names} { lappend other_nets [$net getName] }
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    set_dont_touch [get_cells [dict keys $before]]
+    set_dont_touch [get_nets $other_nets]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+            lappend locked [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
+    set buffers 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        incr buffers
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    global_route -end_incremental
+    unset_dont_touch [get_cells [dict keys $before]]
+    unset_dont_touch [get_nets $other_nets]
+    set_dont_touch [get_cells spare_*]
+    puts "eco: $buffers buffers on long wires"
     detailed_route -output_drc $eco/7_eco_drc.rpt -verbose 1
 }
 
@@ -408,6 +489,21 @@ foreach flop $new_flops { puts $changes "flop [$flop getName]" }
 foreach name $removed { puts $changes "removed $name" }
 close $changes
 if {$moved} { error "eco: $moved base cells moved" }
+
+# Every spare must be where the base put it, on the nets it had there
+set changed_spares 0
+dict for {key net} $spare_pins {
+    lassign [split $key /] name pin
+    set inst [$block findInst $name]
+    set now [expr {$inst eq "NULL" ? "missing" : [$inst findITerm $pin]}]
+    if {$now ne "missing"} { set now [expr {[$now getNet] eq "NULL" ? "" : [[$now getNet] getName]}] }
+    if {$now ne $net} {
+        puts "eco: spare pin $key was on '$net' and is on '$now'"
+        incr changed_spares
+    }
+}
+if {$changed_spares} { error "eco: $changed_spares spare pins changed" }
+puts "eco: [dict size $spare_pins] spare pins as in the base"
 
 # Checks
 file delete $eco/7_eco_route_drc.rpt

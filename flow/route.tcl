@@ -15,6 +15,9 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Spare cells stay as placed
+set_dont_touch [get_cells spare_*]
+
 # Global route
 # A route that ends with overflow stops the stage, so that detailed routing starts only from a clean one.
 global_route -congestion_iterations 100 -congestion_report_file $build/5_1_congestion.rpt

@@ -13,3 +13,12 @@ set margin 1.35
 # that of the M9 straps of a rail (10.8 um in the grid), so that every bump falls on a strap alike.
 set bump_pitch 43.2
 set bump_pad 16.0
+
+# Spare cells
+# Clusters stand on a staggered grid, 28 um along its lines and 22 um between them, which leaves no place in
+# the L more than 15.5 um from a point. A cluster's rows are at most 4.32 um long, and none starts within
+# 8 um of a macro's pin edge.
+set spare_pitch_x 28.0
+set spare_pitch_y 22.0
+set spare_row_width 4.32
+set spare_channel 8.0

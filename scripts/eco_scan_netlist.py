@@ -4,7 +4,9 @@
 Every register of the routed design's chains takes the routed design's name, scan flop master and place in
 the same chain, and each scan output is driven from its chain's last flop. Registers pair by their RTL name,
 since synthesis appends the kind of flop it inferred. Registers that the routed design does not have are left
-as synthesized. Usage: eco_scan_netlist.py SYNTH.v ROUTED.v CHAINS.txt OUT.v
+as synthesized. The routed design's spare cells, which synthesis never made, are carried over with their tie
+nets: spare gates as they are, and spare flops in their chains, clocked from their clock's root and shifted
+like the other flops. Usage: eco_scan_netlist.py SYNTH.v ROUTED.v CHAINS.txt OUT.v
 """
 import re
 import sys
@@ -36,10 +38,18 @@ for match in instance_pattern.finditer(synth):
         fail(f"two instances of {key} in {synth_path}")
     instances[key] = (match.start(), match.end(), cell, name, dict(pin_pattern.findall(body)))
 
+# Spare cells of the routed design
+routed = open(routed_path).read()
+spares = {}
+for cell, name, body in re.findall(r"^ (\S+) (spare_\S+) \((.*?)\);", routed, re.M | re.S):
+    spares[name] = (cell, dict(pin_pattern.findall(body)))
+spare_text = []
+spare_nets = set()
+
 # Scan flop masters of the routed design
 routed_masters = {}
 routed_names = {}
-for cell, name in re.findall(r"^ (SDF\S+) (\\\S+|\S+)\s+\(", open(routed_path).read(), re.M):
+for cell, name in re.findall(r"^ (SDF\S+) (\\\S+|\S+)\s+\(", routed, re.M):
     routed_masters[register(name)] = cell
     routed_names[register(name)] = name
 if not routed_masters:
@@ -64,6 +74,17 @@ for index, chain in sorted(chains.items()):
         fail(f"chain {index} record is inconsistent")
     previous = f"scan_in[{index}]"
     for flop in chain["flops"]:
+        if flop in spares:
+            cell, pins = spares[flop]
+            clock = "apb_clk" if pins.get("CLK", "").endswith("apb_clk") else "core_clk"
+            if set(pins) != {"CLK", "QN", "D", "SE", "SI"} or not pins["D"].startswith("spare_"):
+                fail(f"spare flop {flop} has pins {sorted(pins)} or an untied data input")
+            shift_out = f"{flop}_scan"
+            spare_nets.update([pins["D"], shift_out])
+            spare_text.append(f"  {cell} {flop} (\n    .QN({shift_out}),\n    .CLK({clock}),\n    .D({pins['D']}),\n"
+                              f"    .SE(scan_en),\n    .SI({previous})\n  );\n")
+            previous = shift_out
+            continue
         if flop not in instances:
             fail(f"chain {index} flop {flop} is not in {synth_path}")
         if flop not in routed_masters:
@@ -83,6 +104,23 @@ for index, chain in sorted(chains.items()):
         fail(f"scan_out[{index}] is driven by {cell}, not a buffer")
     edits[start] = (end, f"  {cell} {name} (\n    .Y(scan_out[{index}]),\n    .A({previous})\n  );\n")
 
+# Spare gates and ties, their inputs on the tie nets and their outputs open
+for name, (cell, pins) in sorted(spares.items()):
+    if cell.startswith("SDF"):
+        if not any(name in chain["flops"] for chain in chains.values()):
+            fail(f"spare flop {name} is in no chain")
+        continue
+    for pin, net in pins.items():
+        if not net.startswith("spare_"):
+            fail(f"spare {name} pin {pin} is on {net}, not on a spare tie net")
+        spare_nets.add(net)
+    body = ",\n".join(f"    .{pin}({net})" for pin, net in sorted(pins.items()))
+    spare_text.append(f"  {cell} {name} (\n{body}\n  );\n")
+end = synth.rindex("endmodule")
+header_end = synth.index(");\n", synth.index("module ")) + 3
+edits[header_end] = (header_end, "".join(f"  wire {net};\n" for net in sorted(spare_nets)))
+edits[end] = (end, "".join(spare_text))
+
 pieces = []
 position = 0
 for start in sorted(edits):
@@ -95,4 +133,5 @@ open(out_path, "w").write("".join(pieces))
 
 chained = sum(len(chain["flops"]) for chain in chains.values())
 plain_flops = [key for key, value in instances.items() if value[2].startswith("DFF") and key not in routed_masters]
-print(f"eco-scan: {chained} registers in {len(chains)} chains take their scan flop, {len(plain_flops)} registers are new")
+print(f"eco-scan: {chained} registers in {len(chains)} chains take their scan flop, {len(plain_flops)} registers are new, "
+      f"{len(spares)} spare cells carried over")
