@@ -24,7 +24,7 @@ $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v constraints/fbs.sdc flow/re
                                flow/macros.tcl flow/pins.tcl flow/edge_pins.tcl flow/grid.tcl flow/scan_swap.tcl flow-force
 	$(call stamp)
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/place.tcl \
-                           flow/scan_stitch.tcl flow/edge_pins.tcl flow-force
+                           flow/settings.tcl flow/spares.tcl flow/spare_mix.txt flow/scan_stitch.tcl flow/edge_pins.tcl flow-force
 	$(call stamp)
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/report.tcl flow/cts.tcl flow-force
 	$(call stamp)
