@@ -22,6 +22,7 @@ include proofs/proofs.mk
 include proofs/descriptor_hold.mk
 include scripts/power.mk
 include scripts/clock.mk
+include scripts/spares.mk
 
 # Sign-off
 lock:
@@ -37,12 +38,12 @@ GRADE_PERIODS := 1250 1000
 
 signoff: final views eco
 	status=0; \
-	$(MAKE) check-scan check-floorplan check-reset-x sram-duty prove-open-run prove-descriptor-hold release-compare release-compare-x || status=1; \
+	$(MAKE) check-scan check-floorplan spare-check check-reset-x sram-duty prove-open-run prove-descriptor-hold release-compare release-compare-x || status=1; \
 	for period in $(GRADE_PERIODS); do \
 	    CORE_PERIOD_PS=$$period $(MAKE) loop-slack-routed eco-loop-slack || status=1; \
 	    for corner in SS TT FF; do CORE_PERIOD_PS=$$period $(MAKE) clock-arrivals CORNER=$$corner || status=1; done; \
 	done; \
-	$(MAKE) eco-checks eco-equivalence eco-sram-duty eco-prove-open-run eco-prove-descriptor-hold eco-except eco-release-compare eco-release-compare-x || status=1; \
+	$(MAKE) eco-checks eco-spare-check eco-equivalence eco-sram-duty eco-prove-open-run eco-prove-descriptor-hold eco-except eco-release-compare eco-release-compare-x || status=1; \
 	mkdir -p $(BUILD)/signoff; \
 	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL sh -c \
 	    'signoff run signoff/LEVEL.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/LEVEL > $(BUILD)/signoff/LEVEL.log 2>&1' \

@@ -121,8 +121,18 @@ for {set y [expr {[$core yMin] + $pitch_y / 4 + $pitch_y / 2}]} {$y < [$core yMa
     incr line
 }
 
+# Rows by height, for a quick test of whether a place lies in a row
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [lindex [lindex $rows 0] 2]
+set rows_at [dict create]
+foreach entry $rows {
+    dict lappend rows_at [expr {([lindex $entry 2] - $row_base) / $row_height}] $entry
+}
+
 proc in_rows {x y} {
-    foreach entry $::rows {
+    set index [expr {($y - $::row_base) / $::row_height}]
+    if {![dict exists $::rows_at $index]} { return 0 }
+    foreach entry [dict get $::rows_at $index] {
         lassign $entry row x0 y0 x1 y1
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
     }

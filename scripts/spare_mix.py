@@ -21,14 +21,13 @@ OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK"}
 
 FIXED_PART = [
     ("INVx1_ASAP7_75t_L", 2, "inverter for timing and logic"),
-    ("INVx2_ASAP7_75t_L", 1, "inverter for timing"),
     ("BUFx2_ASAP7_75t_L", 1, "buffer for timing"),
     ("BUFx4_ASAP7_75t_L", 1, "buffer for long nets"),
     ("HB1xp67_ASAP7_75t_L", 1, "hold cell"),
     ("TIELOx1_ASAP7_75t_L", 1, "ties the spare inputs low"),
     ("TIEHIx1_ASAP7_75t_L", 1, "tie high for a new constant"),
 ]
-CORE_FLOPS = ("SDFHx1_ASAP7_75t_L", 2)
+CORE_FLOPS = ("SDFHx1_ASAP7_75t_L", 1)
 APB_FLOPS = ("SDFHx1_ASAP7_75t_L", 2)
 
 

@@ -13,11 +13,11 @@ except = [
     "u_ms.entry_upgrade$_SDFF_PP0_", "u_ms.pass_held$_SDFF_PP0_", "u_ms.track_read_late$_SDFF_PP0_",
     "u_ms.walk_port[0]$_DFFE_PP_", "u_ms.walk_port[1]$_DFFE_PP_", "u_pt.t2_hit_state[0]$_DFF_P_",
     "u_pt.t2_hit_state[1]$_DFF_P_", "u_pt.upgrade_cleared$_SDFFE_PP0P_",
-    "_32475_", "_32478_", "_32480_", "_40013_", "_42122_", "_43129_", "_43130_", "_43291_", "_43312_",
-    "_53625_", "_53626_", "_53627_", "_53628_", "_53629_", "_53630_", "_53632_", "_53633_", "_53634_",
-    "_54003_", "_54004_", "_54005_", "_54007_", "_54048_", "_54049_", "_54396_", "_54420_", "_54421_",
-    "hold9997", "rebuffer4174", "u_ms.u_dq_lo.u_mem_4405", "u_ms.u_dq_lo.u_mem_4406",
-    "u_ms.u_dq_lo.u_mem_4408", "u_pt.p1_entry[63]$_DFF_P__4409"
+    "_32475_", "_32478_", "_32480_", "_40013_", "_42122_", "_43129_", "_43130_", "_43291_", "_53625_",
+    "_53626_", "_53627_", "_53628_", "_53629_", "_53630_", "_53632_", "_53633_", "_53634_", "_54003_",
+    "_54004_", "_54005_", "_54007_", "_54048_", "_54049_", "_54396_", "_54420_", "_54421_", "hold8057",
+    "hold8514", "hold8879", "hold8893", "hold9377", "load_slew4920", "u_ms.u_dq_lo.u_mem_4529",
+    "u_ms.u_dq_lo.u_mem_4530", "u_ms.u_dq_lo.u_mem_4532", "u_pt.p1_entry[63]$_DFF_P__4533"
 ]
 reason = "the ECO's new flops hang on existing leaves, and the dead gates of the changed cones are removed"
 
