@@ -477,3 +477,88 @@ with the kit's cell models, and compares every flop and every scan output with t
 at every edge once the pattern has reached it. A chain that is open, forks, loops or holds its flops
 in another order fails. ``make check-scan-bad`` shows both kinds of failure: a chain record with two
 flops exchanged, and a layout in which one flop of chain 3 is skipped.
+
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a change after tapeout costs only metal and via masks.
+Both revisions carry them, since the write-upgrade ECO starts from the routed base. The mix and the
+places are settled from the base alone. The figures below come from the layout of commit
+``fb79a7a`` and its spare table.
+
+Each cluster holds the same 18 cells, and a cluster under the APB registers holds two ``apb_clk``
+flops more. ``make spare-mix`` derives the logic part from the synthesized netlist: it walks back
+from every register of the table loop's units (``u_pt``, ``u_ms``, ``u_rp``) and of the register
+unit (``u_cfg``) to the registers in front of it, counts the 9,109 gates found on the way by
+function, and takes the nine most used functions in their most used drive. Inverters, buffers and a
+hold cell are added for timing repair, and a low tie cell ties every spare input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a cluster
+     - Count
+     - Why
+   * - ``AO32x1``
+     - 2
+     - 1,566 gates of the loop and register units, the most used function
+   * - ``AND2x2``, ``AND4x1``, ``AND3x1``, ``AO221x1``, ``OA211x2``, ``OR2x2``, ``OAI22x1``, ``AND5x1``
+     - 1 each
+     - the next eight functions, 549 to 246 gates
+   * - ``INVx1``, ``BUFx2``, ``BUFx4``, ``HB1xp67``
+     - 2, 1, 1, 1
+     - polarity, long wires and hold
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - ties the spare inputs low, and gives a new constant 1
+   * - ``SDFHx1`` on ``core_clk``
+     - 1
+     - a register of the core, in every cluster
+   * - ``SDFHx1`` on ``apb_clk``
+     - 2
+     - clusters within 22 um of the middle 80% of the APB flops only
+
+The clusters stand on a staggered grid, 28 um apart along a line and 22 um between lines, with
+every other line shifted by half a pitch. The farthest place from such a grid is the centre of
+one of its triangles, sqrt(14\ :sup:`2` + 6.5\ :sup:`2`) = 15.5 um away. A second grid, shifted
+by half a pitch both ways, adds clusters over the middle 80% of the loop units' flops and within
+11 um of the register unit's, where late changes are most likely. A point that falls in the
+notch, on a macro or in a macro's pin channel (8 um in front of its pin edge) moves by up to
+11 um to a place with rows all round it, or is dropped. ``flow/spares.tcl`` finds the rows,
+macros, blockages and register groups by query after the first global placement, packs each
+cluster's cells into free sites of the nearest rows, at most 4.32 um each side of its point, and
+fixes them. This gives 39 clusters: 32 on the grid, 5 over the loop and 2 beside the register unit. Eight of
+them, six on the grid and both beside the register unit, hold APB flops.
+
+Spare gates have their inputs on the cluster's tie net and their outputs open. They, their tie
+nets and, once the tree is built, the spare flops may not be touched by any repair. The spare flops
+are created before the chains are stitched, with their data on the tie net, so the stitch takes
+them by place like any other scan flop, and the tree builder hangs them on free-running leaves of
+their own clock. Their chain hops need hold cells like other hops, and these count as spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Spare cells (55 of them flops)
+     - 718
+   * - Buffers and hold cells on the spare flops' chain hops
+     - 80
+   * - Share of the 40,332 routed cells
+     - 1.98%
+   * - Distance from a logic cell to the nearest cluster's centre: median, 95%, largest
+     - 8.8 um, 17.4 um, 26.9 um
+   * - Logic cells more than 15 um from a cluster (of 39,614)
+     - 3,396, 2,824 of them in macro pin channels
+
+The grid meets 15 um in the open L, but the pin channels between facing macros are up to 16 um
+wide and 32 um long, and no cluster may stand in them, so their cells lie up to about 27 um from
+one. The other 572 cells beyond 15 um lie where a grid point fell on a macro and could not move.
+
+``make spare-table`` writes ``doc/spare_cells.csv`` from the routed DEF: every spare with its
+cluster, master, place and clock leaf, and every cell on a spare flop's chain hop. The same script
+checks that every spare is fixed, that its inputs are on its tie net and its outputs open, and that
+each spare flop is on an ungated leaf with its shift input and output in a chain. ``make
+spare-check-bad`` shows it failing on a layout with one fault of each kind, and ``make
+eco-spare-check`` proves that the write-upgrade layout holds every spare as the base does.
