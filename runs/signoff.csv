@@ -4,78 +4,78 @@ fbs,bench_scattered_cycles,1600
 fbs,bench_scattered_faults,400
 fbs,bench_sustained_cycles,3200
 fbs,bench_sustained_faults,2000
-fbs,cell_area_um2,5754.8
+fbs,cell_area_um2,5837.76
 fbs,core_area_um2,25840.7
 fbs,cycles_per_fault,1.6
 fbs,die_area_um2,26719.9
 fbs,excepted_endpoints,752
 fbs,exceptions,10
-fbs,hold_slack_ns,0.013816
+fbs,hold_slack_ns,0.013737
 fbs,max_delays_ns,11.25
 fbs,period_ns,1.25
-fbs,power_mw,52.9824
-fbs,setup_slack_ns,0.32102
+fbs,power_mw,53.1276
+fbs,setup_slack_ns,0.360085
 fbs,synth_cells,31079
-fbs,timed_endpoints,30244
-fbs,wire_length_um,312989
+fbs,timed_endpoints,30354
+fbs,wire_length_um,317049
 fbs_1g,bench_map_done_to_replay_cycles,5
 fbs_1g,bench_scattered_cycles,1600
 fbs_1g,bench_scattered_faults,400
 fbs_1g,bench_sustained_cycles,3200
 fbs_1g,bench_sustained_faults,2000
-fbs_1g,cell_area_um2,5754.8
+fbs_1g,cell_area_um2,5837.76
 fbs_1g,core_area_um2,25840.7
 fbs_1g,cycles_per_fault,1.6
 fbs_1g,die_area_um2,26719.9
 fbs_1g,excepted_endpoints,752
 fbs_1g,exceptions,10
-fbs_1g,hold_slack_ns,0.013816
+fbs_1g,hold_slack_ns,0.013737
 fbs_1g,max_delays_ns,11
 fbs_1g,period_ns,1
-fbs_1g,power_mw,57.3505
-fbs_1g,setup_slack_ns,0.07102
+fbs_1g,power_mw,57.5228
+fbs_1g,setup_slack_ns,0.110085
 fbs_1g,synth_cells,31079
-fbs_1g,timed_endpoints,30244
-fbs_1g,wire_length_um,312989
+fbs_1g,timed_endpoints,30354
+fbs_1g,wire_length_um,317049
 fbs_eco,bench_map_done_to_replay_cycles,5
 fbs_eco,bench_scattered_cycles,1600
 fbs_eco,bench_scattered_faults,400
 fbs_eco,bench_sustained_cycles,3200
 fbs_eco,bench_sustained_faults,2000
 fbs_eco,bench_upgrade_map_done_to_replay_cycles,5
-fbs_eco,cell_area_um2,5784.88
+fbs_eco,cell_area_um2,5867.36
 fbs_eco,core_area_um2,25840.7
 fbs_eco,cycles_per_fault,1.6
 fbs_eco,die_area_um2,26719.9
-fbs_eco,eco_cells,340
+fbs_eco,eco_cells,315
 fbs_eco,excepted_endpoints,752
 fbs_eco,exceptions,10
-fbs_eco,hold_slack_ns,0.013597
+fbs_eco,hold_slack_ns,0.01299
 fbs_eco,max_delays_ns,11.25
 fbs_eco,period_ns,1.25
-fbs_eco,power_mw,53.0212
-fbs_eco,setup_slack_ns,0.282554
+fbs_eco,power_mw,53.164
+fbs_eco,setup_slack_ns,0.28188
 fbs_eco,synth_cells,31055
-fbs_eco,timed_endpoints,30296
-fbs_eco,wire_length_um,318578
+fbs_eco,timed_endpoints,30406
+fbs_eco,wire_length_um,322471
 fbs_eco_1g,bench_map_done_to_replay_cycles,5
 fbs_eco_1g,bench_scattered_cycles,1600
 fbs_eco_1g,bench_scattered_faults,400
 fbs_eco_1g,bench_sustained_cycles,3200
 fbs_eco_1g,bench_sustained_faults,2000
 fbs_eco_1g,bench_upgrade_map_done_to_replay_cycles,5
-fbs_eco_1g,cell_area_um2,5784.88
+fbs_eco_1g,cell_area_um2,5867.36
 fbs_eco_1g,core_area_um2,25840.7
 fbs_eco_1g,cycles_per_fault,1.6
 fbs_eco_1g,die_area_um2,26719.9
-fbs_eco_1g,eco_cells,340
+fbs_eco_1g,eco_cells,315
 fbs_eco_1g,excepted_endpoints,752
 fbs_eco_1g,exceptions,10
-fbs_eco_1g,hold_slack_ns,0.013597
+fbs_eco_1g,hold_slack_ns,0.01299
 fbs_eco_1g,max_delays_ns,11
 fbs_eco_1g,period_ns,1
-fbs_eco_1g,power_mw,57.3982
-fbs_eco_1g,setup_slack_ns,0.032554
+fbs_eco_1g,power_mw,57.5676
+fbs_eco_1g,setup_slack_ns,0.03188
 fbs_eco_1g,synth_cells,31055
-fbs_eco_1g,timed_endpoints,30296
-fbs_eco_1g,wire_length_um,318578
+fbs_eco_1g,timed_endpoints,30406
+fbs_eco_1g,wire_length_um,322471
