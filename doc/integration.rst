@@ -3,10 +3,11 @@ Fault batcher and migration scheduler: integration notes
 
 ``fbs`` is one hardened level with its own LEF, Liberty views, netlist and GDS. It sits in the
 copy and fault partition next to the page-table update unit, which owns the north-east
-corner of the block's bounding box. Two revisions ship. The base revision ``fbs`` and the
-write-upgrade revision ``fbs_eco``, an ECO on the base's routed database, have the same
-outline, pins, clocks and port budgets, and either can be placed in the partition without
-any change around it.
+corner of the block's bounding box. There are three revisions. The base revision ``fbs``, the
+write-upgrade revision ``fbs_eco``, an ECO on the base's routed database, and ``fbs_meco``, a
+metal-only change of ``fbs_eco`` that adds a register bit to turn the write upgrade off, have
+the same outline, pins, clocks and port budgets, and any of them can be placed in the
+partition without any change around it.
 
 Hand-off
 --------
@@ -59,6 +60,11 @@ At the ports, only the write upgrade of the interface document differs.
   ``DROPPED``, as for any unissued tag.
 
 Pins, pin order, LEF outline, clocks, resets, the enable and every port budget are the same.
+
+``fbs_meco`` differs from ``fbs_eco`` only in the register ``UPGRADE_CTRL`` at 0x30, where the
+other revisions answer with ``apb_pslverr``. With its bit ``DISABLE`` at 0 the block behaves as
+``fbs_eco``, and with it at 1 from the start its fault, copy-engine, map-done and replay ports
+behave as in the base revision.
 
 Clocks and latency
 ------------------
@@ -137,6 +143,30 @@ Register reset
 A reset of the register side alone leaves the core running with the configuration it last
 took. The registers then read their reset values, so software should write the
 configuration again before it relies on a read-back.
+
+The upgrade switch
+------------------
+
+In ``fbs_meco`` the core uses its own copy of ``UPGRADE_CTRL.DISABLE``, which it takes with the
+rest of the configuration and which a core reset returns to 0. The interface document gives
+every outcome (Upgrade switch revision). Software that wants the upgrade off writes
+``DISABLE`` at these points:
+
+- At power-up, before the first configuration write and the enable. A write of
+  ``UPGRADE_CTRL`` sends the configuration without the enable command, and the core uses the
+  new value once ``STATUS.BUSY`` reads 0 after it.
+- At each core reset, while ``core_rst_n`` is still low, because the copy returns to 0. The
+  write waits in the handshake and the core takes it when its table initialization ends,
+  before it decides any fault. This write does not enable the core, so it need not wait for
+  the copy engines and the neighbour to drain, and the later enable write carries the bit
+  again. If the bit reaches the core only after faults are decided, a write fault in that
+  window can still start an upgrade, which completes as in ``fbs_eco``.
+- After a register reset, before any other configuration write. The register reads 0 again
+  while the core keeps the value it had, and the next configuration transfer would send 0.
+
+Software may also change the bit at any other time. Pages that were marked for upgrade
+before the change finish their upgrades, so upgrade descriptors and their map-dones can
+follow a write of 1 until the walks of those runs have ended.
 
 Power grid and IR drop
 ----------------------

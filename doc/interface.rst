@@ -427,15 +427,22 @@ writes nothing. A write to a read-only register is ignored without an error.
      - R
      - 0
      - Map-dones dropped
+   * - 0x30
+     - ``UPGRADE_CTRL``
+     - R/W
+     - 0
+     - Present in ``fbs_meco`` only, and unmapped in the other revisions. Bit 0
+       ``DISABLE``: 1 turns the write upgrade off (see Upgrade switch revision).
 
-Unused bits read 0. The core works from its own copy of the configuration registers. After
-each write to ``CTRL``, ``XFER_CODE``, ``BATCH_TIMEOUT`` or a ``CREDITS`` register, the whole
-set is copied to the core by a request and acknowledge handshake, which takes at most 4
-``apb_clk`` cycles plus 4 ``core_clk`` cycles. Writes during a transfer are gathered into the
-next one. ``STATUS.BUSY`` is high from the write until the register side sees the core's
-acknowledge, up to 3 ``apb_clk`` cycles after the core took the copy. A set that the core took
-before a core reset is not taken again after it. A batch uses
-the copy that the core holds when its first fault is taken.
+Unused bits read 0. The core works from its own copy of the configuration registers. After each
+write to ``CTRL``, ``XFER_CODE``, ``BATCH_TIMEOUT``, a ``CREDITS`` register or, in
+``fbs_meco``, ``UPGRADE_CTRL``, the whole set is copied to the core by a request and
+acknowledge handshake, which takes at most 4 ``apb_clk`` cycles plus 4 ``core_clk`` cycles.
+Writes during a transfer are gathered into the next one. ``STATUS.BUSY`` is high from the write
+until the register side sees the core's acknowledge, up to 3 ``apb_clk`` cycles after the core
+took the copy. A set that the core took before a core reset is not taken again after it. A
+batch uses the transfer code and timeout of the copy that the core holds when its first fault
+is taken.
 
 The counters are copied from the core to the register side continuously. A read returns a
 value that the counter held no more than 16 ``apb_clk`` cycles before the read. ``CTRL``
@@ -722,3 +729,83 @@ Where upgrade requests meet
    * - Core reset with upgrades outstanding
      - Every page, tag, reservation and queued upgrade is dropped with the rest of the core's
        state, and stale map-dones are dropped as in the base revision
+
+Upgrade switch revision
+-----------------------
+
+The metal-only revision ``fbs_meco`` is ``fbs_eco`` with one register bit that turns the write
+upgrade off. Its ports, formats and timings are those of ``fbs_eco``. It adds ``UPGRADE_CTRL``
+at 0x30, so an access to 0x30 there completes without ``apb_pslverr``, reads ``DISABLE`` in
+bit 0 and 0 in the other bits, and a write to it stores bit 0 and ignores the rest.
+
+Taking a new value
+~~~~~~~~~~~~~~~~~~
+
+``DISABLE`` belongs to the configuration set. A write to ``UPGRADE_CTRL`` starts a transfer
+like any other configuration write, without the enable command, and the core takes the bit
+into its copy together with the rest of the set. The core uses the new value from the cycle
+after the edge at which it takes the set, so every lookup decided in that cycle or later
+sees it. ``STATUS.BUSY`` reading 0 after the write therefore means that the core uses the new
+value. Unlike the transfer code and the timeout, the bit is not captured per batch. The
+core's copy is 0 after a core reset.
+
+Behaviour
+~~~~~~~~~
+
+While the core's copy is 0, the revision behaves exactly as ``fbs_eco``. While it is 1, no
+page enters the upgrade or held state:
+
+- A write or atomic entry that finds its page in flight for a read-only migration attaches as
+  in the base revision. The page stays in flight, no slot is reserved, the entry is never sent
+  back for want of a slot, and its engines are replayed at the page's first map-done.
+- A write or atomic entry one or two cycles behind the clear of a read-only page in flight,
+  or waiting for retry when that clear is decided, joins the replay as in the base revision,
+  and the clear frees the page.
+- A page that is already in the upgrade or held state completes its upgrade as in
+  ``fbs_eco``. Its clear holds it, the walk queues its upgrade descriptor into the slot that
+  the page reserved, and the page is replayed after that upgrade's map-done. An entry of any
+  access that finds such a page attaches to it with the state unchanged and is replayed with it.
+
+With the core's copy at 1 from before the first fault, the fault-ingress, copy-engine,
+map-done and replay ports therefore behave as in the base revision.
+
+Where a change of ``DISABLE`` meets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome in ``fbs_meco``
+   * - The core takes a new value while a batch loads or drains
+     - Entries decided up to the cycle that ends with the take use the old value and later ones
+       the new value, so one batch can see both. Which entry is the first to see the new
+       value is not specified, because the transfer crosses from ``apb_clk``.
+   * - The bit becomes 1 while pages are in the upgrade or held state
+     - Each such page completes its upgrade, and each tag is freed after its run's last upgrade,
+       as in ``fbs_eco``. Entries that attach to these pages in the meantime attach with the
+       state unchanged and are replayed after the upgrade.
+   * - The bit becomes 1 while a write entry waits for retry for want of a slot
+     - It re-enters by the usual rules. If its page is still in flight it attaches as in the base
+       revision, and if the page was cleared meanwhile it allocates a new migration.
+   * - The bit becomes 0 while a read-only page in flight holds engines of write entries that
+       attached while it was 1
+     - Those engines are replayed at the page's first map-done. If a later write entry puts the
+       page into the upgrade state first, all of the page's engines are replayed after the
+       upgrade.
+   * - ``UPGRADE_CTRL`` written while a configuration transfer is under way
+     - The value goes with the next transfer, as any configuration write does. The core keeps
+       the old value until it takes that set, and ``STATUS.BUSY`` falls only after the take.
+   * - Core reset
+     - The core's copy returns to 0 with the rest of its configuration, and the register keeps
+       its value. The core uses 0 until it takes the next set. A set that is still to be taken
+       when the table's initialization ends is taken at the first edge at which the core takes
+       faults, before any lookup is decided. A set taken before the reset is not taken again,
+       so otherwise the next set is the one that the next configuration write sends, usually
+       the enable. An upgrade that starts before that set is taken completes as above.
+   * - Register reset
+     - The register returns to 0 and the core keeps the value it last took. A transfer that the
+       reset cuts short leaves the core with the old set or the complete new one. The next
+       configuration write of any register sends the register's value, so the core takes 0
+       then unless ``UPGRADE_CTRL`` was written again.

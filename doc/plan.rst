@@ -274,6 +274,9 @@ core reset, active high.
    * - ``cfg_enable``
      - ``u_cfg``
      - One-cycle pulse: the core takes the enable command
+   * - ``cfg_upgrade_disable``
+     - ``u_cfg``
+     - ``fbs_meco`` only: the core's copy of ``UPGRADE_CTRL.DISABLE``, to ``u_pt``
    * - ``core_ready``
      - top
      - Not in reset and table initialized. The core takes no configuration without it
@@ -567,6 +570,25 @@ floorplan keeps free for the ECO (Floorplan, Room for the ECO). Each new flop is
 buffer of the core tree within reach, so the tree is not rebuilt, and joins the nearest scan
 chain by location. Macros, the power grid on M8 and M9, the clock tree, pins and outline stay
 as the base routed them.
+
+Upgrade switch revision
+-----------------------
+
+The third revision, ``fbs_meco``, is a metal-only change of the routed ``fbs_eco`` that adds
+``UPGRADE_CTRL.DISABLE`` (interface document, Upgrade switch revision). Its RTL is a small
+patch on the ECO's, written so that the netlist change is a handful of point edits on spare
+cells rather than a resynthesis:
+
+- Register side: the register flop, a decode of word 12 that also extends the mapped term, so
+  that 0x30 no longer sets ``apb_pslverr``, the read of bit 0, the dirty term of its write, and
+  a holding flop loaded with the others when a transfer starts.
+- Core side: one flop in the configuration copy, reset to 0 and loaded at the take, which
+  ``u_cfg`` passes to ``u_pt`` as ``cfg_upgrade_disable``.
+- In ``u_pt``, one AND with the inverted copy on each of the two decisions that start an
+  upgrade. ``needs_slot`` takes it on the registered write bit ``t2_writable`` and ``join_hold``
+  on ``slot_ready``. Both are early inputs, so neither gate lies on the loop's critical path.
+  A hold of a page that is already in the upgrade or held state is left alone, so such a page
+  finishes its upgrade.
 
 Power
 -----
