@@ -1,5 +1,5 @@
 # Setup slack of the table loop at the slow corner, placed or, with LOOP_STAGE=final, routed, or with
-# LOOP_STAGE=eco, after the ECO in ECO_BUILD
+# LOOP_STAGE=eco, after the ECO in ECO_BUILD, or with LOOP_STAGE=meco, after the metal-only change in MECO_BUILD
 source flow/read.tcl
 set stage [expr {[info exists ::env(LOOP_STAGE)] ? $::env(LOOP_STAGE) : "place"}]
 
@@ -33,7 +33,21 @@ if {$stage eq "eco"} {
     read_spef $build/7_eco.spef
 }
 
+# After the metal-only change: its routed database and extracted wires
+if {$stage eq "meco"} {
+    set build $::env(MECO_BUILD)
+    read_db $build/8_meco.odb
+    set ::clock_tree_built 1
+    read_sdc constraints/fbs.sdc
+    set_case_analysis 0 [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+    read_spef $build/8_meco.spef
+}
+
 puts [format "loop: core_clk period %.0f ps, stage %s" [get_property [get_clocks core_clk] period] $stage]
+
+# Reports go to LOOP_DIR, or beside the database
+set reports [expr {[info exists ::env(LOOP_DIR)] ? $::env(LOOP_DIR) : $build}]
 
 # Loop registers
 # The decision starts at the registers of T2, the pending updates and the retry buffer, that is every register
@@ -93,29 +107,29 @@ proc path_line {group path_end} {
 }
 
 proc report_group {group count args} {
-    global build
+    global reports
     set ends [find_timing_paths -path_delay max -group_path_count $count -unique_paths_to_endpoint {*}$args]
     if {![llength $ends]} { error "loop: no path in group $group" }
     set lines {}
     foreach path_end $ends { lappend lines [path_line $group $path_end] }
-    set out [open $build/loop_slack.rpt a]
+    set out [open $reports/loop_slack.rpt a]
     puts $out [join $lines \n]
     close $out
-    set out [open $build/loop_paths.rpt a]
+    set out [open $reports/loop_paths.rpt a]
     puts $out "Group $group"
     close $out
     with_output_to_variable full { report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} {*}$args }
-    set out [open $build/loop_paths.rpt a]
+    set out [open $reports/loop_paths.rpt a]
     puts $out $full
     close $out
     return [lindex $lines 0]
 }
 
 # Groups
-set out [open $build/loop_slack.rpt w]
+set out [open $reports/loop_slack.rpt w]
 puts $out [format "%-12s %8s %4s %4s  %s" group slack_ps lvl buf "start -> end"]
 close $out
-set out [open $build/loop_paths.rpt w]
+set out [open $reports/loop_paths.rpt w]
 close $out
 set worst {}
 set loop_starts [concat $decision $scheduler_state]
@@ -132,7 +146,7 @@ lappend worst [report_group read_gate 5 -to $way_read_gates]
 lappend worst [report_group clear_accept 5 -from $decision -to [registers_of {u_rp.walk* u_rp.reserved*}]]
 lappend worst [report_group u_pt_any 5 -to [get_cells u_pt.*]]
 
-set out [open $build/loop_slack.rpt a]
+set out [open $reports/loop_slack.rpt a]
 puts $out "\nWorst of each group"
 puts $out [join $worst \n]
 close $out

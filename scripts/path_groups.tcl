@@ -1,9 +1,12 @@
 # Setup paths by group at the slow corner: failing endpoints, worst slack, total negative slack, and the
-# worst path's make-up. PATH_STAGE is place or final in FLOW_BUILD, or eco in ECO_BUILD.
+# worst path's make-up. PATH_STAGE is place or final in FLOW_BUILD, eco in ECO_BUILD or meco in MECO_BUILD.
+# The loop's groups are those of the loop slack report. Every other group takes each endpoint's worst path,
+# filed by its start and end.
 source flow/read.tcl
 set stage [expr {[info exists ::env(PATH_STAGE)] ? $::env(PATH_STAGE) : "final"}]
-set design [expr {$stage eq "eco" ? "7_eco" : "6_final"}]
+set design [dict get {place 3_place final 6_final eco 7_eco meco 8_meco} $stage]
 if {$stage eq "eco"} { set build $::env(ECO_BUILD) }
+if {$stage eq "meco"} { set build $::env(MECO_BUILD) }
 set report [expr {[info exists ::env(PATH_REPORT)] ? $::env(PATH_REPORT) : "$build/path_groups.rpt"}]
 
 # Placed: ideal clocks and estimated wires. Routed: the built trees and the extracted wires.
@@ -24,19 +27,66 @@ if {$stage eq "place"} {
 set period [get_property [get_clocks core_clk] period]
 if {$period <= 0} { error "groups: no core clock period" }
 
-# Register sets
-# The loop's decision registers and the scheduler's state, as the loop slack report takes them
-proc matches {name patterns} {
-    foreach pattern $patterns {
-        if {[string match $pattern $name]} { return 1 }
+# Loop groups
+# The loop slack report's groups, with its start and end sets: the decision registers and the scheduler's
+# state to the table, the pending updates, the way write pins and write clock gates, and the decision to the
+# scheduler and the replay FIFO. A path from the decision that is not its endpoint's worst still counts here.
+proc registers_of {patterns {except {}}} {
+    set cells {}
+    foreach cell [all_registers -cells] {
+        set name [get_full_name $cell]
+        set take 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set take 1 }
+        }
+        if {!$take} continue
+        set skip 0
+        foreach other $except {
+            if {[string match $other $name]} { set skip 1 }
+        }
+        if {!$skip} { lappend cells $cell }
     }
-    return 0
+    return $cells
 }
 
 set t1_lookup {u_pt.t1\\\[* u_pt.t1_set*}
-set decision_except [concat $t1_lookup {u_pt.init_* u_pt.u_way*}]
-set scheduler_state {u_ms.run_* u_ms.held_* u_ms.decided_* u_ms.opened* u_ms.extended* u_ms.tag_ready*
-                     u_ms.tag_candidate* u_ms.spare_* u_ms.reserved*}
+set decision [registers_of u_pt.* [concat $t1_lookup u_pt.init_* u_pt.u_way*]]
+set scheduler_state [registers_of {u_ms.run_* u_ms.held_* u_ms.decided_* u_ms.opened* u_ms.extended* u_ms.tag_ready*
+                                   u_ms.tag_candidate* u_ms.spare_* u_ms.reserved*}]
+set loop_starts [concat $decision $scheduler_state]
+set loop_groups [list \
+    loop_way_write $loop_starts [get_pins {u_pt.u_way*.u_mem/wen_in u_pt.u_way*.u_mem/waddr_in* u_pt.u_way*.u_mem/wdata_in*}] \
+    loop_pending $loop_starts [registers_of {u_pt.p[123]*}] \
+    loop_table $loop_starts [registers_of u_pt.* [concat {u_pt.p[123]*} u_pt.u_way* $t1_lookup]] \
+    loop_write_gate $loop_starts [get_pins {u_pt.u_way*.u_write_clock_gate.u_icg/ENA}] \
+    loop_to_scheduler $decision [get_cells u_ms.*] \
+    loop_to_replay $decision [registers_of u_rp.* {u_rp.walk* u_rp.reserved*}]]
+foreach {group from to} $loop_groups {
+    if {![llength $from] || ![llength $to]} { error "groups: $group has no start or no end in the design" }
+}
+
+# Names of a set's cells or pins, to tell whether an endpoint's worst path lies in a loop group
+proc names_of {objects} {
+    set names [dict create]
+    foreach object $objects { dict set names [get_full_name $object] 1 }
+    return $names
+}
+
+set loop_names {}
+foreach {group from to} $loop_groups {
+    lappend loop_names $group [names_of $from] [names_of $to]
+}
+
+proc loop_group_of {start_pin end_pin} {
+    set start [get_full_name [get_property -quiet $start_pin instance]]
+    set end_pin_name [get_full_name $end_pin]
+    set end [get_full_name [get_property -quiet $end_pin instance]]
+    foreach {group starts ends} $::loop_names {
+        if {[dict exists $starts $start] && ([dict exists $ends $end_pin_name] || [dict exists $ends $end])} { return $group }
+    }
+    return ""
+}
+
 set ports_by_interface {fi fi_* ce ce_* md md_* rp rp_* apb apb_* scan scan_*}
 
 proc interface_of {port} {
@@ -58,16 +108,6 @@ proc group_of {start_pin end_pin} {
     if {$end_is_port} { return "out_[interface_of [get_full_name $end_pin]]" }
     set start [get_full_name [get_property $start_pin instance]]
     set end [get_full_name [get_property $end_pin instance]]
-    set end_pin_name [get_property $end_pin lib_pin_name]
-    set from_decision [expr {[string match u_pt.* $start] && ![matches $start $::decision_except]}]
-    set from_scheduler [matches $start $::scheduler_state]
-    set way_read [expr {[string match {u_pt.u_way*} $end]
-                        && ([string match {*read_clock_gate*} $end] || [string match {r*} $end_pin_name])}]
-    if {($from_decision || $from_scheduler) && [string match u_pt.* $end] && ![matches $end $::t1_lookup] && !$way_read} {
-        return table_loop
-    }
-    if {$from_decision && [string match u_ms.* $end]} { return loop_to_scheduler }
-    if {$from_decision && [string match u_rp.* $end]} { return loop_to_replay }
     if {[is_sram $start]} { return sram_read }
     set wrapper [regsub {\.u_[a-z_]*clock_gate\.u_icg$} $end ""]
     if {[is_sram $end] || ($wrapper ne $end && [llength [get_cells -quiet $wrapper.u_mem]])} { return sram_write }
@@ -130,12 +170,17 @@ proc makeup {path_end} {
                 $levels $buffers $hold_buffers $slvt $fanout [expr {$wire * 1e12}] $span [expr {($capture - $launch) * 1e12}]]
 }
 
-# Every failing endpoint's worst path, then the worst path of each group whether failing or not
+# Other groups
+# Every failing endpoint's worst path, then the worst path of each group whether failing or not. An endpoint
+# whose worst path lies in a loop group is counted in that group's row below.
 set failing [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]
 set count [dict create]
 set total [dict create]
 foreach path_end $failing {
-    set group [group_of [[lindex [$path_end points] 0] pin] [[lindex [$path_end points] end] pin]]
+    set start_pin [[lindex [$path_end points] 0] pin]
+    set end_pin [[lindex [$path_end points] end] pin]
+    if {[loop_group_of $start_pin $end_pin] ne ""} continue
+    set group [group_of $start_pin $end_pin]
     dict incr count $group
     set slack [expr {[$path_end slack] * 1e12}]
     dict set total $group [expr {([dict exists $total $group] ? [dict get $total $group] : 0.0) + $slack}]
@@ -144,11 +189,27 @@ foreach path_end $failing {
 set worst [dict create]
 set worst_path [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set group [group_of [[lindex [$path_end points] 0] pin] [[lindex [$path_end points] end] pin]]
+    set start_pin [[lindex [$path_end points] 0] pin]
+    set end_pin [[lindex [$path_end points] end] pin]
+    if {[loop_group_of $start_pin $end_pin] ne ""} continue
+    set group [group_of $start_pin $end_pin]
     set slack [expr {[$path_end slack] * 1e12}]
     if {[dict exists $worst $group] && [dict get $worst $group] <= $slack} continue
     dict set worst $group $slack
     dict set worst_path $group $path_end
+}
+
+# Loop groups, from and to their own sets
+foreach {group from to} $loop_groups {
+    set paths [find_timing_paths -path_delay max -from $from -to $to -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} { error "groups: no path in $group" }
+    dict set worst $group [expr {[[lindex $paths 0] slack] * 1e12}]
+    dict set worst_path $group [lindex $paths 0]
+    foreach path_end [find_timing_paths -path_delay max -from $from -to $to -group_path_count 200000 -endpoint_path_count 1 \
+                          -unique_paths_to_endpoint -slack_max 0] {
+        dict incr count $group
+        dict set total $group [expr {([dict exists $total $group] ? [dict get $total $group] : 0.0) + [$path_end slack] * 1e12}]
+    }
 }
 
 set out [open $report w]
