@@ -1,11 +1,11 @@
-# Hand-off of the base and ECO revisions at both speed grades, included by the top Makefile after tools/flow.mk
-# and tools/eco.mk
+# Hand-off of the base, ECO and metal-only revisions at both speed grades, included by the top Makefile after
+# tools/flow.mk, tools/eco.mk and tools/meco.mk
 #
 # The hand-off target first brings the flow and the ECO stage up to date. Past that, no rule here names their
 # files as prerequisites, so that the views never set off a rebuild of their own.
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_REVISIONS := fbs fbs_eco
+HANDOFF_REVISIONS := fbs fbs_eco fbs_meco
 HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 4
 TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -30,6 +30,11 @@ handoff_stage_fbs_eco = eco
 handoff_loop_name_fbs_eco = 7_eco
 handoff_loop_fbs_eco = FLOW_BUILD=$(HANDOFF)/fbs_eco/$(1)/timing/loop ECO_BUILD=$(HANDOFF)/fbs_eco/$(1)/timing/loop
 
+handoff_inputs_fbs_meco = $(MECO_FLOW)/8_meco.odb $(MECO_FLOW)/8_meco.def $(MECO_FLOW)/8_meco.gds
+handoff_stage_fbs_meco = meco
+handoff_loop_name_fbs_meco = 8_meco
+handoff_loop_fbs_meco = FLOW_BUILD=$(HANDOFF)/fbs_meco/$(1)/timing/loop MECO_BUILD=$(HANDOFF)/fbs_meco/$(1)/timing/loop
+
 handoff_database = $(word 1,$(handoff_inputs_$(1)))
 handoff_def = $(word 2,$(handoff_inputs_$(1)))
 handoff_gds = $(word 3,$(handoff_inputs_$(1)))
@@ -46,7 +51,7 @@ handoff_files = $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF)/$
 
 # Every file is made anew on each call, the revisions side by side, from the two routed databases, which
 # the flow and the ECO stage bring up to date first.
-handoff: final eco
+handoff: final eco meco meco-equivalence
 	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_REVISIONS) lef_compare.txt)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_JOBS) $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/summary.txt)
 	cat $(HANDOFF)/lef_compare.txt
@@ -119,10 +124,14 @@ $(HANDOFF)/%/$(1)/timing/loop/loop_slack.rpt: $(HANDOFF)/%/fbs_SS.lib scripts/lo
 endef
 $(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_grade_rules,$(grade))))
 
-# The two revisions' abstracts must have the same outline, pins and notch.
+# Every revision's abstract must have the base's outline, pins and notch.
 $(HANDOFF)/lef_compare.txt: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/fbs.lef) scripts/compare_lef.py
-	$(PYTHON) scripts/compare_lef.py $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/fbs.lef) $(TECH_LEF) > $@.tmp \
-	    || { cat $@.tmp; exit 1; }
+	rm -f $@.tmp
+	for revision in $(filter-out fbs,$(HANDOFF_REVISIONS)); do \
+	    echo "fbs against $$revision:" >> $@.tmp; \
+	    $(PYTHON) scripts/compare_lef.py $(HANDOFF)/fbs/fbs.lef $(HANDOFF)/$$revision/fbs.lef $(TECH_LEF) >> $@.tmp \
+	        || { cat $@.tmp; exit 1; }; \
+	done
 	mv $@.tmp $@
 
 # Check of one grade's folder
@@ -153,6 +162,20 @@ handoff_grade_check = { \
     [ "$$(sed -n '/^Worst of each group/,$$p' $(1)/timing/loop/loop_slack.rpt 2> /dev/null | wc -l)" -eq 13 ] \
         || fault "timing/loop/loop_slack.rpt has not 12 groups after its heading"; \
     }
+
+# The metal-only change: its changed masks, the spare that each edit took with its distance, the nets routed
+# again, and the equivalence of its routed netlist with the patched RTL, with the register names it paired
+$(HANDOFF)/fbs_meco/change/masks.txt: $(HANDOFF)/fbs_meco/inputs.txt
+	mkdir -p $(@D)
+	grep '^def-wires: \(layers\|[0-9]* nets\|[0-9]* cells\|PASS\)' $(MECO_FLOW)/8_meco_compare.txt > $@.tmp
+	grep -q '^def-wires: PASS' $@.tmp
+	cp $(MECO_FLOW)/8_meco_mapping.txt $(@D)/spare_mapping.txt
+	cp $(MECO_FLOW)/8_meco_nets.txt $(@D)/nets_routed.txt
+	cp $(MECO_FLOW)/8_meco_registers.txt $(@D)/registers.txt
+	grep -h 'Verdict' $(MECO_DIR)/eqcheck/layout/eqcheck.log > $(@D)/equivalence.txt
+	grep -q 'Verdict: EQUIVALENT' $(@D)/equivalence.txt
+	mv $@.tmp $@
+$(HANDOFF)/fbs_meco/summary.txt: $(HANDOFF)/fbs_meco/change/masks.txt
 
 # Summary
 # Hold is given at FF and SS beside each other, from the two sessions' port tables, which list the interfaces
@@ -204,7 +227,13 @@ $(HANDOFF)/%/summary.txt: $(HANDOFF)/%/fbs_TT.lib $(HANDOFF)/%/fbs.lef $(HANDOFF
 	  echo "loop/ with the loop's log."; \
 	  echo; \
 	  $(foreach grade,$(HANDOFF_GRADES),$(call handoff_grade_summary,$(HANDOFF)/$*,$(grade));) \
-	  echo "Abstracts of the two revisions"; \
+	  if [ -d $(HANDOFF)/$*/change ]; then \
+	      echo "Metal-only change, in change/: masks.txt, spare_mapping.txt, nets_routed.txt, registers.txt, equivalence.txt"; \
+	      sed 's/^/  /' $(HANDOFF)/$*/change/masks.txt; \
+	      sed 's/^/  /' $(HANDOFF)/$*/change/equivalence.txt; \
+	      echo; \
+	  fi; \
+	  echo "Abstracts of the three revisions"; \
 	  cat $(HANDOFF)/lef_compare.txt; \
 	} > $@.tmp
 	mv $@.tmp $@
