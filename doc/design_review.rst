@@ -241,8 +241,8 @@ Review of the 1 GHz speed-grade plan
 ------------------------------------
 
 Release 1.2 signs off both revisions at 1 GHz and at 800 MHz from one layout of each. Findings S1
-and S2 come from release 1.1's records, and G1 to G5 from reading the grade's plan against its
-budgets. The runs are in runs/.
+and S2 come from release 1.1's records, S3 from reading the release's loop figures against each
+other, and G1 to G5 from reading the grade's plan against its budgets. The runs are in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +275,18 @@ budgets. The runs are in runs/.
      - ``make prove-descriptor-hold``, ``eco-prove-descriptor-hold`` and
        ``prove-descriptor-hold-bad`` (three bad inputs), ``proofs-03``; the path report in
        ``speed-01``
+   * - S3
+     - The loop slack report gives ``fbs_eco_1g`` +42.8 ps to the scheduler and +51.6 ps to the
+       replay FIFO, while the README quotes the ``table`` group's +123.4 ps as the loop's figure
+       and its slack-by-group table gives the loop to the scheduler +271.6 ps. That table filed
+       each endpoint under the start of its own worst path, so a path from the decision that is
+       not its endpoint's worst was counted elsewhere.
+     - medium
+     - The group table takes the loop report's six loop groups with their start and end sets, and
+       says that its other rows file endpoints. The README's loop row gives the worst loop group
+       of each revision at each grade, ``table`` in ``fbs`` and ``to_scheduler`` in ``fbs_eco``.
+     - ``make loop-groups`` on the routed base and ECO at each grade, every loop group equal in
+       both reports (``loop-groups-01``)
    * - G1
      - The design file gives the bench a 1.25 ns period, so the 1 GHz power would come from an
        800 MHz workload.
