@@ -58,3 +58,4 @@ ci,ci-1.2,821d575,,,,,,,,.ci/run with the early runs side by side: ci: 31 passed
 signoff,signoff-13,75c1c3a,0.071,0.000,0.0138,0,0,5754.8,31069,make signoff SIGNOFF_ARGS=--release again from a clean checkout with the SRAM duty check and four-state release comparisons among the own checks: SIGNOFF PASS at all four levels; records equal to signoff-11; 53 min 2 s
 signoff,signoff-14,fb79a7a,0.032,0.000,0.0130,0,0,,31079,make signoff SIGNOFF_ARGS=--record on the spare base: SIGNOFF PASS at fbs fbs_1g fbs_eco fbs_eco_1g; setup +110.1/+360.1 (fbs) +31.9/+281.9 ps (fbs_eco); 58 min
 loop,loop-groups-01,e569081,,,,,,,,make loop-groups on release 1.2's routed base and ECO at 1.0 and 1.25 ns: every loop group equal in the loop report and the group table; fbs_eco_1g worst loop group to_scheduler +42.8 ps
+spare,spare-01,fb79a7a,0.032,0.000,0.0130,0,0,,31079,spare base against release 1.2 (signoff-13/signoff-11 vs signoff-14): 718 spares and 80 hop cells (1.98%); setup at 1 GHz +71.0->+110.1 (fbs) +32.6->+31.9 ps (fbs_eco); hold cells 4172->4260; SLVT 6.6%->11.8%

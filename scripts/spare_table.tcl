@@ -198,7 +198,7 @@ set distances [lsort -real $distances]
 set farthest [lindex $distances end]
 proc share {distances fraction} { return [expr {[lindex $distances [expr {int($fraction * ([llength $distances] - 1))}]] / $::units}] }
 set total [expr {[llength $spares] + [dict size $hold_cells]}]
-puts [format "spares: %d cells in %d clusters, %d of them flops, and %d hold cells on spare hops" \
+puts [format "spares: %d cells in %d clusters, %d of them flops, and %d buffers and hold cells on the spare flops' chain hops" \
     [llength $spares] [dict size $clusters] $flops [dict size $hold_cells]]
 puts [format "spares: %d cells with hop cells are %.2f%% of the %d routed cells" $total \
     [expr {100.0 * $total / ($logic + [llength $spares])}] [expr {$logic + [llength $spares]}]]
