@@ -422,7 +422,8 @@ class Design:
         self.loads = collections.defaultdict(list)
         for instance, pins in netlist.connections.items():
             cell = netlist.cells[instance]
-            if not any(self.is_output(cell, pin) for pin in pins):
+            # A spare gate's output is open, so the netlist leaves its pin out.
+            if not any(self.is_output(cell, pin) for pin in pins) and not instance.startswith("spare_"):
                 raise Failure(f"instance {instance} of {cell} has no known output pin")
             for pin, nets in pins.items():
                 output = self.is_output(cell, pin)
