@@ -134,15 +134,15 @@ loop-slack-routed: $(FLOW_DIR)/6_final.def scripts/loop_slack.tcl
 	grep "^loop:" $(FLOW_DIR)/loop_slack_routed.log
 
 # Loop slack and setup by group of one layout as built, in GROUPS_DIR: the routed base, or with GROUPS_STAGE
-# place or eco the placed base or the ECO. It builds nothing, so a layout that is missing fails.
+# place, eco or meco the placed base, the ECO or the metal-only change. It builds nothing, so a layout that is missing fails.
 GROUPS_STAGE ?= final
 GROUPS_DIR ?= $(BUILD)/groups/$(GROUPS_STAGE)
 .PHONY: loop-groups
 loop-groups: scripts/loop_slack.tcl scripts/path_groups.tcl
 	@mkdir -p $(GROUPS_DIR)
-	$(ECO_ENV) LOOP_STAGE=$(GROUPS_STAGE) LOOP_DIR=$(GROUPS_DIR) laypnr -exit scripts/loop_slack.tcl > $(GROUPS_DIR)/loop_slack.log 2>&1 \
+	$(MECO_ENV) LOOP_STAGE=$(GROUPS_STAGE) LOOP_DIR=$(GROUPS_DIR) laypnr -exit scripts/loop_slack.tcl > $(GROUPS_DIR)/loop_slack.log 2>&1 \
 	    || (tail -20 $(GROUPS_DIR)/loop_slack.log; exit 1)
-	$(ECO_ENV) PATH_STAGE=$(GROUPS_STAGE) PATH_REPORT=$(GROUPS_DIR)/path_groups.rpt laypnr -exit scripts/path_groups.tcl \
+	$(MECO_ENV) PATH_STAGE=$(GROUPS_STAGE) PATH_REPORT=$(GROUPS_DIR)/path_groups.rpt laypnr -exit scripts/path_groups.tcl \
 	    > $(GROUPS_DIR)/path_groups.log 2>&1 || (tail -20 $(GROUPS_DIR)/path_groups.log; exit 1)
 	grep "^loop:" $(GROUPS_DIR)/loop_slack.log
 	grep "^groups:\|^loop_" $(GROUPS_DIR)/path_groups.rpt
