@@ -5,7 +5,7 @@ MECO_FLOW := $(MECO_DIR)/flow
 MECO_SYNTH_RTL := $(filter-out %/fakeram_256x64.sv %/fakeregfile_128x64.sv,$(MECO_RTL_FILES))
 MECO_ENV := FLOW_BUILD=$(FLOW_DIR) ECO_BUILD=$(ECO_FLOW) MECO_BUILD=$(MECO_FLOW) ROUTE_HOOKS=tools/route_hooks.tcl
 
-.PHONY: meco-synth meco meco-equivalence meco-eqcheck-synth meco-eqcheck-layout
+.PHONY: meco-synth meco meco-equivalence meco-equivalence-synth meco-equivalence-layout meco-eqcheck-synth meco-eqcheck-layout
 
 $(MECO_FLOW)/1_synth.stamp: $(MECO_SRC)/applied tools/synth.tcl constraints/fbs.sdc flow-force
 	@mkdir -p $(@D)
@@ -56,6 +56,8 @@ $(MECO_FLOW)/8_meco.gds: $(MECO_FLOW)/8_meco.def flow/stream.py
 MECO_EQ_DIR = $(realpath $(MECO_DIR))/eqcheck
 
 meco-equivalence: meco-eqcheck-synth meco-eqcheck-layout
+meco-equivalence-synth: meco-eqcheck-synth
+meco-equivalence-layout: meco-eqcheck-layout
 
 meco-eqcheck-synth: $(MECO_FLOW)/1_synth.v
 	rm -rf $(MECO_EQ_DIR)/synth && mkdir -p $(MECO_EQ_DIR)/synth/in
