@@ -2,11 +2,11 @@
 TOP := fbs
 BUILD := build
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SIGNOFF_JOBS ?= 7
-SIGNOFF_PARALLEL ?= 2
+SIGNOFF_JOBS ?= 5
+SIGNOFF_PARALLEL ?= 3
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci ci-signoff eco-ci-signoff signoff lock
+.PHONY: all ci ci-signoff eco-ci-signoff meco-ci-signoff signoff lock
 
 all: final views eco handoff
 
@@ -17,6 +17,8 @@ include tools/checks.mk
 include model/model.mk
 include eco/eco.mk
 include tools/eco.mk
+include meco/meco.mk
+include tools/meco.mk
 include tools/handoff.mk
 include proofs/proofs.mk
 include proofs/descriptor_hold.mk
@@ -28,22 +30,24 @@ include scripts/spares.mk
 lock:
 	signoff lock
 
-# Both revisions at both grades, from one layout of each: the base is rebuilt and signed off as fbs (800 MHz)
-# and fbs_1g (1 GHz), and the ECO is applied to its routed database and signed off as fbs_eco and fbs_eco_1g.
-# The own checks that time the design run once for each grade's period. Every step runs, and any failing
-# fails the target. Two levels run side by side. A release names its levels, for example
+# All three revisions at both grades, from one layout of each: the base is rebuilt and signed off as fbs
+# (800 MHz) and fbs_1g (1 GHz), the ECO is applied to its routed database and signed off as fbs_eco and
+# fbs_eco_1g, and the metal-only change is made on the ECO's routed database and signed off as fbs_meco and
+# fbs_meco_1g. The own checks that time the design run once for each grade's period. Every step runs, and
+# any failing fails the target. Three levels run side by side. A release names its levels, for example
 # SIGNOFF_LEVELS="fbs fbs_eco" with --release.
-SIGNOFF_LEVELS ?= fbs fbs_eco fbs_1g fbs_eco_1g
+SIGNOFF_LEVELS ?= fbs fbs_eco fbs_meco fbs_1g fbs_eco_1g fbs_meco_1g
 GRADE_PERIODS := 1250 1000
 
-signoff: final views eco
+signoff: final views eco meco
 	status=0; \
 	$(MAKE) check-scan check-floorplan spare-check check-reset-x sram-duty prove-open-run prove-descriptor-hold release-compare release-compare-x || status=1; \
 	for period in $(GRADE_PERIODS); do \
-	    CORE_PERIOD_PS=$$period $(MAKE) loop-slack-routed eco-loop-slack || status=1; \
+	    CORE_PERIOD_PS=$$period $(MAKE) loop-slack-routed eco-loop-slack meco-loop-slack meco-paths || status=1; \
 	    for corner in SS TT FF; do CORE_PERIOD_PS=$$period $(MAKE) clock-arrivals CORNER=$$corner || status=1; done; \
 	done; \
 	$(MAKE) eco-checks eco-spare-check eco-equivalence eco-sram-duty eco-prove-open-run eco-prove-descriptor-hold eco-except eco-release-compare eco-release-compare-x || status=1; \
+	$(MAKE) meco-checks meco-equivalence meco-bench meco-trace-compare-eco meco-trace-compare-base || status=1; \
 	mkdir -p $(BUILD)/signoff; \
 	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL sh -c \
 	    'signoff run signoff/LEVEL.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/LEVEL > $(BUILD)/signoff/LEVEL.log 2>&1' \
@@ -53,43 +57,45 @@ signoff: final views eco
 
 # Continuous integration: the bench with its coverage and mutants, the flow through placement with
 # equivalence and the early sign-off, and the own checks, each also seen to fail on its bad input. The ECO
-# revision's steps and the base's trace comparisons run beside the rest in a second lane, since neither
-# waits for the other, and the two lanes then take about as long. Every step runs, and the last line counts
-# them.
+# revision's steps with the base's trace comparisons, and the metal-only revision's steps, run beside the rest
+# in lanes of their own, since none waits for another. Every step runs, and the last line counts them.
 CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad \
             bench-bad prove-open-run prove-open-run-bad prove-descriptor-hold prove-descriptor-hold-bad power-breakdown-bad \
             sram-duty sram-duty-bad
 CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-prove-open-run eco-prove-descriptor-hold eco-release-compare \
                 eco-early eco-sram-duty eco-release-compare-x \
                 trace-compare trace-compare-bad release-compare release-compare-bad release-compare-x release-compare-x-bad
+CI_MECO_STEPS := meco-source meco-ci-signoff meco-bench-bad meco-trace-compare-eco meco-trace-compare-base \
+                 meco-trace-compare-bad meco-route-bad meco-equivalence-synth meco-early
 
-ci:
-	@mkdir -p $(BUILD) && rm -f $(BUILD)/ci-eco.count
-	@( passed=0; failed=0; \
-	   for step in $(CI_ECO_STEPS); do \
-	       start=$$(date +%s); \
-	       if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
-	       else failed=$$((failed + 1)); result=failed; fi; \
-	       echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	   done; \
-	   echo "$$passed $$failed" > $(BUILD)/ci-eco.count ) > $(BUILD)/ci-eco.log 2>&1 & \
-	eco_lane=$$!; \
-	passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# One lane: its steps in order, each line of the log ending with the step's verdict and time
+ci_lane = passed=0; failed=0; \
+	for step in $(1); do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
 	    else failed=$$((failed + 1)); result=failed; fi; \
 	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
+	done
+
+ci:
+	@mkdir -p $(BUILD) && rm -f $(BUILD)/ci-eco.count $(BUILD)/ci-meco.count
+	@( $(call ci_lane,$(CI_ECO_STEPS)); echo "$$passed $$failed" > $(BUILD)/ci-eco.count ) > $(BUILD)/ci-eco.log 2>&1 & \
+	eco_lane=$$!; \
+	( $(call ci_lane,$(CI_MECO_STEPS)); echo "$$passed $$failed" > $(BUILD)/ci-meco.count ) > $(BUILD)/ci-meco.log 2>&1 & \
+	meco_lane=$$!; \
+	$(call ci_lane,$(CI_STEPS)); \
 	wait $$eco_lane; \
-	cat $(BUILD)/ci-eco.log; \
-	if [ -s $(BUILD)/ci-eco.count ]; then \
-	    read eco_passed eco_failed < $(BUILD)/ci-eco.count; \
-	    passed=$$((passed + eco_passed)); failed=$$((failed + eco_failed)); \
-	else \
-	    echo "ci: the ECO lane ended without a count"; failed=$$((failed + 1)); \
-	fi; \
-	rm -f $(BUILD)/ci-eco.count; \
+	wait $$meco_lane; \
+	for lane in eco meco; do \
+	    cat $(BUILD)/ci-$$lane.log; \
+	    if [ -s $(BUILD)/ci-$$lane.count ]; then \
+	        read lane_passed lane_failed < $(BUILD)/ci-$$lane.count; \
+	        passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	    else \
+	        echo "ci: the $$lane lane ended without a count"; failed=$$((failed + 1)); \
+	    fi; \
+	    rm -f $(BUILD)/ci-$$lane.count; \
+	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -99,3 +105,7 @@ ci-signoff:
 # The ECO revision's lock, design, bench and coverage on its patched copy
 eco-ci-signoff: eco-source
 	signoff run signoff/fbs_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco-ci
+
+# The same for the metal-only revision, and its early check on the synthesized netlist at both grades
+meco-ci-signoff: meco-source
+	signoff run signoff/fbs_meco.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/meco-ci
