@@ -322,3 +322,70 @@ other, and G1 to G5 from reading the grade's plan against its budgets. The runs 
      - ``make signoff`` takes the levels as ``SIGNOFF_LEVELS``. A release with 1 GHz open would
        name ``fbs fbs_eco`` with ``--release`` and run the 1 GHz levels without it.
      - The release run's command line in its record (``signoff-12``)
+
+Review of the spare-cell and metal-only ECO plan
+------------------------------------------------
+
+Release 1.3 puts spare cells into the base layout and makes one metal-only change of the
+write-upgrade layout, ``fbs_meco``. Findings M1 to M5 come from reading that plan against the
+project as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - M1
+     - On a base with spares, the ECO's scan netlist step stops on a chain flop that the
+       resynthesized netlist lacks, and its netlist update takes every cell whose output nobody
+       reads for dead logic, so the spares would go and the frozen checks of ``fbs_eco`` fail.
+     - high
+     - The scan netlist step carries the spares, their tie nets and the spare flops' chain places
+       over from the routed base. The ECO stage keeps the spares from the update and every repair,
+       puts no new flop next to a spare's chain hop, and stops if any spare pin changed.
+     - ``make eco-spare-check`` (every spare, place, net, leaf and hop cell as in the base) and the
+       ``fbs_eco`` frozen check with no spare in its exceptions, in ``signoff-14``
+   * - M2
+     - A resynthesized patch rebuilds whole cones (311 cells for the write upgrade), far more
+       than the loop channel's spares, and a decision routed through distant spares loses the
+       loop's slack.
+     - high
+     - The change is 22 point edits and 5 rewires listed from the RTL patch, each on the nearest
+       free spare of its master, with the decision gates and the core copy placed first in the
+       loop's channel.
+     - The stage's mapping with distances, the loop report at 1.0 ns before and after, and the
+       routed netlist proved equal to the patched RTL (``meco-01``); ``fbs_meco_1g`` in
+       ``signoff-15``
+   * - M3
+     - The bench's APB reset run writes 0x30 as an unmapped address, which sets ``DISABLE`` in
+       ``fbs_meco``, and a ``DISABLE`` write before the enable gets an error from the older RTL
+       and lengthens the ``BUSY`` polls, which draw the random stream.
+     - high
+     - The metal-only bench patch moves the probe off 0x30, writes ``DISABLE`` once before the
+       first configuration with a fixed wait, and accepts the older RTL's error on that write, so
+       both sides of a comparison run one stimulus.
+     - ``make meco-trace-compare-eco`` and ``meco-trace-compare-base`` with their bad inputs
+       (``meco-bench-01``)
+   * - M4
+     - The router moves neighbouring wires and clock trunks when it runs on the database, and the
+       upgrade revision's 1 GHz setup and FF hold have little to spare.
+     - medium
+     - The changed nets are routed in a scratch session in which every other net is a special net
+       with its own shapes, and spliced back. A comparison of the two DEFs proves that no other net
+       or cell changed, and a goal holds the sign-off's rerouted nets to the stage's 52.
+     - ``meco-01`` (the comparison, changed masks M1 to M6 and V1 to V5); setup and FF hold of
+       ``fbs_meco_1g`` and ``nets_rerouted`` in ``signoff-15``
+   * - M5
+     - The chains are stitched right after the first global placement, before the tree exists,
+       and the floorplan check fails on an unstitched scan flop. A hop to a spare flop needs a
+       hold cell as other hops do.
+     - medium
+     - The spare flops are created as fixed cells before the stitch, which takes them by place.
+       The tree builder hangs them on free-running leaves. Their 80 hop cells count in the spare
+       budget.
+     - ``make check-floorplan`` (chains with every spare flop), ``check-scan`` and
+       ``spare-check`` in ``signoff-14``; FF hold at the floors (``spare-01``)

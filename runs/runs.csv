@@ -59,3 +59,7 @@ signoff,signoff-13,75c1c3a,0.071,0.000,0.0138,0,0,5754.8,31069,make signoff SIGN
 signoff,signoff-14,fb79a7a,0.032,0.000,0.0130,0,0,,31079,make signoff SIGNOFF_ARGS=--record on the spare base: SIGNOFF PASS at fbs fbs_1g fbs_eco fbs_eco_1g; setup +110.1/+360.1 (fbs) +31.9/+281.9 ps (fbs_eco); 58 min
 loop,loop-groups-01,e569081,,,,,,,,make loop-groups on release 1.2's routed base and ECO at 1.0 and 1.25 ns: every loop group equal in the loop report and the group table; fbs_eco_1g worst loop group to_scheduler +42.8 ps
 spare,spare-01,fb79a7a,0.032,0.000,0.0130,0,0,,31079,spare base against release 1.2 (signoff-13/signoff-11 vs signoff-14): 718 spares and 80 hop cells (1.98%); setup at 1 GHz +71.0->+110.1 (fbs) +32.6->+31.9 ps (fbs_eco); hold cells 4172->4260; SLVT 6.6%->11.8%
+meco,meco-01,b91b076,0.041,0.000,0.0207,0,0,,,make meco on fbs_eco's routed layout: 22 edits and 5 rewires on spares; 52 nets routed again on M2-M4; masks M1-M6 V1-V5 changed; new paths +41.4 ps setup at 1 GHz; equivalence proved
+bench,meco-bench-01,b91b076,,,,,,,,meco bench patch: 12 runs pass; DISABLE=0 191744 cycles equal to fbs_eco; DISABLE=1 189048 cycles equal to the base on FI/CE/MD/RP; bad inputs fail
+signoff,signoff-15,b91b076,0.032,0.000,0.0130,0,0,,31060,make signoff --record SIGNOFF_LEVELS=fbs_meco fbs_meco_1g: SIGNOFF PASS at both; setup +31.6/+281.6 ps; 0 cells changed; 52 nets rerouted; 33 min
+ci,ci-1.3,b91b076,,,,,,,,.ci/run in a fresh clone beside signoff-15 with three lanes: ci: 40 passed 0 failed in 26 min 0 s

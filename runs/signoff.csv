@@ -79,3 +79,43 @@ fbs_eco_1g,setup_slack_ns,0.03188
 fbs_eco_1g,synth_cells,31055
 fbs_eco_1g,timed_endpoints,30406
 fbs_eco_1g,wire_length_um,322471
+fbs_meco,bench_map_done_to_replay_cycles,5
+fbs_meco,bench_scattered_cycles,1600
+fbs_meco,bench_scattered_faults,400
+fbs_meco,bench_sustained_cycles,3200
+fbs_meco,bench_sustained_faults,2000
+fbs_meco,bench_upgrade_map_done_to_replay_cycles,5
+fbs_meco,cell_area_um2,5867.36
+fbs_meco,core_area_um2,25840.7
+fbs_meco,cycles_per_fault,1.6
+fbs_meco,die_area_um2,26719.9
+fbs_meco,excepted_endpoints,756
+fbs_meco,exceptions,10
+fbs_meco,hold_slack_ns,0.01299
+fbs_meco,max_delays_ns,11.25
+fbs_meco,period_ns,1.25
+fbs_meco,power_mw,53.0358
+fbs_meco,setup_slack_ns,0.281613
+fbs_meco,synth_cells,31060
+fbs_meco,timed_endpoints,30412
+fbs_meco,wire_length_um,323700
+fbs_meco_1g,bench_map_done_to_replay_cycles,5
+fbs_meco_1g,bench_scattered_cycles,1600
+fbs_meco_1g,bench_scattered_faults,400
+fbs_meco_1g,bench_sustained_cycles,3200
+fbs_meco_1g,bench_sustained_faults,2000
+fbs_meco_1g,bench_upgrade_map_done_to_replay_cycles,5
+fbs_meco_1g,cell_area_um2,5867.36
+fbs_meco_1g,core_area_um2,25840.7
+fbs_meco_1g,cycles_per_fault,1.6
+fbs_meco_1g,die_area_um2,26719.9
+fbs_meco_1g,excepted_endpoints,756
+fbs_meco_1g,exceptions,10
+fbs_meco_1g,hold_slack_ns,0.01299
+fbs_meco_1g,max_delays_ns,11
+fbs_meco_1g,period_ns,1
+fbs_meco_1g,power_mw,57.3743
+fbs_meco_1g,setup_slack_ns,0.031613
+fbs_meco_1g,synth_cells,31060
+fbs_meco_1g,timed_endpoints,30412
+fbs_meco_1g,wire_length_um,323700
