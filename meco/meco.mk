@@ -1,12 +1,11 @@
 # Metal-only revision fbs_meco, included by the top Makefile
 #
 # Its RTL and bench are those of the write-upgrade revision with patches of their own on top, applied to a
-# copy under build/meco/src. The bench patch is optional until it is written, and any patch that is present
-# must apply.
+# copy under build/meco/src.
 
 MECO_DIR := $(BUILD)/meco
 MECO_SRC := $(MECO_DIR)/src
-MECO_PATCHES := eco/rtl.patch eco/tb.patch meco/rtl.patch $(wildcard meco/tb.patch)
+MECO_PATCHES := eco/rtl.patch eco/tb.patch meco/rtl.patch meco/tb.patch
 MECO_RTL_FILES := $(patsubst rtl/%,$(MECO_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: meco-source
