@@ -301,3 +301,4 @@ readme-picture: $(FLOW_DIR)/6_final.def flow/picture.tcl flow/checks.tcl
 
 doc-pictures: readme-picture $(FLOW_DIR)/3_place.odb flow/picture.tcl flow/checks.tcl
 	$(call DOC_PICTURE,$(FLOW_DIR)/3_place.def,doc/images/fbs_placement.png,PICTURE_UNITS=1)
+	$(call DOC_PICTURE,$(FLOW_DIR)/6_final.def,doc/images/fbs_spares.png,PICTURE_SPARES=1)
