@@ -518,6 +518,10 @@ hold cell are added for timing repair, and a low tie cell ties every spare input
      - 2
      - clusters within 22 um of the middle 80% of the APB flops only
 
+.. image:: images/fbs_spares.png
+   :width: 640
+   :alt: The 39 spare clusters of the routed base, with the macros and the notch
+
 The clusters stand on a staggered grid, 28 um apart along a line and 22 um between lines, with
 every other line shifted by half a pitch. The farthest place from such a grid is the centre of
 one of its triangles, sqrt(14\ :sup:`2` + 6.5\ :sup:`2`) = 15.5 um away. A second grid, shifted

@@ -373,3 +373,101 @@ The own checks run on the ECO layout too: the scan shift through all eight chain
 netlist (``make eco-check-scan``), the floorplan, Vt and scan targets on the routed ECO DEF
 (``make eco-check-floorplan``) and the four-state reset run of the patched RTL
 (``make eco-check-reset-x``).
+
+Metal-only revision
+-------------------
+
+``fbs_meco`` changes the netlist of ``fbs_eco`` by hand, in point edits on spare cells, so it is
+verified twice: its RTL patch against the interface document by the bench, and the routed netlist
+against that RTL by the equivalence check.
+
+The bench is the ECO bench with ``meco/tb.patch`` on top. Every run writes ``UPGRADE_CTRL`` once
+before its test, with ``DISABLE`` at 0 or, with ``+disable=1``, at 1. The write is made at the
+same APB edges in every revision and followed by a fixed wait rather than a ``STATUS.BUSY`` poll,
+so the APB sequence and the random stream don't depend on whether the RTL has the register. A
+revision without it answers with ``apb_pslverr``, which that access alone accepts. The APB reset
+run now probes 0x38 as an unmapped address in place of 0x30 (design review M3).
+
+The core takes ``DISABLE`` at a cycle that the ports don't fix, so the reference model keeps, for
+each value, the edge from which the core may use it and the edge from which it surely does. A
+configuration write may be taken from its own edge and surely is once ``STATUS.BUSY`` reads 0, or
+within two transfers. A set that a register reset cuts short may never arrive. A page may then be
+held only if a write met it while the core's copy may have been 0, and while a slot is free the
+first walk of a read-only run may replay a write only if the copy may have been 1 while the write
+met the page.
+``test=switch`` runs four parts one after another, and each can run alone by name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part of ``test=switch``
+     - What it covers
+   * - ``switch_batch``
+     - ``DISABLE`` changed in the middle of a batch of writes on read-only runs of 32 and
+       ``BATCH_DEPTH`` - 32 pages, from 0 to 1 and back, with lookups on both sides of the change:
+       a lookup that enters two edges before the register write sees the old value, and one that
+       enters after ``STATUS.BUSY`` reads 0 sees the new one
+   * - ``switch_held``
+     - ``DISABLE`` set while pages are in the upgrade and held states: faults of any access
+       attach to them unchanged and each page completes its upgrade. A write one or two cycles
+       behind a read-only clear joins its replay. Writes that attached while ``DISABLE`` was 1
+       are replayed at the first map-done, or with the upgrade that a later write starts once it
+       is 0. A write sent back for want of a slot attaches as in the base revision when it
+       re-enters
+   * - ``switch_transfer``
+     - The register's bits, ``UPGRADE_CTRL`` written alone while the core is disabled, which
+       sends the set without the enable command, and ``DISABLE`` written behind ``XFER_CODE``
+       while that write's transfer is under way, with writes on a read-only run across both
+       transfers
+   * - ``switch_reset``
+     - After a core reset the core uses 0 until the enable sends the register's 1, and a write
+       that attaches before then starts an upgrade that completes. ``UPGRADE_CTRL`` written
+       during a core reset is taken before the first lookup. A register reset returns the
+       register to 0 while the core keeps 1 until the next configuration write
+
+The sign-off takes twelve runs, so ``meco/design.json`` lists the ECO's runs without the third
+random seed, and ``test=switch``. ``make meco-bench`` runs them on the metal-only RTL.
+``make meco-bench-bad`` runs ``test=upgrade`` with ``DISABLE`` at 1 and ``test=switch`` on the
+write-upgrade RTL, which has no register and upgrades anyway, and on three bad metal-only RTLs in
+``tests/cases/meco/``: a hold behind a clear that ignores ``DISABLE``, a write of
+``UPGRADE_CTRL`` that starts no transfer, and an inverted switch at the attach of a write. Each
+must fail a run while the metal-only RTL passes both.
+
+Two comparisons run every run of the ECO's list in the metal-only bench and compare the port
+traces in every cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Compares, and the bad RTL that must make a trace line differ
+   * - ``meco-trace-compare-eco``
+     - ``DISABLE`` at 0: the write-upgrade RTL against the metal-only RTL, APB lines included,
+       with ``apb_pslverr`` set aside in the one access to ``UPGRADE_CTRL`` before the test. Bad:
+       ``apb_prdata`` carrying the register's value in write accesses, which the bench does not
+       read
+   * - ``meco-trace-compare-base``
+     - ``DISABLE`` at 1: the base RTL against the metal-only RTL on the fault-ingress, copy-engine,
+       map-done and replay ports, the APB lines left out. Bad: the hold behind a clear that
+       ignores ``DISABLE``
+
+``make meco-trace-compare-bad`` runs both bad cases. In ``meco-bench-01`` all 12 bench runs pass,
+the comparison with the ECO RTL is equal over 191,744 core cycles and the one with the base RTL
+over 189,048, the ECO RTL at ``DISABLE`` = 1 and every bad RTL fail the bench, and both bad
+comparisons fail. The sign-off's mutant run catches 30 of 30 and 19 of 20 in control logic
+(``signoff-15``); the survivor is the open-run mutant, which its proof covers.
+
+On the layout, ``make meco-equivalence`` proves the synthesized netlist and the routed netlist
+equal to the patched RTL, the routed one with ``scan_en`` at 0. The check finds no pairing for
+the three spare flops that hold the new registers under their spare names, so its copy of the
+netlist names them after those registers, from the stage's register list (``meco-01``).
+``make meco-edits-bad`` shows the stage stopping on an edit that no spare serves and on an
+unparsed line, and the check failing on edits that feed the inverted copy to the ``join_hold``
+gate. ``make meco-route-bad`` shows the splice and the wiring comparison failing on a missing
+net, a net with other connections, an unparsed line, a held segment moved and a missing file
+(``tests/cases/meco_route/``). The own checks run on the changed layout too: the scan shift
+through every chain and the floorplan, Vt and scan targets (``make meco-checks``), the loop slack
+(``make meco-loop-slack``), and the setup and hold of every endpoint behind a net of the change,
+before and after (``make meco-paths``).

@@ -1,5 +1,5 @@
 # Picture of a floorplanned, placed or routed DEF; environment: FLOW_BUILD, PICTURE_DEF, PICTURE_PNG and
-# optionally PICTURE_RESOLUTION in um per pixel, PICTURE_WIDTH in pixels and PICTURE_UNITS
+# optionally PICTURE_RESOLUTION in um per pixel, PICTURE_WIDTH in pixels, PICTURE_UNITS and PICTURE_SPARES
 source flow/read.tcl
 source flow/checks.tcl
 read_def $::env(PICTURE_DEF)
@@ -45,6 +45,13 @@ if {[gui::enabled]} {
                 -color white -size 18 $unit
             incr group
         }
+    }
+
+    # Spare cells
+    if {[info exists ::env(PICTURE_SPARES)]} {
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        gui::set_display_controls "Instances/Physical/*" visible false
+        select -type Inst -name "spare_*" -highlight 4
     }
 
     # Macros
