@@ -58,15 +58,18 @@ signoff: final views eco meco
 # Continuous integration: the bench with its coverage and mutants, the flow through placement with
 # equivalence and the early sign-off, and the own checks, each also seen to fail on its bad input. The ECO
 # revision's steps with the base's trace comparisons, and the metal-only revision's steps, run beside the rest
-# in lanes of their own, since none waits for another. Every step runs, and the last line counts them.
+# in lanes of their own, since none waits for another. Two of the metal-only comparisons close the ECO lane,
+# which is the shortest, long after the metal-only lane has made their sources. Every step runs, and the last
+# line counts them.
 CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad \
             bench-bad prove-open-run prove-open-run-bad prove-descriptor-hold prove-descriptor-hold-bad power-breakdown-bad \
             sram-duty sram-duty-bad
 CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-prove-open-run eco-prove-descriptor-hold eco-release-compare \
                 eco-early eco-sram-duty eco-release-compare-x \
-                trace-compare trace-compare-bad release-compare release-compare-bad release-compare-x release-compare-x-bad
-CI_MECO_STEPS := meco-source meco-ci-signoff meco-bench-bad meco-trace-compare-eco meco-trace-compare-base \
-                 meco-trace-compare-bad meco-route-bad meco-equivalence-synth meco-early
+                trace-compare trace-compare-bad release-compare release-compare-bad release-compare-x release-compare-x-bad \
+                meco-trace-compare-base meco-trace-compare-bad
+CI_MECO_STEPS := meco-source meco-ci-signoff meco-bench-bad meco-trace-compare-eco meco-route-bad meco-equivalence-synth \
+                 meco-early
 
 # One lane: its steps in order, each line of the log ending with the step's verdict and time
 ci_lane = passed=0; failed=0; \

@@ -62,4 +62,4 @@ spare,spare-01,fb79a7a,0.032,0.000,0.0130,0,0,,31079,spare base against release 
 meco,meco-01,b91b076,0.041,0.000,0.0207,0,0,,,make meco on fbs_eco's routed layout: 22 edits and 5 rewires on spares; 52 nets routed again on M2-M4; masks M1-M6 V1-V5 changed; new paths +41.4 ps setup at 1 GHz; equivalence proved
 bench,meco-bench-01,b91b076,,,,,,,,meco bench patch: 12 runs pass; DISABLE=0 191744 cycles equal to fbs_eco; DISABLE=1 189048 cycles equal to the base on FI/CE/MD/RP; bad inputs fail
 signoff,signoff-15,b91b076,0.032,0.000,0.0130,0,0,,31060,make signoff --record SIGNOFF_LEVELS=fbs_meco fbs_meco_1g: SIGNOFF PASS at both; setup +31.6/+281.6 ps; 0 cells changed; 52 nets rerouted; 33 min
-ci,ci-1.3,b91b076,,,,,,,,.ci/run in a fresh clone beside signoff-15 with three lanes: ci: 40 passed 0 failed in 26 min 0 s
+ci,ci-1.3,b91b076,,,,,,,,.ci/run in a fresh clone beside signoff-15 with three lanes: ci: 40 passed 0 failed in 26 min 0 s; lanes 1239/774/1558 s
