@@ -61,7 +61,7 @@ signoff: final views eco meco
 # in lanes of their own, since none waits for another. Two of the metal-only comparisons close the ECO lane,
 # which is the shortest, long after the metal-only lane has made their sources. Every step runs, and the last
 # line counts them.
-CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad \
+CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-bad spare-check-placed check-reset-x check-reset-x-bad \
             bench-bad prove-open-run prove-open-run-bad prove-descriptor-hold prove-descriptor-hold-bad power-breakdown-bad \
             sram-duty sram-duty-bad
 CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-prove-open-run eco-prove-descriptor-hold eco-release-compare \

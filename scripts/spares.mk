@@ -23,11 +23,11 @@ spare-check: $(SPARE_DEF) scripts/spare_table.tcl
 	    > $(SPARE_DIR)/check.log 2>&1 || (grep "^spares:" $(SPARE_DIR)/check.log; exit 1)
 	grep "^spares:" $(SPARE_DIR)/check.log
 
-# The check must fail on a layout with an untied input, a driven output, a flop on a gated leaf and a spare
-# that is no longer fixed, and name each.
-spare-check-bad: $(FLOW_DIR)/6_final.def scripts/spare_table.tcl tests/cases/spares/bad_spares.tcl
+# The check must fail on a layout (SPARE_DEF) with an untied input, a driven output, a flop on a gated leaf and
+# a spare that is no longer fixed, and name each.
+spare-check-bad: $(SPARE_DEF) scripts/spare_table.tcl tests/cases/spares/bad_spares.tcl
 	@mkdir -p $(SPARE_DIR)/bad
-	$(FLOW_ENV) BAD_DEF_IN=$(FLOW_DIR)/6_final.def BAD_DEF_OUT=$(SPARE_DIR)/bad/bad.def openroad -exit -no_init \
+	$(FLOW_ENV) BAD_DEF_IN=$(SPARE_DEF) BAD_DEF_OUT=$(SPARE_DIR)/bad/bad.def openroad -exit -no_init \
 	    tests/cases/spares/bad_spares.tcl > $(SPARE_DIR)/bad/edit.log 2>&1 || (tail -20 $(SPARE_DIR)/bad/edit.log; exit 1)
 	! $(FLOW_ENV) CHECK_DEF=$(SPARE_DIR)/bad/bad.def SPARE_TABLE=$(SPARE_DIR)/bad/table.csv openroad -exit -no_init \
 	    scripts/spare_table.tcl > $(SPARE_DIR)/bad/check.log 2>&1
@@ -49,3 +49,19 @@ eco-spare-check: $(FLOW_DIR)/6_final.def $(ECO_DIR)/flow/7_eco.def scripts/spare
 	grep "^spares: [0-9]* cells in" $(SPARE_DIR)/eco.log
 	diff $(SPARE_DIR)/base.csv $(SPARE_DIR)/eco.csv > $(SPARE_DIR)/eco.diff || { head $(SPARE_DIR)/eco.diff; exit 1; }
 	@echo "eco-spare-check: every spare, its place, nets, leaf and hop cells are as in the base"
+
+# The ECO's comparison must fail on the bad layout's table, whose spares differ from the base's.
+.PHONY: eco-spare-check-bad
+eco-spare-check-bad: spare-check-bad
+	test -s $(SPARE_DIR)/bad/table.csv
+	$(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/6_final.def SPARE_TABLE=$(SPARE_DIR)/base.csv openroad -exit -no_init scripts/spare_table.tcl \
+	    > $(SPARE_DIR)/base.log 2>&1
+	! diff $(SPARE_DIR)/base.csv $(SPARE_DIR)/bad/table.csv > $(SPARE_DIR)/bad/eco.diff
+	grep -c "^[<>] spare_" $(SPARE_DIR)/bad/eco.diff
+	@echo "eco-spare-check-bad: the comparison finds the changed spares, as it must"
+
+# The checks on the placed layout, which CI builds: the placed spares are fixed, tied and on ungated
+# clock nets, and the check fails on the bad placed layout
+.PHONY: spare-check-placed
+spare-check-placed: $(FLOW_DIR)/3_place.odb
+	$(MAKE) --no-print-directory spare-check spare-check-bad SPARE_DEF=$(FLOW_DIR)/3_place.def
