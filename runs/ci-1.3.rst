@@ -27,6 +27,8 @@ beside the sign-off run ``signoff-15`` on the same machine: ``ci: 40 passed, 0 f
      - 1,558
 
 ``meco-bench-bad`` builds six benches, and the sign-off beside it slowed every build. After this
-run the two metal-only trace comparisons moved to the end of the ECO lane, which leaves about
-1,200 s in each of the three lanes by these figures. No CI run was made after that change; the
-stop's own CI run measures it.
+run the two metal-only trace comparisons moved to the end of the ECO lane, and the spare checks on
+the placed layout joined the base lane (``spare-check-placed``). ``ci-1.3b`` ran ``.ci/run`` the
+same way at commit ``c130620``, at a lower priority beside the release run ``signoff-16``:
+``ci: 41 passed, 0 failed`` in 17 min 16 s, with 981 s in the base lane, 1,032 s in the ECO lane
+and 924 s in the metal-only lane.
