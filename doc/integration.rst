@@ -12,8 +12,8 @@ partition without any change around it.
 Hand-off
 --------
 
-``make handoff`` writes each revision's views into ``build/handoff/fbs`` and
-``build/handoff/fbs_eco``:
+``make handoff`` writes each revision's views into ``build/handoff/fbs``,
+``build/handoff/fbs_eco`` and ``build/handoff/fbs_meco``:
 
 ==================  ===============================================================
 View                Contents
@@ -39,8 +39,12 @@ grade, so its SDC is the same file in both folders. Each revision's ``summary.tx
 grades' periods, worst slacks, loop groups and port tables, and the target fails if a grade's
 SDC or report is missing or was timed at another period.
 
-The target compares the two LEFs and fails if the outline or any pin differs. They differ
-only in the obstructions over the cells and wires that the ECO added.
+The target compares each revision's LEF with the base's and fails if the outline or any pin
+differs. They differ only in the obstructions over the cells and wires that the ECO added and
+the wires of the metal-only change. ``fbs_meco``'s folder also holds ``change/``: the masks that
+the change touched (M1 to M6 and V1 to V5), the spare that each edit took with its distance, the
+nets routed again, the RTL register that each spare flop holds, and the equivalence verdict of
+its routed netlist.
 
 What differs between the revisions
 ----------------------------------
