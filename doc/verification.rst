@@ -471,3 +471,161 @@ net, a net with other connections, an unparsed line, a held segment moved and a 
 through every chain and the floorplan, Vt and scan targets (``make meco-checks``), the loop slack
 (``make meco-loop-slack``), and the setup and hold of every endpoint behind a net of the change,
 before and after (``make meco-paths``).
+
+Make targets and CI
+-------------------
+
+``make`` builds the base's routed block and its views from the committed files. The other
+targets build on it:
+
+================================  ===========================================================
+Command                           Result
+================================  ===========================================================
+``make eco``                      The ECO revision: the patches of ``eco/`` applied to a copy
+                                  of the RTL and bench, the patched RTL synthesized, and the
+                                  ECO stage (``flow/eco.tcl``) run on the base's routed
+                                  database
+``make meco``                     The metal-only revision: the point edits of
+                                  ``meco/edits.txt`` on free spares of the ECO's routed
+                                  database (``flow/meco.tcl``), the changed nets routed with
+                                  every other net held (``flow/meco_route.tcl``), their wiring
+                                  spliced into the patched DEF, the comparison of the two
+                                  DEFs, and the final checks and extraction
+                                  (``flow/meco_final.tcl``)
+``make meco-source``              The patched copy of the RTL and bench in
+                                  ``build/meco/src``: the ECO's patches, then those of
+                                  ``meco/``
+``make handoff``                  The three revisions' hand-off in ``build/handoff/``: GDS,
+                                  LEF, Liberty at SS, TT and FF, netlist, SPEF, and for each
+                                  grade (``1g``, ``800m``) the SDC of each mode and the timing
+                                  reports, and for ``fbs_meco`` the changed masks, the spare
+                                  of each edit, the nets routed again and the equivalence
+                                  verdict; fails if an abstract differs from the base's in
+                                  outline or pins, or a grade's file is missing or at another
+                                  period
+``make signoff``                  All three revisions rebuilt, the own checks of each at each
+                                  grade, and the whole sign-off of the six levels, three at a
+                                  time; ``SIGNOFF_LEVELS`` names fewer, for example
+                                  ``SIGNOFF_LEVELS="fbs fbs_eco" SIGNOFF_ARGS=--release``
+``make bench``                    The testbench runs of the base
+``make eco-bench``                The testbench runs of the ECO revision
+``make meco-bench``               The twelve runs of ``meco/design.json`` on the metal-only
+                                  RTL
+``make meco-bench-bad``           The metal-only bench on the ECO RTL with ``DISABLE`` at 1
+                                  and on three bad metal-only RTLs
+                                  (``tests/cases/meco/``), each of which must fail
+``make meco-trace-compare-eco``   The twelve runs of ``eco/design.json`` in the metal-only
+                                  bench with ``DISABLE`` at 0, on the ECO RTL and the
+                                  metal-only RTL, port traces equal in every cycle but the
+                                  error of the ``UPGRADE_CTRL`` write before the test
+``make meco-trace-compare-base``  The same runs with ``DISABLE`` at 1 on the base RTL and the
+                                  metal-only RTL, the core's ports equal in every cycle
+``make meco-trace-compare-bad``   Both comparisons on a bad metal-only RTL each, which must
+                                  differ
+``make meco-tb-patch``            ``meco/tb.patch`` written from an edited copy of the ECO's
+                                  bench in ``MECO_TB_WORK``
+``make meco-equivalence``         The synthesized and routed metal-only netlists against the
+                                  patched RTL
+``make meco-edits-bad``           The stage on an edit that no spare serves and on an
+                                  unparsed line, where it must stop, and the equivalence on
+                                  edits with the ``join_hold`` gate's input inverted, where it
+                                  must fail
+``make meco-route-bad``           The splice and the wiring comparison on small DEFs with a
+                                  missing net, a net with other connections, an unparsed line,
+                                  a held segment moved and a missing file
+``make meco-checks``              Scan shift through every chain of the metal-only netlist,
+                                  and the floorplan, Vt and scan targets on its DEF
+``make meco-loop-slack``          The loop slack of the metal-only layout
+                                  (``CORE_PERIOD_PS`` gives the grade)
+``make meco-paths``               Setup at SS and hold at FF of every endpoint behind a net of
+                                  the change, on the ECO's layout and on the changed one
+``make meco-early``               The sign-off's early check of ``fbs_meco`` and
+                                  ``fbs_meco_1g`` on the synthesized metal-only netlist
+``make loop-groups``              The loop slack report and the group table of one built
+                                  layout into ``GROUPS_DIR``, ``GROUPS_STAGE`` being
+                                  ``place``, ``final`` or ``eco``; builds nothing
+``make spare-mix``                ``flow/spare_mix.txt``, the cluster's logic cells by the
+                                  functions of the loop and register units' gates in the
+                                  synthesized netlist
+``make spare-table``              ``doc/spare_cells.csv`` from the routed DEF: every spare with
+                                  its cluster, master, place and clock leaf, and every cell on
+                                  a spare flop's chain hop
+``make spare-check``              Every spare fixed, its inputs on its tie net and its outputs
+                                  open, each spare flop on an ungated leaf and in a chain
+                                  (``SPARE_DEF`` names another DEF); ``spare-check-bad`` fails
+                                  it on a layout with one fault of each kind
+``make eco-spare-check``          The ECO's spare table equal to the base's
+``make model``                    The two protocol models (needs Debian's ``rumur``), outside
+                                  CI
+``make release-compare``          Each bench run on release 1.1's RTL and on the current RTL,
+                                  port traces equal in every cycle (``eco-release-compare``
+                                  for the ECO revision)
+``make prove-descriptor-hold``    The scheduler without the descriptor queue's holding register
+                                  against release 1.1's with it (``eco-prove-descriptor-hold``
+                                  for the ECO revision)
+``make clock-arrivals``           Clock arrivals at the registers, the clock gates and the SRAM
+                                  clock pins of the routed base (``CORNER=SS``, ``TT``, ``FF``)
+``make power-breakdown``          The power of a sign-off run by group, unit, SRAM port and
+                                  register group (``POWER_REPORT=build/signoff/fbs``)
+``make sram-duty``                Each SRAM port's enable duty on the workload run against the
+                                  plan's table (``eco-sram-duty`` for the ECO revision)
+``make release-compare-x``        The release comparison in four states
+                                  (``eco-release-compare-x`` for the ECO revision)
+================================  ===========================================================
+
+The test command, which CI runs through ``.ci/run``, is::
+
+    make ci
+
+It runs three lanes side by side and counts their steps together. The base lane runs the
+sign-off's lock, design, bench, coverage and mutants checks of the base, the flow through
+placement with its stops on unconstrained endpoints, unmatched constraints, illegal macros and
+unconnected supplies, equivalence of the synthesized and placed netlists with the RTL, the early
+sign-off of ``fbs`` and ``fbs_1g`` on the placed DEF, the floorplan, scan and Vt check, the
+four-state reset check, the SRAM duty check, the proofs of the open-run mutant and the descriptor
+hold, and each own check on its bad input. The ECO lane applies the ECO's patches and runs its
+lock, design, bench and coverage checks, the early sign-off of ``fbs_eco`` and ``fbs_eco_1g`` on
+its synthesized netlist, which CI does not place, its SRAM duty check, its trace comparisons and
+its two proofs, and also the trace comparison of the two loop RTLs and the comparison of the
+current RTL with release 1.1's in two and four states. The metal-only lane applies its patches
+and runs its lock, design, bench and coverage checks, the bench on its bad RTLs, its two trace
+comparisons and their bad inputs, the splice and wiring comparison on their bad inputs, synthesis
+of its RTL with the equivalence of that netlist, and the early sign-off of ``fbs_meco`` and
+``fbs_meco_1g`` on it. CI does not run the metal-only stage, which needs the routed ECO.
+
+Repository folders
+------------------
+
+============================  ========================================================
+Folder                        Contents
+============================  ========================================================
+``rtl/``                      SystemVerilog of the base, one module per file;
+                              ``rtl/loop_first/`` keeps the first RTL of the table loop, and
+                              ``rtl/release_1_1/`` and ``rtl/release_1_0_1/`` generated copies
+                              of releases 1.1 and 1.0.1
+``rtl/macros/``               Simulation models of the two SRAM macros with the LEF's pins
+``tb/``                       Self-checking testbench and reference model of the base
+``eco/``                      The write upgrade as patches on the RTL and the bench, its
+                              runs, make rules and expected trace differences
+``meco/``                     The upgrade switch as patches on the ECO's RTL and bench, the
+                              point edits of the metal-only change, its runs and make rules
+``constraints/``              Constraints of the ``func`` and ``shift`` modes
+``flow/``                     Layout scripts by stage, the spare placement, the ECO and
+                              metal-only stages, the settings and the spare mix
+``scripts/``                  Own checks, loop slack, setup by group, clock arrivals, power
+                              breakdown, hand-off reports, ECO netlist scan and exceptions,
+                              spare mix and table, the metal-only splice, wiring comparison
+                              and path report
+``proofs/``                   Proofs of the scheduler's open-run mutant and of the descriptor
+                              hold, and their make rules
+``model/``                    Murphi models of the messages and the table pipeline
+``signoff/``                  Sign-off configurations of the three revisions at both grades,
+                              locked limits, feed points, open items
+``doc/``                      Specification (plan, interface), floorplan, clocking,
+                              integration notes, design review, verification, protocol
+                              models, and the generated table of spare cells
+``runs/``                     Table of runs and a record of each run that decided something
+``tests/cases/``              Bad inputs that each own check must fail on, and the
+                              open-run mutant that the proof takes
+``tools/``                    Everything that names the team's four tools
+============================  ========================================================
