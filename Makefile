@@ -19,6 +19,7 @@ include eco/eco.mk
 include tools/eco.mk
 include meco/meco.mk
 include tools/meco.mk
+include compact/compact.mk
 include tools/handoff.mk
 include proofs/proofs.mk
 include proofs/descriptor_hold.mk

@@ -1,6 +1,6 @@
 # Die that fills the L to 52% with cells, taps and macros; environment: FLOW_BUILD, DIE_SIZE_FROM (a stage's database)
 source flow/read.tcl
-source flow/settings.tcl
+source [flow_script settings.tcl]
 set target 0.52
 set aspect 1.2
 

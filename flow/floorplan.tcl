@@ -1,7 +1,7 @@
 # Floorplan of fbs
 source flow/read.tcl
 source flow/checks.tcl
-source flow/settings.tcl
+source [flow_script settings.tcl]
 
 read_verilog $build/1_synth.v
 link_design fbs
@@ -47,9 +47,9 @@ foreach row [$block getRows] {
 }
 
 # Macros, pins, taps and grid
-source flow/macros.tcl
+source [flow_script macros.tcl]
 check_macros
-source flow/pins.tcl
+source [flow_script pins.tcl]
 
 # Notch obstructions
 # Every routing layer is blocked over the notch. Pins on the notch edges touch it, and the router takes a pin
@@ -86,11 +86,11 @@ foreach layer [$tech getLayers] {
 }
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 0.54 -halo_width_y 0.27 -row_min_width 14
-source flow/grid.tcl
+source [flow_script grid.tcl]
 check_supplies
 
 # Scan flops
-source flow/scan_swap.tcl
+source [flow_script scan_swap.tcl]
 
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def

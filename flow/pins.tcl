@@ -37,4 +37,4 @@ place_notch_pins [lsort -dictionary [lmap port [get_ports {md_valid md_ready md_
 place_notch_pins [lsort -dictionary [lmap port [get_ports {rp_*}] { get_full_name $port }]] {M5 M7} \
     [expr {$notch_x + 4}] [expr {$die_width - 4}] $notch_y north
 
-source flow/edge_pins.tcl
+source [flow_script edge_pins.tcl]

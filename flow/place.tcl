@@ -14,10 +14,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # First placement and scan chains
 global_placement -skip_io -density 0.60 -pad_left 1 -pad_right 1
-source flow/settings.tcl
-source flow/spares.tcl
-source flow/scan_stitch.tcl
-source flow/edge_pins.tcl
+source [flow_script settings.tcl]
+source [flow_script spares.tcl]
+source [flow_script scan_stitch.tcl]
+source [flow_script edge_pins.tcl]
 
 # Port buffers
 # Every port that switches meets a buffer of its own, so that the logic behind it sees a known driver and load.

@@ -23,4 +23,15 @@ foreach corner $corners {
     read_liberty {*}$corner_option $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
+# Scripts of a derivative
+# A derivative keeps the scripts and settings whose rules differ from the base's in a folder of its own under
+# flow/, named by FLOW_VARIANT, and shares the rest.
+proc flow_script {name} {
+    if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+        set own flow/$::env(FLOW_VARIANT)/$name
+        if {[file exists $own]} { return $own }
+    }
+    return flow/$name
+}
+
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]

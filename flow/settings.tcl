@@ -14,6 +14,11 @@ set margin 1.35
 set bump_pitch 43.2
 set bump_pad 16.0
 
+# Clock tree
+# Skew bound of the tree builder, in ps, and the registers that a leaf drives at most
+set tree_max_skew 50
+set tree_leaf_size 20
+
 # Spare cells
 # Clusters stand on a staggered grid, 28 um along its lines and 22 um between them, which leaves no place in
 # the L more than 15.5 um from a point. A cluster's rows are at most 4.32 um long, and none starts within

@@ -1,7 +1,7 @@
 # Supply feed points of fbs for the IR analysis, written as a sign-off table; environment: FLOW_BUILD, SOURCES_OUT
 source flow/read.tcl
 source flow/checks.tcl
-source flow/settings.tcl
+source [flow_script settings.tcl]
 
 read_db $build/2_floorplan.odb
 set block [ord::get_db_block]

@@ -11,7 +11,8 @@ set db [ord::get_db]
 
 # Mix
 set mix {}
-set mix_file [open flow/spare_mix.txt]
+set mix_path [flow_script spare_mix.txt]
+set mix_file [open $mix_path]
 while {[gets $mix_file line] >= 0} {
     if {[string match #* $line] || [string trim $line] eq ""} continue
     lassign $line master count kind
@@ -19,7 +20,7 @@ while {[gets $mix_file line] >= 0} {
     lappend mix [list $master $count $kind]
 }
 close $mix_file
-if {![llength $mix]} { error "spares: empty mix in flow/spare_mix.txt" }
+if {![llength $mix]} { error "spares: empty mix in $mix_path" }
 
 # Regions
 proc box_of {inst} {

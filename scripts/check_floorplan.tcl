@@ -1,4 +1,4 @@
-# Floorplan and scan targets of fbs on a placed DEF; environment: FLOW_BUILD, CHECK_DEF
+# Floorplan and scan targets of fbs on a placed DEF; environment: FLOW_BUILD, CHECK_DEF, UTILIZATION_TARGET
 source flow/read.tcl
 read_def $::env(CHECK_DEF)
 
@@ -115,7 +115,9 @@ check notch {
 }
 
 # Utilization of the L
-# The L's core is the core less the notch and the margin that the core keeps from it.
+# The L's core is the core less the notch and the margin that the core keeps from it. The base aims at 52%,
+# and a derivative at its own figure (UTILIZATION_TARGET).
+set target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 52.0}]
 check utilization {
     set margin [expr {[$core xMin] - [$die xMin]}]
     set cut_width [expr {[$core xMax] - ([$notch xMin] - $margin)}]
@@ -128,7 +130,8 @@ check utilization {
         set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $units / $units}]
     }
     set share [expr {100.0 * $used / $l_area}]
-    result utilization [expr {abs($share - 52.0) <= 4.0}] [format "cells, taps and macros fill %.1f%% of the L's %.0f um2 (52%% within 4 points)" $share $l_area]
+    result utilization [expr {abs($share - $target) <= 4.0}] \
+        [format "cells, taps and macros fill %.1f%% of the L's %.0f um2 (%.0f%% within 4 points)" $share $l_area $target]
 }
 
 # Macros

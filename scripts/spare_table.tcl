@@ -146,7 +146,7 @@ dict for {cluster insts} $clusters {
     lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 # Pin channels: the strip in front of each macro's pin edge, where no cluster may stand
-source flow/settings.tcl
+source [flow_script settings.tcl]
 set channels {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

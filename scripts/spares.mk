@@ -1,6 +1,7 @@
 # Spare cells: their mix from the synthesized netlist, and their table and checks on the routed layout
 
-SPARE_DIR := $(BUILD)/spare
+SPARE_DIR ?= $(BUILD)/spare
+SPARE_TABLE_OUT ?= doc/spare_cells.csv
 
 .PHONY: spare-mix spare-table spare-check spare-check-bad
 
@@ -11,7 +12,7 @@ spare-mix: $(FLOW_DIR)/1_synth.v scripts/spare_mix.py
 # The table of every spare with its cluster, master, place and clock (generated, committed)
 spare-table: $(FLOW_DIR)/6_final.def scripts/spare_table.tcl
 	@mkdir -p $(SPARE_DIR)
-	$(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/6_final.def SPARE_TABLE=doc/spare_cells.csv openroad -exit -no_init scripts/spare_table.tcl \
+	$(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/6_final.def SPARE_TABLE=$(SPARE_TABLE_OUT) openroad -exit -no_init scripts/spare_table.tcl \
 	    > $(SPARE_DIR)/table.log 2>&1 || (tail -20 $(SPARE_DIR)/table.log; exit 1)
 	grep "^spares:" $(SPARE_DIR)/table.log
 
