@@ -1,7 +1,11 @@
 # Physical flow of fbs, included by the top Makefile (RTL_FILES, TOP, BUILD)
 
 FLOW_DIR := $(BUILD)/flow
-FLOW_ENV := FLOW_BUILD=$(FLOW_DIR)
+FLOW_VARIANT ?=
+FLOW_ENV := FLOW_BUILD=$(FLOW_DIR) $(if $(FLOW_VARIANT),FLOW_VARIANT=$(FLOW_VARIANT))
+SOURCES_TABLE ?= signoff/fbs.sources.toml
+# A derivative's own scripts and settings (flow/NAME/ for FLOW_VARIANT=NAME) are inputs of every stage.
+VARIANT_FILES := $(if $(FLOW_VARIANT),$(sort $(wildcard flow/$(FLOW_VARIANT)/*)))
 SYNTH_RTL := $(filter-out %/fakeram_256x64.sv %/fakeregfile_128x64.sv,$(RTL_FILES))
 ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -21,22 +25,22 @@ endef
 $(FLOW_DIR)/1_synth.stamp: $(SYNTH_RTL) tools/synth.tcl constraints/fbs.sdc flow-force
 	$(call stamp)
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/settings.tcl flow/floorplan.tcl \
-                               flow/macros.tcl flow/pins.tcl flow/edge_pins.tcl flow/grid.tcl flow/scan_swap.tcl flow-force
+                               flow/macros.tcl flow/pins.tcl flow/edge_pins.tcl flow/grid.tcl flow/scan_swap.tcl $(VARIANT_FILES) flow-force
 	$(call stamp)
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/place.tcl \
-                           flow/settings.tcl flow/spares.tcl flow/spare_mix.txt flow/scan_stitch.tcl flow/edge_pins.tcl flow-force
+                           flow/settings.tcl flow/spares.tcl flow/spare_mix.txt flow/scan_stitch.tcl flow/edge_pins.tcl $(VARIANT_FILES) flow-force
 	$(call stamp)
-$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/report.tcl flow/cts.tcl flow-force
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/report.tcl flow/cts.tcl flow/settings.tcl $(VARIANT_FILES) flow-force
 	$(call stamp)
 $(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.odb constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/report.tcl flow/route.tcl \
-                           tools/route_hooks.tcl flow-force
+                           tools/route_hooks.tcl $(VARIANT_FILES) flow-force
 	$(call stamp)
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/report.tcl flow/final.tcl flow-force
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/report.tcl flow/final.tcl $(VARIANT_FILES) flow-force
 	$(call stamp)
 $(FLOW_DIR)/6_gds.stamp: $(FLOW_DIR)/6_final.def flow/stream.py flow-force
 	$(call stamp)
 $(FLOW_DIR)/views.stamp: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds constraints/fbs.sdc flow/read.tcl flow/checks.tcl flow/views.tcl \
-                         flow/notch_lef.py flow-force
+                         flow/notch_lef.py $(VARIANT_FILES) flow-force
 	$(call stamp)
 flow-force: ;
 
@@ -102,14 +106,14 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 # The sign-off's feed points are generated from the M9 straps of the floorplan and the bump pitch of the
 # settings, and committed. The IR stage fails when they no longer lie on the straps.
 sources: $(FLOW_DIR)/2_floorplan.odb
-	$(FLOW_ENV) SOURCES_OUT=$(FLOW_DIR)/fbs.sources.toml laypnr -exit flow/sources.tcl > $(FLOW_DIR)/sources.log 2>&1 \
-	    || (tail -20 $(FLOW_DIR)/sources.log; exit 1)
+	$(FLOW_ENV) SOURCES_OUT=$(FLOW_DIR)/sources.toml laypnr -exit $(if $(wildcard flow/$(FLOW_VARIANT)/sources.tcl),flow/$(FLOW_VARIANT)/sources.tcl,flow/sources.tcl) \
+	    > $(FLOW_DIR)/sources.log 2>&1 || (tail -20 $(FLOW_DIR)/sources.log; exit 1)
 	grep -h "^sources:" $(FLOW_DIR)/sources.log
-	cp $(FLOW_DIR)/fbs.sources.toml signoff/fbs.sources.toml
+	cp $(FLOW_DIR)/sources.toml $(SOURCES_TABLE)
 
 # Static IR drop of the routed design at those points
-ir: $(FLOW_DIR)/6_final.odb signoff/fbs.sources.toml flow/ir.tcl
-	$(FLOW_ENV) SOURCES=signoff/fbs.sources.toml laypnr -exit flow/ir.tcl > $(FLOW_DIR)/ir.log 2>&1 || (tail -20 $(FLOW_DIR)/ir.log; exit 1)
+ir: $(FLOW_DIR)/6_final.odb $(SOURCES_TABLE) flow/ir.tcl
+	$(FLOW_ENV) SOURCES=$(SOURCES_TABLE) laypnr -exit flow/ir.tcl > $(FLOW_DIR)/ir.log 2>&1 || (tail -20 $(FLOW_DIR)/ir.log; exit 1)
 	cat $(FLOW_DIR)/ir.rpt
 
 # The IR stage must stop on feed points that miss the straps of their net.
