@@ -65,3 +65,4 @@ signoff,signoff-15,b91b076,0.032,0.000,0.0130,0,0,,31060,make signoff --record S
 ci,ci-1.3,b91b076,,,,,,,,.ci/run in a fresh clone beside signoff-15 with three lanes: ci: 40 passed 0 failed in 26 min 0 s; lanes 1239/774/1558 s
 ci,ci-1.3b,c130620,,,,,,,,.ci/run in a fresh clone at low priority beside signoff-16: ci: 41 passed 0 failed in 17 min 16 s; lanes 981/1032/924 s
 signoff,signoff-16,79f3519,0.032,0.000,0.0130,0,0,,31079,make signoff SIGNOFF_ARGS=--release in a fresh clone with an empty build folder: SIGNOFF PASS at all six levels; records equal; 77 min 48 s; make handoff of three revisions in the same checkout
+flow,base-def-01,975f2a1,,,,,,,,make final at 79f3519 (clean checkout) and at 975f2a1 from the same netlist: 6_final.def equal byte for byte (sha256 09cf3771...ac89)
