@@ -152,7 +152,7 @@ $(VIEWS)/fbs.lef: $(FLOW_DIR)/views.stamp
 # tree cannot race the data that they shift.
 SCAN_DIR := $(FLOW_DIR)/scan
 KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
-SCAN_SOURCES := $(SCAN_DIR)/cells.v $(filter rtl/macros/%,$(RTL_FILES))
+SCAN_SOURCES := $(SCAN_DIR)/cells.v $(filter %/fakeram_256x64.sv %/fakeregfile_128x64.sv,$(RTL_FILES))
 
 $(SCAN_DIR)/cells.v: $(KIT_MODELS)
 	@mkdir -p $(@D)
