@@ -3,6 +3,7 @@
 RESET_DIR := $(BUILD)/reset_x
 RESET_RTL := $(filter-out rtl/macros/%,$(RTL_FILES))
 RESET_MODELS := $(filter rtl/macros/%,$(RTL_FILES))
+RESET_BAD_SOURCE := $(filter %/fbs_rp.sv,$(RTL_FILES))
 
 .PHONY: check-reset-x check-reset-x-bad
 
@@ -16,9 +17,9 @@ check-reset-x: $(RTL_FILES) scripts/reset_x_tb.sv $(TB_CELLS)
 # The same run on a copy of the RTL whose replay head has lost its reset must fail
 check-reset-x-bad: $(RTL_FILES) scripts/reset_x_tb.sv $(TB_CELLS) tests/cases/reset/drop_replay_reset.sed
 	@mkdir -p $(RESET_DIR)/bad
-	sed -f tests/cases/reset/drop_replay_reset.sed rtl/fbs_rp.sv > $(RESET_DIR)/bad/fbs_rp.sv
-	@cmp -s rtl/fbs_rp.sv $(RESET_DIR)/bad/fbs_rp.sv && (echo "the deliberate fault no longer applies to rtl/fbs_rp.sv"; exit 1) || true
-	poppy sim --top reset_x_tb --seed 1 --threads 1 $(filter-out rtl/fbs_rp.sv,$(RTL_FILES)) $(RESET_DIR)/bad/fbs_rp.sv \
+	sed -f tests/cases/reset/drop_replay_reset.sed $(RESET_BAD_SOURCE) > $(RESET_DIR)/bad/fbs_rp.sv
+	@cmp -s $(RESET_BAD_SOURCE) $(RESET_DIR)/bad/fbs_rp.sv && (echo "the deliberate fault no longer applies to $(RESET_BAD_SOURCE)"; exit 1) || true
+	poppy sim --top reset_x_tb --seed 1 --threads 1 $(filter-out $(RESET_BAD_SOURCE),$(RTL_FILES)) $(RESET_DIR)/bad/fbs_rp.sv \
 	    $(TB_CELLS) scripts/reset_x_tb.sv > $(RESET_DIR)/bad.log 2>&1 || true
 	@if grep -q "^RESET-X PASS" $(RESET_DIR)/bad.log; then echo "check-reset-x passed a design that leaves rp_valid unknown"; exit 1; fi
 	@grep -q "^RESET-X FAIL" $(RESET_DIR)/bad.log || (echo "check-reset-x-bad: no failure line"; tail -5 $(RESET_DIR)/bad.log; exit 1)
