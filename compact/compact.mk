@@ -62,3 +62,4 @@ compact-early: compact-place
 	status=0; wait $$first || status=1; wait $$second || status=1; \
 	cat $(COMPACT_FLOW)/early.log $(COMPACT_FLOW)/early_1g.log; \
 	exit $$status
+include compact/checks.mk
