@@ -148,6 +148,10 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints constraints/fbs.sdc
 estimate_parasitics -placement
+
+# A derivative's own balance of the register leaves, where it has one
+set balance_script [flow_script tree_balance.tcl]
+if {[file exists $balance_script]} { source $balance_script }
 report_clock_skew > $build/4_cts_skew.rpt
 report_clock_latency >> $build/4_cts_skew.rpt
 report_worst_slack -max

@@ -15,8 +15,12 @@ set bump_pitch 43.2
 set bump_pad 16.0
 
 # Clock tree
+# The tree builder keeps the base's bound, and the balance step then resizes leaf drivers until the core
+# registers' arrivals at the slow corner, as the flow estimates them after the tree, spread by at most the
+# target (ps), which the clocking document derives from the sign-off's 20 ps.
 set tree_max_skew 50
 set tree_leaf_size 20
+set tree_balance_target 16.0
 
 # Spare cells
 set spare_pitch_x 28.0
