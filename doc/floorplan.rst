@@ -566,3 +566,322 @@ checks that every spare is fixed, that its inputs are on its tie net and its out
 each spare flop is on an ungated leaf with its shift input and output in a chain. ``make
 spare-check-bad`` shows it failing on a layout with one fault of each kind, and ``make
 eco-spare-check`` proves that the write-upgrade layout holds every spare as the base does.
+
+Compact derivative
+------------------
+
+Release 1.4 adds ``fbs_compact``, the metal-only revision's function laid out afresh in a smaller
+L. The partition caps its box at 21,376 um2. The flow takes the derivative's own scripts from
+``flow/compact/`` where they differ from the base's, namely the outline (``settings.tcl``), the
+macro plan (``macros.tcl``) and the bump anchor (``sources.tcl``). The figures below come from run
+``compact-01``, the derivative's first layout. Later runs change only the clock tree, so the macro,
+pin and placement figures of ``compact-01`` stand for the derivative.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 2,963 sites by 493 rows, 160.002 x 133.11 um or 21,297.9 um2. The notch takes 0.4 W by
+0.45 H of the north-east corner, which on the grids is 1,185 sites (63.99 um) by 222 rows
+(59.94 um). The core keeps 1.35 um from the die and from the notch, as in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x (um)
+     - y (um)
+     - Size (um)
+   * - Die
+     - 0 to 160.002
+     - 0 to 133.11
+     - 160.002 x 133.11
+   * - Core rectangle
+     - 1.35 to 158.652
+     - 1.35 to 131.76
+     - 157.302 x 130.41
+   * - Notch
+     - 96.012 to 160.002
+     - 73.17 to 133.11
+     - 63.99 x 59.94
+   * - Reflex corner of the core
+     - 94.662
+     - 71.82
+     -
+
+By the formula under Utilization above, the derivative's core L is::
+
+    L = (W - 2.7)(H - 2.7) - 0.4 W x 0.45 H = 20,513.8 - 3,835.6 = 16,678.2 um2
+
+Synthesis of run ``compact-01`` gave 31,071 cells, 6,829 of them registers. The floorplan and the
+placement of that run hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Floorplan instances
+     - Floorplan area (um2)
+     - Placed instances
+     - Placed area (um2)
+   * - SRAM macros
+     - 11
+     - 5,196.6
+     - 11
+     - 5,196.6
+   * - Scan flops
+     - 6,829
+     - 2,489.7
+     - 6,862
+     - 2,506.2
+   * - Other cells
+     - 24,231
+     - 2,559.7
+     - 27,714
+     - 2,840.1
+   * - Taps and end caps
+     - 2,728
+     - 79.5
+     - 2,728
+     - 79.5
+   * - Total
+     - 33,799
+     - 10,325.4
+     - 37,315
+     - 10,622.4
+
+That is 61.9% of the L after the floorplan and 63.7% after placement, which adds the repair
+buffers and 458 spare cells (33 of them flops). The floorplan check measures 63.7% on the
+placement of run ``compact-01`` and accepts the derivative's target of 65% within 4 points. The
+base keeps its 52%.
+
+Why the base's arrangement does not fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both legs of the L are too narrow for the base's macro rules. The west leg is 96.0 um wide, and
+its core 93.3 um. In the base it holds, from west to east, the fault buffer's two columns with
+their channel (49.6 um), the sort array (22.1 um in run ``route-04``) and the four ways with the
+loop channel between them (32.9 um). On this die the macros and channels alone take 82.6 um, which
+leaves 10.8 um for the sort array, too little for rows with taps.
+
+The south leg under the notch is 63.99 um wide, from the reflex corner to the core's east edge.
+The base's scheduler row of tracker, channel, queue half, channel and queue half needs
+16.72 + 16.2 + 8.36 + 16.2 + 8.36 = 65.8 um. With the tracker flush with the core's east edge, the
+queue's west half starts at x = 92.77 um, 1.9 um west of the reflex corner. The base's rules put
+the first way column flush with the vertical notch edge (x = 86.24 to 94.60 um on this die) and
+``u_way1`` below the corner's height, so the queue's west half would overlap ``u_way1``.
+
+Macro plan
+~~~~~~~~~~
+
+We arrange the macros along the data flow instead. Faults enter on the west edge and are written
+into the fault buffer, whose head entry loads the sort array's key. The sorted batch goes to the
+table ways at the reflex corner, and the scheduler in the south leg drives the copy engines on the
+south edge. ``flow/compact/macros.tcl`` places:
+
+* the fault buffer's four banks in the north-west, in two columns that face one shared channel,
+  the first column flush with the core's west edge and both stacked down from the core's north
+  edge,
+* the sort array in the south-west below them, with no macro of its own,
+* the way cluster at the reflex corner as in the base, its east column flush with the vertical
+  notch edge, but lifted so that ``u_way1`` stands one stack gap (0.54 um, rounded up to the
+  2.16 um grid) above the descriptor queue,
+* the scheduler row as in the base, the tracker flush with the core's east edge and the queue
+  halves one and two channels west of it, all 11.6 um above the core's south edge.
+
+Orientations, grids, the 0.54 um stack gap, the 16.2 um channel, the move by whole sites off the
+M5 tracks and the 2.16 um soft blockage along every pin edge follow the base's rules. In run
+``compact-01`` the M5 tracks moved the first fault buffer column by three sites (0.16 um), the
+second by five (0.27 um) and the ways' east column by one (0.05 um). The origins are those of run
+``compact-01``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Origin (um)
+     - Orientation
+     - Pins face
+   * - ``u_fb/u_bank0``, ``u_bank1``
+     - ``fakeram_256x64``
+     - 1.51, 88.56 and 1.51, 45.36
+     - MY
+     - the fault buffer channel
+   * - ``u_fb/u_bank2``, ``u_bank3``
+     - ``fakeram_256x64``
+     - 34.72, 88.56 and 34.72, 45.36
+     - R0
+     - the fault buffer channel
+   * - ``u_pt/u_way2``, ``u_way3``
+     - ``fakeregfile_128x64``
+     - 61.67, 82.08 and 61.67, 47.52
+     - MY
+     - the loop channel
+   * - ``u_pt/u_way0``, ``u_way1``
+     - ``fakeregfile_128x64``
+     - 86.24, 82.08 and 86.24, 47.52
+     - R0
+     - the loop channel
+   * - ``u_ms/u_dq_lo``
+     - ``fakeregfile_128x64``
+     - 92.77, 12.96
+     - MY
+     - the scheduler channel
+   * - ``u_ms/u_dq_hi``
+     - ``fakeregfile_128x64``
+     - 117.34, 12.96
+     - R0
+     - the scheduler channel
+   * - ``u_ms/u_trk``
+     - ``fakeram_256x64``
+     - 141.91, 12.96
+     - R0
+     - the tracker channel
+
+The fault buffer banks reach from y = 45.36 to 130.56 um. ``u_way0`` stands beside the vertical
+notch edge from y = 82.08 to 115.68 um, and ``u_way1`` reaches 24.3 um below the corner, its foot
+0.96 um above the queue's west half. The decision loop runs in the loop channel between the two
+way columns (x = 70.03 to 86.24 um), which all four ways face, as in the base.
+
+Placement of the sort array and the table pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the placement of run ``compact-01`` nine in ten of the sort array's 2,627 flops lie between
+x = 6 and 93 um, and nine in ten between y = 2 and 56 um. The array thus fills the south-west below
+the fault buffer and the ways and reaches east to the queue's west half. Its 40 entries of 63 bits
+account for 2,520 of these flops.
+
+The key register (``u_sd.load_key``, 44 flops) is loaded from the fault buffer's head entry and
+compared with every entry. The placer put it at the south end of the fault buffer channel. Nine in
+ten of its flops lie between x = 25 and 53 um and between y = 26 and 55 um, 32 of them within the
+channel's x range and 17 inside the channel itself. Their median position is x = 31.0, y = 44.7 um,
+against x = 53.2, y = 22.8 um for the entry flops. The broadcast to the entries runs through 485
+buffers and inverters, nine in ten of them between x = 26 and 77 um and y = 16 and 51 um, to 8,638
+cell inputs.
+
+Nine in ten of the table pipeline's 697 flops lie between x = 75 and 124 um, and nine in ten
+between y = 18 and 98 um. 230 of them stand in the loop channel and the other 467 east of the way
+cluster, under the horizontal notch edge, towards the replay unit, whose 363 flops have their
+median at x = 129, y = 65 um.
+
+Pin channels of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro has its signal pins on one edge, on M4. The 256x64 RAM has 139 of them on its 42.0 um
+edge and the 128x64 register file 210 on its 33.6 um edge, as their LEF views give them. A pin's net
+climbs to M5 in the channel and runs along it on M5 or M7. At the most crowded height of a channel
+every pin of the edges that face each other there may need a vertical track of its own, and each
+micron of width gives 20.8 M5 tracks (0.048 um pitch) and 15.6 M7 tracks (0.064 um pitch). The
+free tracks in the table are counted between the macro edges at the channel's mid-height in the
+floorplan of run ``compact-01``, less the tracks within spacing of a core supply strap. The straps
+take 16 or 24 M5 tracks and 20 M7 tracks in each channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - x (um)
+     - Edges facing it
+     - Pins
+     - Pins at one height
+     - Width for them on M5, on M5 and M7 (um)
+     - Free M5 and M7 tracks
+   * - Fault buffer
+     - 18.23 to 34.72
+     - 4 RAM, 2 at each height
+     - 556
+     - 278
+     - 13.3, 7.6
+     - 327 and 238
+   * - Loop
+     - 70.03 to 86.24
+     - 4 way, 2 at each height
+     - 840
+     - 420
+     - 20.2, 11.5
+     - 314 and 232
+   * - Scheduler
+     - 101.13 to 117.34
+     - 2 queue
+     - 420
+     - 420
+     - 20.2, 11.5
+     - 314 and 232
+   * - Tracker
+     - 125.70 to 141.91
+     - 1 RAM
+     - 139
+     - 139
+     - 6.7, 3.8
+     - 321 and 232
+
+On M5 and M7 together the pins ask for 3.8 to 11.5 um, so the width is set by the rows. Every
+channel holds logic, and a row under 14 um long beside a macro gets no tap. Every channel keeps
+the base's 16.2 um, which leaves 15.12 um of row after the 0.54 um cut at each macro. The fault
+buffer channel is 16.49 um wide with 15.39 um of row, because its second column moved five sites
+off the M5 tracks. The busiest channels, loop and scheduler, need 420 of their 546 free tracks at
+the worst height.
+
+Between the fault buffer's second column and the way cluster lies a strip 10.23 um wide
+(x = 51.44 to 61.67 um). Both sides turn their backs to it, so it carries no pins. Its rows would be
+9.15 um long and get no taps, so the strip has no rows from y = 47.25 to 116.10 um. That is
+704 um2, or 4.2% of the L, which the floorplan check still counts in the L (run ``compact-01``).
+
+Power grid and supply bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative uses the base's grid with its widths and pitches unchanged. In the floorplan of run
+``compact-01`` the M9 straps of each rail repeat every 10.8 um (VDD from x = 4.35 um, VSS from
+x = 9.75 um) and run from the core's south edge to its north edge, or east of the reflex corner
+up to y = 72.17 um, below the notch.
+
+The bumps keep the base's lattice of 43.2 um for each rail and the 16 um pad, and each bump feeds
+its M9 strap at five points 3.2 um apart. The base's anchor would lose a row on this die. With the
+VDD lattice at the height of the horizontal notch edge (y = 73.17 um), the VSS rows would fall at
+y = 8.37, 51.57 and 94.77 um. The lowest row's pads would start at y = 0.37 um, under the core's
+edge where the M9 straps begin, so its four VSS bumps would be left out and 6 VSS bumps would
+remain.
+
+``flow/compact/sources.tcl`` therefore centres the rows of the two lattices, half a pitch (21.6 um)
+apart, between the core's south and north edges, so that every row's pad lies on the straps. A pad
+centre may range from y = 9.35 to 123.76 um, which holds six rows with 3.2 um to spare at each
+end. The VDD lattice keeps the base's column one pad's width west of the vertical notch edge, on
+the strap at x = 79.95 um over the loop channel between the table ways. ``make compact-sources``
+writes the points into the derivative's table of feed points from the floorplan. For run
+``compact-01`` it gives 35 VDD and 50 VSS points, five for each bump:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Row (y, um)
+     - Bumps at x (um)
+     - Bumps
+   * - VSS
+     - 12.555
+     - 20.55, 63.75, 106.95, 150.15
+     - 4
+   * - VDD
+     - 34.155
+     - 36.75, 79.95, 123.15
+     - 3
+   * - VSS
+     - 55.755
+     - 20.55, 63.75, 106.95, 150.15
+     - 4
+   * - VDD
+     - 77.355
+     - 36.75, 79.95
+     - 2
+   * - VSS
+     - 98.955
+     - 20.55, 63.75
+     - 2
+   * - VDD
+     - 120.555
+     - 36.75, 79.95
+     - 2
+
+That makes 7 VDD and 10 VSS bumps. In the upper three rows the lattice sites east of the way
+cluster fall over the notch, where no M9 strap runs, and are left out. The partial sign-off of run
+``compact-01`` did not run the IR stage, so this section gives no IR drop for the derivative.
