@@ -58,19 +58,24 @@ signoff: final views eco meco
 
 # Continuous integration: the bench with its coverage and mutants, the flow through placement with
 # equivalence and the early sign-off, and the own checks, each also seen to fail on its bad input. The ECO
-# revision's steps with the base's trace comparisons, and the metal-only revision's steps, run beside the rest
-# in lanes of their own, since none waits for another. Two of the metal-only comparisons close the ECO lane,
-# which is the shortest, long after the metal-only lane has made their sources. Every step runs, and the last
-# line counts them.
-CI_STEPS := ci-signoff place equivalence early check-floorplan check-floorplan-bad spare-check-placed check-reset-x check-reset-x-bad \
-            bench-bad prove-open-run prove-open-run-bad prove-descriptor-hold prove-descriptor-hold-bad power-breakdown-bad \
-            sram-duty sram-duty-bad
-CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-prove-open-run eco-prove-descriptor-hold eco-release-compare \
-                eco-early eco-sram-duty eco-release-compare-x \
+# revision's steps with the base's trace comparisons, the metal-only revision's steps, and the compact
+# derivative's flow through placement with its checks and then every proof, run beside the rest in lanes of
+# their own. No step waits for another lane, so a step that reads another lane's output comes long after it.
+# The base lane places first, because the compact lane's floorplan check must fail the base's placed layout.
+# The compact lane compares its source only after placement, once the metal-only lane has patched its own
+# copy. Two of the metal-only comparisons close the ECO lane, long after the metal-only lane has made their
+# sources. Every step runs, and the last line counts them.
+CI_STEPS := place ci-signoff equivalence early check-floorplan check-floorplan-bad spare-check-placed check-reset-x check-reset-x-bad \
+            bench-bad power-breakdown-bad sram-duty sram-duty-bad
+CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-release-compare eco-early eco-sram-duty eco-release-compare-x \
                 trace-compare trace-compare-bad release-compare release-compare-bad release-compare-x release-compare-x-bad \
                 meco-trace-compare-base meco-trace-compare-bad
 CI_MECO_STEPS := meco-source meco-ci-signoff meco-bench-bad meco-trace-compare-eco meco-route-bad meco-equivalence-synth \
                  meco-early
+CI_COMPACT_STEPS := compact-synth compact-place compact-source-check compact-early compact-check-floorplan \
+                    compact-check-floorplan-bad compact-equivalence compact-check-reset-x compact-check-reset-x-bad \
+                    prove-open-run prove-open-run-bad prove-descriptor-hold prove-descriptor-hold-bad \
+                    eco-prove-open-run eco-prove-descriptor-hold
 
 # One lane: its steps in order, each line of the log ending with the step's verdict and time
 ci_lane = passed=0; failed=0; \
@@ -82,15 +87,18 @@ ci_lane = passed=0; failed=0; \
 	done
 
 ci:
-	@mkdir -p $(BUILD) && rm -f $(BUILD)/ci-eco.count $(BUILD)/ci-meco.count
+	@mkdir -p $(BUILD) && rm -f $(BUILD)/ci-eco.count $(BUILD)/ci-meco.count $(BUILD)/ci-compact.count
 	@( $(call ci_lane,$(CI_ECO_STEPS)); echo "$$passed $$failed" > $(BUILD)/ci-eco.count ) > $(BUILD)/ci-eco.log 2>&1 & \
 	eco_lane=$$!; \
 	( $(call ci_lane,$(CI_MECO_STEPS)); echo "$$passed $$failed" > $(BUILD)/ci-meco.count ) > $(BUILD)/ci-meco.log 2>&1 & \
 	meco_lane=$$!; \
+	( $(call ci_lane,$(CI_COMPACT_STEPS)); echo "$$passed $$failed" > $(BUILD)/ci-compact.count ) > $(BUILD)/ci-compact.log 2>&1 & \
+	compact_lane=$$!; \
 	$(call ci_lane,$(CI_STEPS)); \
 	wait $$eco_lane; \
 	wait $$meco_lane; \
-	for lane in eco meco; do \
+	wait $$compact_lane; \
+	for lane in eco meco compact; do \
 	    cat $(BUILD)/ci-$$lane.log; \
 	    if [ -s $(BUILD)/ci-$$lane.count ]; then \
 	        read lane_passed lane_failed < $(BUILD)/ci-$$lane.count; \
