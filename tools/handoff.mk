@@ -1,11 +1,13 @@
-# Hand-off of the base, ECO and metal-only revisions at both speed grades, included by the top Makefile after
-# tools/flow.mk, tools/eco.mk and tools/meco.mk
+# Hand-off of the base, ECO and metal-only revisions and the compact derivative at both speed grades, included
+# by the top Makefile after tools/flow.mk, tools/eco.mk, tools/meco.mk and compact/compact.mk
 #
-# The hand-off target first brings the flow and the ECO stage up to date. Past that, no rule here names their
-# files as prerequisites, so that the views never set off a rebuild of their own.
+# The hand-off target first brings the flow, the ECO and metal-only stages and the derivative's layout up to
+# date. Past that, no rule here names their files as prerequisites, so that the views never set off a rebuild
+# of their own.
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_REVISIONS := fbs fbs_eco fbs_meco
+HANDOFF_REVISIONS := fbs fbs_eco fbs_meco fbs_compact
+HANDOFF_BASE_OUTLINE := fbs fbs_eco fbs_meco
 HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 4
 TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -35,6 +37,14 @@ handoff_stage_fbs_meco = meco
 handoff_loop_name_fbs_meco = 8_meco
 handoff_loop_fbs_meco = FLOW_BUILD=$(HANDOFF)/fbs_meco/$(1)/timing/loop MECO_BUILD=$(HANDOFF)/fbs_meco/$(1)/timing/loop
 
+# The derivative's sessions name its scripts folder, so that any script there that differs from the base's is
+# the one read.
+handoff_inputs_fbs_compact = $(COMPACT_FLOW)/6_final.odb $(COMPACT_FLOW)/6_final.def $(COMPACT_FLOW)/6_final.gds
+handoff_stage_fbs_compact = final
+handoff_loop_name_fbs_compact = 6_final
+handoff_variant_fbs_compact = FLOW_VARIANT=compact
+handoff_loop_fbs_compact = FLOW_BUILD=$(HANDOFF)/fbs_compact/$(1)/timing/loop $(handoff_variant_fbs_compact)
+
 handoff_database = $(word 1,$(handoff_inputs_$(1)))
 handoff_def = $(word 2,$(handoff_inputs_$(1)))
 handoff_gds = $(word 3,$(handoff_inputs_$(1)))
@@ -45,16 +55,16 @@ handoff_grade_files = $(addprefix $(1)/,fbs_func.sdc fbs_shift.sdc $(foreach run
     timing/loop/loop_slack.rpt)
 handoff_files = $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF)/$(revision)/,inputs.txt fbs_views.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),fbs_$(corner).lib) fbs.lef fbs.gds $(foreach grade,$(HANDOFF_GRADES),$(call handoff_grade_files,$(grade)))))
-.SECONDARY: $(handoff_files) $(HANDOFF)/lef_compare.txt
+.SECONDARY: $(handoff_files) $(HANDOFF)/lef_compare.txt $(HANDOFF)/fbs_compact/lef_check.txt
 
-.PHONY: handoff handoff-compare-bad handoff-grade-bad
+.PHONY: handoff handoff-compare-bad handoff-grade-bad handoff-compact-bad
 
-# Every file is made anew on each call, the revisions side by side, from the two routed databases, which
-# the flow and the ECO stage bring up to date first.
-handoff: final eco meco meco-equivalence
+# Every file is made anew on each call, the revisions side by side, from the routed databases, which the
+# flow, the ECO and metal-only stages and the derivative's flow bring up to date first.
+handoff: final eco meco meco-equivalence compact-final
 	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_REVISIONS) lef_compare.txt)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_JOBS) $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/summary.txt)
-	cat $(HANDOFF)/lef_compare.txt
+	cat $(HANDOFF)/lef_compare.txt $(HANDOFF)/fbs_compact/lef_check.txt
 
 # Inputs, and the constraints without the input drivers, which a timing model would otherwise count into every arc
 $(HANDOFF)/%/inputs.txt:
@@ -69,7 +79,7 @@ $(HANDOFF)/%/fbs_views.sdc: $(HANDOFF)/%/inputs.txt constraints/fbs.sdc
 # Views, each corner in a session of its own
 # The slow corner's session also writes the abstract and the netlist. Each grade's SDCs come from sessions of
 # their own.
-handoff_views = FLOW_BUILD=$(HANDOFF)/$(1) FLOW_THREADS=$(HANDOFF_THREADS) VIEW_DB=$(call handoff_database,$(1)) \
+handoff_views = FLOW_BUILD=$(HANDOFF)/$(1) $(handoff_variant_$(1)) FLOW_THREADS=$(HANDOFF_THREADS) VIEW_DB=$(call handoff_database,$(1)) \
 	VIEW_DIR=$(HANDOFF)/$(1) VIEW_CORNER=$(2) $(3) laypnr -exit flow/views.tcl > $(HANDOFF)/$(1)/logs/$(4).log 2>&1 \
 	|| { tail -20 $(HANDOFF)/$(1)/logs/$(4).log; exit 1; }
 HANDOFF_VIEW_SCRIPTS := flow/views.tcl flow/read.tcl flow/checks.tcl
@@ -90,7 +100,7 @@ $(HANDOFF)/%/fbs.gds: $(HANDOFF)/%/inputs.txt
 	cp $(call handoff_gds,$*) $@
 
 # Timing reports, each grade, mode and corner in a session of its own with that corner's parasitics
-handoff_reports = FLOW_BUILD=$(HANDOFF)/$(1) FLOW_THREADS=$(HANDOFF_THREADS) SIGNOFF_MODE=$(2) REPORT_CORNER=$(3) \
+handoff_reports = FLOW_BUILD=$(HANDOFF)/$(1) $(handoff_variant_$(1)) FLOW_THREADS=$(HANDOFF_THREADS) SIGNOFF_MODE=$(2) REPORT_CORNER=$(3) \
 	CORE_PERIOD_PS=$(handoff_period_$(4)) REPORT_DB=$(call handoff_database,$(1)) REPORT_SPEF=$(HANDOFF)/$(1)/fbs_$(3).spef \
 	REPORT_DIR=$(HANDOFF)/$(1)/$(4)/timing laypnr -exit scripts/handoff_reports.tcl > $(HANDOFF)/$(1)/logs/timing_$(4)_$(2)_$(3).log 2>&1 \
 	|| { tail -20 $(HANDOFF)/$(1)/logs/timing_$(4)_$(2)_$(3).log; exit 1; }
@@ -124,14 +134,28 @@ $(HANDOFF)/%/$(1)/timing/loop/loop_slack.rpt: $(HANDOFF)/%/fbs_SS.lib scripts/lo
 endef
 $(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_grade_rules,$(grade))))
 
-# Every revision's abstract must have the base's outline, pins and notch.
-$(HANDOFF)/lef_compare.txt: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/fbs.lef) scripts/compare_lef.py
+# The ECO and metal-only abstracts must have the base's outline, pins and notch.
+$(HANDOFF)/lef_compare.txt: $(foreach revision,$(HANDOFF_BASE_OUTLINE),$(HANDOFF)/$(revision)/fbs.lef) scripts/compare_lef.py
 	rm -f $@.tmp
-	for revision in $(filter-out fbs,$(HANDOFF_REVISIONS)); do \
+	for revision in $(filter-out fbs,$(HANDOFF_BASE_OUTLINE)); do \
 	    echo "fbs against $$revision:" >> $@.tmp; \
 	    $(PYTHON) scripts/compare_lef.py $(HANDOFF)/fbs/fbs.lef $(HANDOFF)/$$revision/fbs.lef $(TECH_LEF) >> $@.tmp \
 	        || { cat $@.tmp; exit 1; }; \
 	done
+	mv $@.tmp $@
+
+# The derivative's abstract has an outline of its own. It must have the die of its settings, the notch on
+# every routing layer at 0.4 of that width and 0.45 of that height, and the base's pins by name, direction,
+# use and edge, each on a layer that the base uses on that edge. HANDOFF_PIN_REFERENCE names another abstract
+# of the base than the hand-off's.
+HANDOFF_PIN_REFERENCE ?= $(HANDOFF)/fbs/fbs.lef
+compact_setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { print $$3 }' flow/compact/settings.tcl)
+handoff_compact_check = $(PYTHON) scripts/compare_lef.py --outline "$(call compact_setting,die_width)" "$(call compact_setting,die_height)" \
+	$(HANDOFF_PIN_REFERENCE) $(1) $(TECH_LEF)
+
+$(HANDOFF)/fbs_compact/lef_check.txt: $(HANDOFF_PIN_REFERENCE) $(HANDOFF)/fbs_compact/fbs.lef scripts/compare_lef.py flow/compact/settings.tcl
+	echo "fbs against fbs_compact, die of flow/compact/settings.tcl:" > $@.tmp
+	$(call handoff_compact_check,$(HANDOFF)/fbs_compact/fbs.lef) >> $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 # Check of one grade's folder
@@ -177,6 +201,14 @@ $(HANDOFF)/fbs_meco/change/masks.txt: $(HANDOFF)/fbs_meco/inputs.txt
 	mv $@.tmp $@
 $(HANDOFF)/fbs_meco/summary.txt: $(HANDOFF)/fbs_meco/change/masks.txt
 
+# Abstract checks by revision
+$(foreach revision,$(HANDOFF_BASE_OUTLINE),$(HANDOFF)/$(revision)/summary.txt): $(HANDOFF)/lef_compare.txt
+$(HANDOFF)/fbs_compact/summary.txt: $(HANDOFF)/fbs_compact/lef_check.txt
+handoff_abstracts = $(HANDOFF)/lef_compare.txt
+handoff_abstracts_fbs_compact = $(HANDOFF)/fbs_compact/lef_check.txt
+handoff_abstracts_title = Abstracts of the three revisions
+handoff_abstracts_title_fbs_compact = Abstract of the compact derivative
+
 # Summary
 # Hold is given at FF and SS beside each other, from the two sessions' port tables, which list the interfaces
 # in the same order.
@@ -205,8 +237,7 @@ handoff_grade_summary = \
 	echo
 
 $(HANDOFF)/%/summary.txt: $(HANDOFF)/%/fbs_TT.lib $(HANDOFF)/%/fbs.lef $(HANDOFF)/%/fbs.gds \
-                          $(foreach grade,$(HANDOFF_GRADES),$(addprefix $(HANDOFF)/%/,$(call handoff_grade_files,$(grade)))) \
-                          $(HANDOFF)/lef_compare.txt
+                          $(foreach grade,$(HANDOFF_GRADES),$(addprefix $(HANDOFF)/%/,$(call handoff_grade_files,$(grade))))
 	cmp $(call handoff_gds,$*) $(HANDOFF)/$*/fbs.gds
 	for corner in $(HANDOFF_CORNERS); do \
 	    grep -q '^library (fbs_'$$corner')' $(HANDOFF)/$*/fbs_$$corner.lib && grep -q '^ *cell ("fbs")' $(HANDOFF)/$*/fbs_$$corner.lib \
@@ -233,8 +264,8 @@ $(HANDOFF)/%/summary.txt: $(HANDOFF)/%/fbs_TT.lib $(HANDOFF)/%/fbs.lef $(HANDOFF
 	      sed 's/^/  /' $(HANDOFF)/$*/change/equivalence.txt; \
 	      echo; \
 	  fi; \
-	  echo "Abstracts of the three revisions"; \
-	  cat $(HANDOFF)/lef_compare.txt; \
+	  echo "$(or $(handoff_abstracts_title_$*),$(handoff_abstracts_title))"; \
+	  cat $(or $(handoff_abstracts_$*),$(handoff_abstracts)); \
 	} > $@.tmp
 	mv $@.tmp $@
 	cat $@
@@ -278,3 +309,33 @@ handoff-grade-bad: $(HANDOFF_GRADE_FAULTS)
 	done < $(HANDOFF_GRADE_FAULTS); \
 	[ $$cases -gt 0 ] || { echo "handoff-grade-bad: no case in $(HANDOFF_GRADE_FAULTS)"; exit 1; }; \
 	echo "handoff-grade-bad: the grade check fails on all $$cases faults as it should"
+
+# The derivative's check must pass on its abstract and fail on each fault of the list, each on a fresh copy
+# and with the line that the list gives.
+HANDOFF_COMPACT_FAULTS := tests/cases/handoff/compact_faults.tsv
+HANDOFF_COMPACT_BAD := $(HANDOFF)/fbs_compact/check-bad
+handoff-compact-bad: $(HANDOFF_COMPACT_FAULTS) scripts/compare_lef.py
+	@for abstract in $(HANDOFF_PIN_REFERENCE) $(HANDOFF)/fbs_compact/fbs.lef; do \
+	    test -f $$abstract || { echo "handoff-compact-bad: no $$abstract; make handoff first"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_COMPACT_BAD) && mkdir -p $(HANDOFF_COMPACT_BAD)
+	$(call handoff_compact_check,$(HANDOFF)/fbs_compact/fbs.lef) > $(HANDOFF_COMPACT_BAD)/good.log \
+	    || { cat $(HANDOFF_COMPACT_BAD)/good.log; exit 1; }
+	@echo "handoff-compact-bad: the check passes on the derivative's abstract"
+	@cases=0; \
+	while IFS="$$(printf '\t')" read -r edit message; do \
+	    case "$$edit" in ''|'#'*) continue;; esac; \
+	    cases=$$((cases + 1)); copy=$(HANDOFF_COMPACT_BAD)/case$$cases.lef; \
+	    sed -e "$$edit" $(HANDOFF)/fbs_compact/fbs.lef > $$copy; \
+	    if cmp -s $$copy $(HANDOFF)/fbs_compact/fbs.lef; then \
+	        echo "handoff-compact-bad: case $$cases, the fault no longer applies: $$edit"; exit 1; \
+	    fi; \
+	    if $(call handoff_compact_check,$$copy) > $$copy.log 2>&1; then \
+	        echo "handoff-compact-bad: case $$cases passed: $$edit"; exit 1; \
+	    fi; \
+	    grep -qxF "lef: FAIL $$message" $$copy.log \
+	        || { echo "handoff-compact-bad: case $$cases failed otherwise:"; cat $$copy.log; exit 1; }; \
+	    echo "case $$cases, faults reported $$(grep -c "^lef: FAIL" $$copy.log): lef: FAIL $$message"; \
+	done < $(HANDOFF_COMPACT_FAULTS); \
+	[ $$cases -gt 0 ] || { echo "handoff-compact-bad: no case in $(HANDOFF_COMPACT_FAULTS)"; exit 1; }; \
+	echo "handoff-compact-bad: the derivative's check fails on all $$cases faults as it should"
