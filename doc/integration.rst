@@ -7,13 +7,16 @@ corner of the block's bounding box. There are three revisions. The base revision
 write-upgrade revision ``fbs_eco``, an ECO on the base's routed database, and ``fbs_meco``, a
 metal-only change of ``fbs_eco`` that adds a register bit to turn the write upgrade off, have
 the same outline, pins, clocks and port budgets, and any of them can be placed in the
-partition without any change around it.
+partition without any change around it. The compact derivative ``fbs_compact`` has the function
+of ``fbs_meco`` in a smaller L with the same ports on the same edges, and it needs a partition
+plan of its own (see Compact derivative below).
 
 Hand-off
 --------
 
 ``make handoff`` writes each revision's views into ``build/handoff/fbs``,
-``build/handoff/fbs_eco`` and ``build/handoff/fbs_meco``:
+``build/handoff/fbs_eco`` and ``build/handoff/fbs_meco``, and the derivative's into
+``build/handoff/fbs_compact``:
 
 ==================  ===============================================================
 View                Contents
@@ -39,12 +42,12 @@ grade, so its SDC is the same file in both folders. Each revision's ``summary.tx
 grades' periods, worst slacks, loop groups and port tables, and the target fails if a grade's
 SDC or report is missing or was timed at another period.
 
-The target compares each revision's LEF with the base's and fails if the outline or any pin
-differs. They differ only in the obstructions over the cells and wires that the ECO added and
-the wires of the metal-only change. ``fbs_meco``'s folder also holds ``change/``: the masks that
-the change touched (M1 to M6 and V1 to V5), the spare that each edit took with its distance, the
-nets routed again, the RTL register that each spare flop holds, and the equivalence verdict of
-its routed netlist.
+The target compares the LEF of ``fbs_eco`` and of ``fbs_meco`` with the base's and fails if the
+outline or any pin differs. They differ only in the obstructions over the cells and wires that
+the ECO added and the wires of the metal-only change. ``fbs_meco``'s folder also holds
+``change/``: the masks that the change touched (M1 to M6 and V1 to V5), the spare that each edit
+took with its distance, the nets routed again, the RTL register that each spare flop holds, and
+the equivalence verdict of its routed netlist.
 
 What differs between the revisions
 ----------------------------------
@@ -189,3 +192,140 @@ specification: fault ingress 600 ps, copy-engine ports 550 ps, map-done and repl
 APB 4.0 ns, each in and out. The neighbour's ports face it across the two notch edges:
 map-done on the vertical edge and replay on the horizontal edge. The hand-off's port report
 gives each interface's slack in both revisions.
+
+Compact derivative
+------------------
+
+``fbs_compact`` is the metal-only revision laid out afresh in a smaller L. Its RTL is that of
+``fbs_meco``, so its ports and registers behave as described above for ``fbs_meco``,
+``UPGRADE_CTRL`` included. It has the same 960 pins as the other revisions, with the same names,
+directions and uses, and every pin stands on the same edge as in the base and on one of the two
+layers that the base uses on that edge. The outline and the pin positions are its own, so it
+cannot take the place of the other three in a partition, and it is placed from its own views.
+
+The outline follows the base's rules on a smaller die. The notch takes the site and row grid
+nearest to 0.4 of the width and 0.45 of the height, and the core keeps 1.35 um from the die and
+from the notch. The figures below were read from the derivative's routed DEF (sha256
+3af24ffce904...741f), which is the layout that its hand-off was tried on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x (um)
+     - y (um)
+     - Size (um)
+   * - Die
+     - 0 to 160.002
+     - 0 to 133.11
+     - 160.002 x 133.11
+   * - Core rectangle
+     - 1.35 to 158.652
+     - 1.35 to 131.76
+     - 157.302 x 130.41
+   * - Notch
+     - 96.012 to 160.002
+     - 73.17 to 133.11
+     - 63.99 x 59.94
+   * - Reflex corner of the core
+     - 94.662
+     - 71.82
+     -
+
+The base's die is 179.28 x 149.04 um with a notch of 71.712 x 66.96 um, so the partition has to
+be planned again round the smaller L, and the neighbour's corner moves with it.
+
+Pins
+~~~~
+
+Each interface keeps its edge and its pair of layers. The spans below are the extents of the pin
+shapes along their edge, from the derivative's routed DEF named above and from the base's routed
+DEF of release 1.3 (sha256 09cf3771c4d4...ac89, ``base-def-01``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layers
+     - ``fbs_compact`` (um)
+     - ``fbs`` (um)
+   * - ``fi_*``
+     - West
+     - M4, M6
+     - y = 53.5 to 131.6
+     - y = 7.0 to 77.5
+   * - ``core_clk``
+     - West
+     - M4, M6
+     - y = 63.5
+     - y = 61.0
+   * - ``core_rst_n``
+     - West
+     - M4, M6
+     - y = 11.1
+     - y = 18.2
+   * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - West
+     - M4, M6
+     - y = 4.2 to 118.8
+     - y = 6.6 to 138.7
+   * - ``ce_*``
+     - South
+     - M5, M7
+     - x = 63.6 to 159.0
+     - x = 89.6 to 170.1
+   * - ``md_*``
+     - Vertical notch edge
+     - M4, M6
+     - x = 96.012, y = 85.2 to 121.1
+     - x = 107.568, y = 94.1 to 137.1
+   * - ``rp_*``
+     - Horizontal notch edge
+     - M5, M7
+     - y = 73.17, x = 100.0 to 156.0
+     - y = 82.08, x = 111.6 to 175.3
+   * - ``apb_*``
+     - North edge of the west leg
+     - M5, M7
+     - x = 2.0 to 94.0
+     - x = 2.0 to 82.2
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - North edge of the west leg
+     - M5, M7
+     - x = 53.0 to 94.0
+     - x = 6.7 to 94.4
+
+The pin placer alternates the two layers of an edge from pin to pin, so a single pin can sit on
+the other layer of its pair than in the base. In the layout above that is the case for 448 of
+the 960 pins (``core_clk`` is on M6 here and on M4 in the base, for example). A parent that
+routes to the block must therefore take each pin's layer from the derivative's LEF.
+
+Supply
+~~~~~~
+
+The supply pins are the M9 straps, as in the base, and the bumps follow the base's lattice of
+43.2 um, anchored for this die. The feed-point table ``signoff/fbs_compact.sources.toml``, which
+``make compact-sources`` writes from the floorplan's straps, holds 35 VDD and 50 VSS points at
+five points per bump, that is 7 VDD and 10 VSS bumps. The base has the same counts on its larger
+die (run ``route-04``).
+
+Hand-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` brings the derivative's layout up to date and writes its views and both grades'
+constraints and reports into ``build/handoff/fbs_compact``, in the same form as the other
+revisions. It has no ``change/`` folder, because every mask is new. Its LEF is not compared with
+the base's. The target checks it against the die in the derivative's settings, the notch at 0.4 W
+x 0.45 H on the grid on every routing layer, and the base's pins by name, direction, use, edge and
+the edge's layers, and it fails on any difference. The check's line is in ``lef_check.txt`` and in
+the derivative's ``summary.txt``. ``make handoff-compact-bad`` shows the check failing on four
+faults of the derivative's abstract (``tests/cases/handoff/compact_faults.tsv``), a pin on the
+wrong edge, a pin on a layer that its edge does not use, a wrong outline and a notch that is too
+wide.
+
+This section gives no timing, power, IR or clock arrival figures for the derivative. They come
+from its sign-off levels ``fbs_compact`` (800 MHz) and ``fbs_compact_1g`` (1 GHz) and go into the
+run records, where no sign-off run of the derivative was recorded when this section was written.
+The hand-off's ``summary.txt`` gives the slacks and port tables of the layout it was made from.
+The figures quoted above for ``fbs``, ``fbs_eco`` and ``fbs_meco`` do not apply to it.
