@@ -541,6 +541,23 @@ Command                           Result
                                   the change, on the ECO's layout and on the changed one
 ``make meco-early``               The sign-off's early check of ``fbs_meco`` and
                                   ``fbs_meco_1g`` on the synthesized metal-only netlist
+``make compact-source-check``     The compact derivative's patched copy of the RTL and bench
+                                  (``build/compact/src``) equal to the metal-only revision's
+``make compact-check-floorplan``  The floorplan, Vt and scan targets on the derivative's
+                                  placed DEF at its utilization of 65%;
+                                  ``compact-check-floorplan-bad`` fails it on the base's bad
+                                  floorplans, on the base's placed layout (utilization) and
+                                  on a copy of the derivative's placed layout with a macro in
+                                  R90, a pin off its edge and a cell in the notch
+``make compact-check-scan``       Scan shift through every chain of the derivative's routed
+                                  netlist; ``compact-check-scan-bad`` fails it on two
+                                  swapped flops and on a cut chain
+``make compact-check-reset-x``    The four-state reset check on the derivative's RTL;
+                                  ``compact-check-reset-x-bad`` fails it on a replay head
+                                  without its reset
+``make compact-spare-check``      The spare check on the derivative's routed DEF;
+                                  ``compact-spare-check-bad`` fails it on five faults on
+                                  spares of the derivative's own clusters
 ``make loop-groups``              The loop slack report and the group table of one built
                                   layout into ``GROUPS_DIR``, ``GROUPS_STAGE`` being
                                   ``place``, ``final`` or ``eco``; builds nothing
@@ -577,21 +594,31 @@ The test command, which CI runs through ``.ci/run``, is::
 
     make ci
 
-It runs three lanes side by side and counts their steps together. The base lane runs the
-sign-off's lock, design, bench, coverage and mutants checks of the base, the flow through
-placement with its stops on unconstrained endpoints, unmatched constraints, illegal macros and
+It runs four lanes side by side and counts their steps together. The base lane runs the flow
+through placement first, then the sign-off's lock, design, bench, coverage and mutants checks of
+the base, the flow's stops on unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, equivalence of the synthesized and placed netlists with the RTL, the early
 sign-off of ``fbs`` and ``fbs_1g`` on the placed DEF, the floorplan, scan and Vt check, the
-four-state reset check, the SRAM duty check, the proofs of the open-run mutant and the descriptor
-hold, and each own check on its bad input. The ECO lane applies the ECO's patches and runs its
-lock, design, bench and coverage checks, the early sign-off of ``fbs_eco`` and ``fbs_eco_1g`` on
-its synthesized netlist, which CI does not place, its SRAM duty check, its trace comparisons and
-its two proofs, and also the trace comparison of the two loop RTLs and the comparison of the
-current RTL with release 1.1's in two and four states. The metal-only lane applies its patches
-and runs its lock, design, bench and coverage checks, the bench on its bad RTLs, its two trace
-comparisons and their bad inputs, the splice and wiring comparison on their bad inputs, synthesis
-of its RTL with the equivalence of that netlist, and the early sign-off of ``fbs_meco`` and
-``fbs_meco_1g`` on it. CI does not run the metal-only stage, which needs the routed ECO.
+four-state reset check, the SRAM duty check, and each own check on its bad input. The ECO lane
+applies the ECO's patches and runs its lock, design, bench and coverage checks, the early
+sign-off of ``fbs_eco`` and ``fbs_eco_1g`` on its synthesized netlist, which CI does not place,
+its SRAM duty check and its trace comparisons, and also the trace comparison of the two loop
+RTLs and the comparison of the current RTL with release 1.1's in two and four states. The
+metal-only lane applies its patches and runs its lock, design, bench and coverage checks, the
+bench on its bad RTLs, its two trace comparisons and their bad inputs, the splice and wiring
+comparison on their bad inputs, synthesis of its RTL with the equivalence of that netlist, and
+the early sign-off of ``fbs_meco`` and ``fbs_meco_1g`` on it. CI does not run the metal-only
+stage, which needs the routed ECO.
+
+The compact lane synthesizes and places the compact derivative, compares its source with the
+metal-only revision's, and runs the early sign-off of ``fbs_compact`` and ``fbs_compact_1g`` on
+the placed DEF, the floorplan check and its bad inputs, equivalence of both netlists with the
+derivative's RTL, and the four-state reset check and its bad input. It then runs the proofs of
+the open-run mutant and the descriptor hold, for the base with their bad inputs and for the ECO
+revision, which fill the shortest lane. CI does not route the derivative, so its scan and spare
+checks run outside CI. No lane waits for another. The compact lane's floorplan check reads the
+base's placed DEF, which the base lane builds first, and the compact lane compares its source
+only after placement, long after the metal-only lane has patched its copy.
 
 Repository folders
 ------------------
