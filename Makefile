@@ -31,20 +31,22 @@ include scripts/spares.mk
 lock:
 	signoff lock
 
-# All three revisions at both grades, from one layout of each: the base is rebuilt and signed off as fbs
-# (800 MHz) and fbs_1g (1 GHz), the ECO is applied to its routed database and signed off as fbs_eco and
-# fbs_eco_1g, and the metal-only change is made on the ECO's routed database and signed off as fbs_meco and
-# fbs_meco_1g. The own checks that time the design run once for each grade's period. Every step runs, and
+# All three revisions and the compact derivative at both grades, from one layout of each: the base is rebuilt
+# and signed off as fbs (800 MHz) and fbs_1g (1 GHz), the ECO is applied to its routed database and signed off
+# as fbs_eco and fbs_eco_1g, the metal-only change is made on the ECO's routed database and signed off as
+# fbs_meco and fbs_meco_1g, and the derivative is laid out in its own folder and signed off as fbs_compact and
+# fbs_compact_1g. The own checks that time the design run once for each grade's period. Every step runs, and
 # any failing fails the target. Three levels run side by side. A release names its levels, for example
 # SIGNOFF_LEVELS="fbs fbs_eco" with --release.
-SIGNOFF_LEVELS ?= fbs fbs_eco fbs_meco fbs_1g fbs_eco_1g fbs_meco_1g
+SIGNOFF_LEVELS ?= fbs fbs_eco fbs_meco fbs_compact fbs_1g fbs_eco_1g fbs_meco_1g fbs_compact_1g
 GRADE_PERIODS := 1250 1000
 
-signoff: final views eco meco
+signoff: final views eco meco compact-final
 	status=0; \
 	$(MAKE) check-scan check-floorplan spare-check check-reset-x sram-duty prove-open-run prove-descriptor-hold release-compare release-compare-x || status=1; \
+	$(MAKE) compact-source-check compact-check-scan compact-check-floorplan compact-spare-check compact-check-reset-x || status=1; \
 	for period in $(GRADE_PERIODS); do \
-	    CORE_PERIOD_PS=$$period $(MAKE) loop-slack-routed eco-loop-slack meco-loop-slack meco-paths || status=1; \
+	    CORE_PERIOD_PS=$$period $(MAKE) loop-slack-routed eco-loop-slack meco-loop-slack meco-paths compact-loop-slack-routed || status=1; \
 	    for corner in SS TT FF; do CORE_PERIOD_PS=$$period $(MAKE) clock-arrivals CORNER=$$corner || status=1; done; \
 	done; \
 	$(MAKE) eco-checks eco-spare-check eco-equivalence eco-sram-duty eco-prove-open-run eco-prove-descriptor-hold eco-except eco-release-compare eco-release-compare-x || status=1; \

@@ -15,7 +15,8 @@ COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_FLOW) FLOW_VARIAN
 
 .PHONY: compact-source compact-source-check compact-synth compact-floorplan compact-place compact-cts compact-route \
         compact-final compact-views compact-sources compact-ir compact-equivalence compact-check-floorplan \
-        compact-check-scan compact-early compact-spare-mix compact-spare-table compact-spare-check compact
+        compact-check-scan compact-early compact-spare-mix compact-spare-table compact-spare-check compact \
+        compact-loop-slack-routed
 
 compact: compact-final compact-views
 
@@ -41,7 +42,7 @@ compact-source-check: compact-source meco-source
 
 # Flow stages, checks and views in the derivative's own folder
 compact-synth compact-floorplan compact-place compact-cts compact-route compact-final compact-views compact-sources \
-compact-ir compact-equivalence compact-check-floorplan compact-check-scan: compact-source
+compact-ir compact-equivalence compact-check-floorplan compact-check-scan compact-loop-slack-routed: compact-source
 	$(COMPACT_MAKE) $(patsubst compact-%,%,$@)
 
 compact-check-floorplan-bad compact-check-scan-bad: compact-source

@@ -65,7 +65,8 @@ puts "clock: [llength [concat {*}[dict values $sram_gates]]] SRAM clock gates of
 # Leaves drive at most 20 registers, which keeps the slew at their clock pins under 60 ps at the typical corner.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -max_skew $tree_max_skew -max_slew 60 -max_sink_slew 75 -sink_clustering_size $tree_leaf_size
+    -max_skew $tree_max_skew -max_slew 60 -max_sink_slew 75 -sink_clustering_size $tree_leaf_size \
+    {*}[expr {[info exists tree_ndr] ? [list -apply_ndr $tree_ndr] : {}}]
 
 # Spare cells
 # With the tree built, the spare flops are kept from repair and resizing like the spare gates.

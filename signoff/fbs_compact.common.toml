@@ -98,3 +98,9 @@ max = 133.11
 [[goal]]
 figure = "power_mw"
 max = 65.0
+
+# Clock skew at the registers, the sign-off's figure, tighter than the released revisions' by the derivative's
+# target
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.020

@@ -21,6 +21,9 @@ set bump_pad 16.0
 set tree_max_skew 50
 set tree_leaf_size 20
 set tree_balance_target 16.0
+# The balance reads wires as the placement estimates them, which knows no non-default rule, so the tree's
+# nets keep the default rule and the routed tree is timed as it was balanced.
+set tree_ndr none
 
 # Spare cells
 set spare_pitch_x 28.0
