@@ -1,10 +1,9 @@
 # Skew balance of the register leaves
 # The tree builder balances the core clock's registers to about 13 ps by its own estimate, and the sign-off
-# reads about 8 ps more on the routed layout, most of it from whole branches that come out late or early. So
-# the leaves at either end are resized, one step at a time: the driver of the latest register's leaf gets a
-# stronger buffer and that of the earliest a weaker one. A step is kept only where it moves that register
-# towards the middle and leaves the spread of all core registers' arrivals at the slow corner no wider. Where the leaf's own driver can't move its end, its feed's
-# driver is tried. The balance stops at the target of the settings, derived in the clocking document.
+# reads 6 to 8 ps more on the routed layout, most of it from whole branches that come out late or early. So
+# each register leaf's driver is resized towards the mean arrival of all core registers at the slow corner,
+# a late leaf to a stronger buffer and an early one to a weaker, until the spread meets the target of the
+# settings, which the clocking document derives.
 set leaf_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                 BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
@@ -42,71 +41,71 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {![llength $balance_pins]} { error "balance: no core register found" }
 
-proc arrival_spread {} {
+# Arrivals of the core registers: the earliest and latest, and the mean of each leaf
+proc arrivals {} {
     set low ""
     set high ""
+    set sums [dict create]
     foreach pin $::balance_pins driver $::balance_drivers {
         set arrival [get_property $pin arrival_max_rise]
-        if {$low eq "" || $arrival < [lindex $low 0]} { set low [list $arrival $driver $pin] }
-        if {$high eq "" || $arrival > [lindex $high 0]} { set high [list $arrival $driver $pin] }
+        if {$low eq "" || $arrival < $low} { set low $arrival }
+        if {$high eq "" || $arrival > $high} { set high $arrival }
+        dict set sums $driver [expr {[dict exists $sums $driver] ? [dict get $sums $driver] + $arrival : $arrival}]
     }
-    return [list $low $high]
+    set means [dict create]
+    dict for {driver sum} $sums { dict set means $driver [expr {$sum / [dict get $::leaf_counts $driver]}] }
+    return [list $low $high $means]
 }
 
-# The buffer that drives a cell's clock input, if any
-proc feed_driver {inst} {
-    foreach input [$inst getITerms] {
-        if {[$input getIoType] ne "INPUT" || ![$input isInputSignal]} continue
-        set net [$input getNet]
-        if {$net eq "NULL" || $net eq "" || [$net getSigType] ne "CLOCK"} continue
-        foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] } }
-    }
-    return ""
-}
-
-proc resize_step {driver step} {
-    set index [lsearch -exact $::leaf_sizes [[$driver getMaster] getName]]
-    if {$index < 0} { return "" }
-    set next [expr {$index + $step}]
-    if {$next < 0 || $next >= [llength $::leaf_sizes]} { return "" }
-    set old [[$driver getMaster] getName]
-    $driver swapMaster [[ord::get_db] findMaster [lindex $::leaf_sizes $next]]
-    return $old
-}
-
+# Passes over the leaves, farthest from the mean first
+# The buffers' delays into a leaf's load do not follow their drive strengths (the fast x4f, x6f, x12f and
+# x16f come out ahead of larger plain ones), so a leaf outside the band round the mean of all core
+# registers tries every size. It takes the one that brings its mean nearest the mean of all, provided that
+# the spread of all core registers grows by no more than 0.05 ps.
+set leaf_counts [dict create]
+foreach driver $balance_drivers { dict incr leaf_counts $driver }
+set band [expr {$tree_balance_target / 4.0}]
 estimate_parasitics -placement
-lassign [arrival_spread] low high
-set first [expr {[lindex $high 0] - [lindex $low 0]}]
-set frozen {}
+lassign [arrivals] low high means
+set first [expr {$high - $low}]
 set kept 0
-for {set step 0} {$step < 120} {incr step} {
-    lassign [arrival_spread] low high
-    set spread [expr {[lindex $high 0] - [lindex $low 0]}]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [arrivals] low high means
+    set spread [expr {$high - $low}]
     if {$spread <= $tree_balance_target} break
-    set tried 0
-    set improved 0
-    foreach {end direction} [list $high 1 $low -1] {
-        set leaf_driver [lindex $end 1]
-        if {$leaf_driver eq ""} continue
-        foreach driver [list $leaf_driver [feed_driver $leaf_driver]] {
-            if {$driver eq "" || "$driver $direction" in $frozen} continue
-            set old [resize_step $driver $direction]
-            if {$old eq ""} { lappend frozen "$driver $direction"; continue }
-            incr tried
-            lassign [arrival_spread] new_low new_high
-            set moved [expr {$direction * ([lindex $end 0] - [get_property [lindex $end 2] arrival_max_rise])}]
-            if {[lindex $new_high 0] - [lindex $new_low 0] <= $spread + 0.01 && $moved > 0.3} {
-                incr kept
-                set improved 1
-                break
-            }
-            $driver swapMaster [[ord::get_db] findMaster $old]
-            lappend frozen "$driver $direction"
-        }
-        if {$improved} break
+    set mean [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
+    set order {}
+    dict for {driver leaf_mean} $means {
+        if {abs($leaf_mean - $mean) > $band} { lappend order [list [expr {abs($leaf_mean - $mean)}] $driver] }
     }
-    if {!$tried} break
+    set changed 0
+    foreach entry [lsort -real -decreasing -index 0 $order] {
+        lassign $entry distance driver
+        set old [[$driver getMaster] getName]
+        if {$old ni $leaf_sizes} continue
+        set best $old
+        set best_distance $distance
+        set best_spread $spread
+        foreach size $leaf_sizes {
+            if {$size eq $old} continue
+            $driver swapMaster [[ord::get_db] findMaster $size]
+            lassign [arrivals] new_low new_high new_means
+            set new_distance [expr {abs([dict get $new_means $driver] - $mean)}]
+            if {$new_distance < $best_distance - 0.2 && $new_high - $new_low <= $spread + 0.05} {
+                set best $size
+                set best_distance $new_distance
+                set best_spread [expr {$new_high - $new_low}]
+            }
+        }
+        $driver swapMaster [[ord::get_db] findMaster $best]
+        if {$best ne $old} {
+            set spread $best_spread
+            incr kept
+            incr changed
+        }
+    }
+    if {!$changed} break
 }
-lassign [arrival_spread] low high
+lassign [arrivals] low high means
 puts [format "balance: core registers' arrivals spread %.1f ps before, %.1f ps after %d resized leaves" \
-    $first [expr {[lindex $high 0] - [lindex $low 0]}] $kept]
+    $first [expr {$high - $low}] $kept]
