@@ -180,3 +180,60 @@ Scan shift
 In the shift mode both clocks run at 10 ns through the same ports and every clock gate is open by
 its test enable, so every scan flop shifts on every edge and every SRAM port is clocked. The shift simulation that checks the
 chains is described with the floorplan's scan section.
+
+Compact derivative
+------------------
+
+The compact derivative keeps the base's trees, clock gates and SRAM gate feeds. Its SRAM clock gates
+are fed from one level above the nearest register leaf, as in the base. Its clock skew figure at the
+sign-off, the spread of the core registers' arrivals at the worst corner, must be at most 20 ps, where
+the base's is 37.9 ps (``signoff-14``).
+
+On the derivative's first layout (``compact-01``) the tree builder reported 12.7 ps by its own
+estimate, and the sign-off read 20.7 ps at SS. The builder's estimate does not see the offsets between
+whole branches that the routed tree shows, and a tighter bound made its own figure worse (14.7 ps at a
+bound of 8 ps, ``compact-02``). So the builder keeps the base's bound of 50 ps, and the derivative adds a
+balance step after the SRAM gates are hung on the tree (``flow/compact/tree_balance.tcl``). It times every
+core register's clock pin at the slow corner on the placement's wire estimate, with the clock wires taken
+as M5 wires, and resizes the driver of each leaf whose mean lies more than a quarter of the target from
+the mean of all core registers. Each such leaf tries every LVT buffer from ``BUFx3`` to ``BUFx16f`` and
+keeps the one that brings it nearest the mean without widening the spread. A buffer's delay into a leaf
+of 20 registers does not follow its drive strength. For the latest leaf of ``compact-01``'s tree the fast
+``BUFx6f`` came 16.8 ps ahead of the ``BUFx4`` that the builder had chosen, and the larger ``BUFx8`` only
+11.5 ps.
+
+The step is only as good as the estimate it reads. Register by register, the estimate after the tree
+tracked the sign-off's arrivals with a correlation of 0.943 and one sigma of 1.41 ps (``compact-03``).
+It knows no non-default rule, though, which the builder gives to the upper half of the tree's levels,
+and its spread missed the sign-off's by 3.4 ps (17.8 against 21.2 ps). The derivative's tree therefore
+keeps the default rule on every net (``-apply_ndr none``). With that, the sign-off read 18.8 ps at SS where the estimate read 17.9 ps
+(``compact-04``).
+
+The target of the step follows from the 20 ps and from what the estimate misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Allowance
+     - From
+   * - Sign-off's clock skew figure, worst corner
+     - 20.0 ps
+     - the derivative's targets
+   * - Estimate against the sign-off at SS
+     - 1.0 ps
+     - ``compact-04`` (17.9 against 18.8 ps)
+   * - Worst corner against SS (FF or TT)
+     - 2.5 ps
+     - ``compact-05`` (FF 16.7 against SS 14.2 ps)
+   * - Margin
+     - 0.5 ps
+     -
+   * - Target of the balance step at the flow's estimate
+     - 16.0 ps
+     - ``tree_balance_target`` in ``flow/compact/settings.tcl``
+
+On the derivative's layout (``compact-05``) the step took the estimate from 22.5 to 15.9 ps, resizing
+51 of 342 core leaves. The sign-off read 14.2 ps at SS, 14.9 ps at TT and 16.7 ps at FF, so its figure
+is 16.7 ps. The tree's nets on the default rule are exposed to more coupling than the base's, which the
+sign-off does not judge, and the extracted wires carry it into every figure above.
