@@ -64,3 +64,14 @@ compact-early: compact-place
 	cat $(COMPACT_FLOW)/early.log $(COMPACT_FLOW)/early_1g.log; \
 	exit $$status
 include compact/checks.mk
+
+# Pictures of the derivative for the documents (generated, committed): the routed block, the placement with
+# each unit's registers and the spare clusters
+.PHONY: compact-pictures compact-pictures-here
+compact-pictures: compact-final
+	$(COMPACT_MAKE) PICTURE_DIR=$(COMPACT_DIR)/pictures compact-pictures-here
+
+compact-pictures-here:
+	$(call DOC_PICTURE,$(FLOW_DIR)/6_final.def,doc/images/fbs_compact_layout.png)
+	$(call DOC_PICTURE,$(FLOW_DIR)/3_place.def,doc/images/fbs_compact_placement.png,PICTURE_UNITS=1)
+	$(call DOC_PICTURE,$(FLOW_DIR)/6_final.def,doc/images/fbs_compact_spares.png,PICTURE_SPARES=1)

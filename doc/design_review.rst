@@ -389,3 +389,70 @@ project as it stood.
        budget.
      - ``make check-floorplan`` (chains with every spare flop), ``check-scan`` and
        ``spare-check`` in ``signoff-14``; FF hold at the floors (``spare-01``)
+
+Review of the compact derivative plan
+-------------------------------------
+
+Release 1.4 adds ``fbs_compact``, the metal-only revision's function laid out afresh in an L of at most
+80% of the base's bounding box. L1 and L2 come from reading release 1.3's records, D1 to D4 from reading
+the derivative's plan against the project as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - L1
+     - The release run of 1.3 ran in a clone placed where the locked files were not found, so its
+       ``lock`` check was not applicable.
+     - medium
+     - The release run is made from a clean checkout beside the project's usual folder, where the
+       lock check finds the locked files.
+     - The release run ``signoff-18``, whose verdict lines show ``lock`` passed at every level
+   * - L2
+     - At 44,800 characters the README carried slack-by-group tables for five layouts, the power
+       split and long notes, where a short README that opens with the design is asked for.
+     - low
+     - The README keeps the design, one picture, the targets table, the status with its runs, a
+       brief weakness list and the build table. The rest moved to the results document, the
+       verification document and the run records.
+     - Read at the release (32c37ff and later)
+   * - D1
+     - The derivative cannot be sized at the base's 52%: its content asks for 99% of the base's box,
+       against a cap of 80%, and the base's floorplan check fails it by 9 points.
+     - high
+     - The partition fixes the outline (160.002 x 133.11 um, 21,297.9 um2). About 65% is the
+       derivative's target, held by its own floorplan check (``UTILIZATION_TARGET``); the base keeps
+       52% and its check.
+     - ``make compact-check-floorplan`` on the placement: 63.7% of the L's 16,678 um2
+       (``compact-01``), and ``compact-check-floorplan-bad``
+   * - D2
+     - Changing the base's floorplan scripts moves repair cells and spares of the base, which breaks
+       the frozen exceptions of ``fbs_eco`` and the rerouted-net goal of ``fbs_meco``.
+     - high
+     - The derivative reads its own settings and macro, bump and balance scripts from
+       ``flow/compact/`` and shares the rest, which leave the base's final DEF unchanged.
+     - ``base-def-01`` (the base's final DEF equal byte for byte to release 1.3's) and the six
+       released levels with their records equal in ``signoff-18``
+   * - D3
+     - Under the notch the core is 64 um wide, and the base's row of tracker, channels and queue
+       halves needs 65.8 um, so the queue's west half would overlap ``u_way1``.
+     - high
+     - The arrangement was derived again: the fault buffer faces one shared channel in the
+       north-west, the sort array takes the south-west, the way cluster stands one stack gap above
+       the queue at the reflex corner, and the scheduler row stays. The macro script stops on any
+       overlap.
+     - The floorplan document, "Compact derivative"; ``compact-01`` (both arrangements at
+       placement), the floorplan check's macro and keep-out items
+   * - D4
+     - On a die 133 um high the base's bump anchor puts the lowest VSS row's pad under the core's
+       edge, and that row would be left out: 6 of 10 VSS bumps.
+     - medium
+     - The derivative centres its six lattice rows between the core's south and north edges, so
+       every row's pad lies on the straps: 7 VDD and 10 VSS bumps.
+     - ``signoff/fbs_compact.sources.toml`` (``make compact-sources``) and the sign-off's IR drop on
+       both rails in ``signoff-17``
