@@ -145,6 +145,26 @@ check macros {
         if {![$inst isFixed]} { lappend faults "[$inst getName] not fixed" }
     }
     result macro_orientation [expr {$count == 11 && ![llength $faults]}] "$count macros, faults: [llength $faults] [lrange $faults 0 3]"
+
+    # Each macro lies in the core, off the notch and clear of every other macro.
+    set faults {}
+    set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "[$inst getName] leaves the core"
+        }
+        if {[overlaps $box [$notch xMin] [$notch yMin] [$notch xMax] [$notch yMax]]} { lappend faults "[$inst getName] in the notch" }
+        foreach other $macros {
+            if {$other eq $inst || [string compare [$other getName] [$inst getName]] < 0} continue
+            set other_box [$other getBBox]
+            if {[overlaps $box [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]} {
+                lappend faults "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+    result macro_placement [expr {[llength $macros] && ![llength $faults]}] \
+        "[llength $macros] macros in the core, faults: [llength $faults] [lrange $faults 0 3]"
 }
 
 # Pin sides by interface
@@ -204,7 +224,7 @@ check layers {
             }
         }
     }
-    set settings [exec grep -h -o {set_routing_layers .*} {*}[glob flow/*.tcl]]
+    set settings [exec grep -h -o {set_routing_layers .*} {*}[glob flow/*.tcl flow/*/*.tcl]]
     foreach line [split $settings \n] {
         foreach {option range} [lrange $line 1 end] {
             if {[regexp {M(\d+)-M(\d+)} $range -> low high] && $high > 7} { lappend faults "flow routes $option up to M$high" }
