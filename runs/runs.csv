@@ -66,3 +66,9 @@ ci,ci-1.3,b91b076,,,,,,,,.ci/run in a fresh clone beside signoff-15 with three l
 ci,ci-1.3b,c130620,,,,,,,,.ci/run in a fresh clone at low priority beside signoff-16: ci: 41 passed 0 failed in 17 min 16 s; lanes 981/1032/924 s
 signoff,signoff-16,79f3519,0.032,0.000,0.0130,0,0,,31079,make signoff SIGNOFF_ARGS=--release in a fresh clone with an empty build folder: SIGNOFF PASS at all six levels; records equal; 77 min 48 s; make handoff of three revisions in the same checkout
 flow,base-def-01,975f2a1,,,,,,,,make final at 79f3519 (clean checkout) and at 975f2a1 from the same netlist: 6_final.def equal byte for byte (sha256 09cf3771...ac89)
+place,compact-01,0b83d2f,0.080,0.000,0.0069,0,0,10622.4,34576,compact derivative's first floorplan: macro plan A (fault buffer north-west) +80.2 ps at placement against B +60.1 ps; 63.7% of the L; routed clean; sign-off clock skew 20.7 ps at SS
+cts,compact-02,0b83d2f+settings,0.110,0.000,0.0140,0,0,,,tree builder bound 8 ps: its own skew 14.7 ps against 12.7 at 50 ps; bound not kept
+cts,compact-03,2b0ecbf,0.104,0.000,0.0140,0,0,,,balance step on leaf and feed drivers: estimate 22.5 to 17.9 ps; sign-off skew 21.2 ps; estimate against sign-off correlation 0.943 (placement) and 0.777 (global route)
+cts,compact-04,369f9d1,0.113,0.000,0.0135,0,0,,,tree on the default rule with the balance step: sign-off skew 18.8 / 17.6 / 17.9 ps at SS / TT / FF
+cts,compact-05,ff16c97,0.107,0.000,0.0133,0,0,,39190,balance step tries every leaf size: estimate 15.9 ps; sign-off skew 14.2 / 14.9 / 16.7 ps at SS / TT / FF
+signoff,signoff-17,ff16c97,0.107,0.000,0.0133,0,0,5710.97,31060,make signoff for fbs_compact and fbs_compact_1g with --record: SIGNOFF PASS at both; every own check of the four layouts passed; 41 min

@@ -37,6 +37,46 @@ fbs_1g,setup_slack_ns,0.110085
 fbs_1g,synth_cells,31079
 fbs_1g,timed_endpoints,30354
 fbs_1g,wire_length_um,317049
+fbs_compact,bench_map_done_to_replay_cycles,5
+fbs_compact,bench_scattered_cycles,1600
+fbs_compact,bench_scattered_faults,400
+fbs_compact,bench_sustained_cycles,3200
+fbs_compact,bench_sustained_faults,2000
+fbs_compact,bench_upgrade_map_done_to_replay_cycles,5
+fbs_compact,cell_area_um2,5710.97
+fbs_compact,core_area_um2,20513.8
+fbs_compact,cycles_per_fault,1.6
+fbs_compact,die_area_um2,21297.9
+fbs_compact,excepted_endpoints,756
+fbs_compact,exceptions,10
+fbs_compact,hold_slack_ns,0.013344
+fbs_compact,max_delays_ns,11.25
+fbs_compact,period_ns,1.25
+fbs_compact,power_mw,52.7082
+fbs_compact,setup_slack_ns,0.356604
+fbs_compact,synth_cells,31060
+fbs_compact,timed_endpoints,30374
+fbs_compact,wire_length_um,257396
+fbs_compact_1g,bench_map_done_to_replay_cycles,5
+fbs_compact_1g,bench_scattered_cycles,1600
+fbs_compact_1g,bench_scattered_faults,400
+fbs_compact_1g,bench_sustained_cycles,3200
+fbs_compact_1g,bench_sustained_faults,2000
+fbs_compact_1g,bench_upgrade_map_done_to_replay_cycles,5
+fbs_compact_1g,cell_area_um2,5710.97
+fbs_compact_1g,core_area_um2,20513.8
+fbs_compact_1g,cycles_per_fault,1.6
+fbs_compact_1g,die_area_um2,21297.9
+fbs_compact_1g,excepted_endpoints,756
+fbs_compact_1g,exceptions,10
+fbs_compact_1g,hold_slack_ns,0.013344
+fbs_compact_1g,max_delays_ns,11
+fbs_compact_1g,period_ns,1
+fbs_compact_1g,power_mw,56.9727
+fbs_compact_1g,setup_slack_ns,0.106604
+fbs_compact_1g,synth_cells,31060
+fbs_compact_1g,timed_endpoints,30374
+fbs_compact_1g,wire_length_um,257396
 fbs_eco,bench_map_done_to_replay_cycles,5
 fbs_eco,bench_scattered_cycles,1600
 fbs_eco,bench_scattered_faults,400
