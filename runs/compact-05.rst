@@ -60,3 +60,38 @@ sign-off runs judge.
 
 Figures are from ``signoff run signoff/fbs_compact_1g.toml --only slack,clocks`` on each layout and
 from the flow's own reports (``4_cts_wns.rpt``, ``6_final_wns.rpt``).
+
+Vt mix and spares of this layout
+--------------------------------
+
+SLVT cells by stage, counted in each stage's DEF without taps, fill and macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - SLVT
+   * - Floorplan (synthesized netlist with scan flops)
+     - 31,060
+     - 3,062 (9.9%)
+   * - Placement, after its timing repair
+     - 34,576
+     - 4,937 (14.3%)
+   * - Tree, after its repairs at both corners
+     - 37,318
+     - 3,437 (9.2%)
+   * - Routed
+     - 39,190
+     - 3,634 (9.3%)
+
+Synthesis maps about a tenth of the cells to SLVT, and placement's setup repair adds 1,875. The tree
+stage ends with 1,500 fewer, since its repairs resize cells once the tree's real latencies replace the
+ideal clock. We did not trace which. The routed base of release 1.3 has 11.8% (``spare-01``).
+
+The layout holds 25 spare clusters with 458 spare cells, 1.2% of the routed cells. Measured from each
+logic cell's origin to the nearest cluster's centre, the median distance is 9.5 um, 95% lie within
+33.5 um and the farthest is 47.2 um away. 8,121 of 38,732 logic cells (21.0%) lie more than 15 um from
+a cluster: 4,400 in the fault buffer's channel, 2,579 in the loop channel and 836 in the scheduler
+channel, where the spare plan bars clusters, and 306 elsewhere. The base's figure is 8.6% (``spare-01``).
+The derivative's channels are as long as the base's, but more of its logic lies in them.
