@@ -93,5 +93,5 @@ The layout holds 25 spare clusters with 458 spare cells, 1.2% of the routed cell
 logic cell's origin to the nearest cluster's centre, the median distance is 9.5 um, 95% lie within
 33.5 um and the farthest is 47.2 um away. 8,121 of 38,732 logic cells (21.0%) lie more than 15 um from
 a cluster: 4,400 in the fault buffer's channel, 2,579 in the loop channel and 836 in the scheduler
-channel, where the spare plan bars clusters, and 306 elsewhere. The base's figure is 8.6% (``spare-01``).
-The derivative's channels are as long as the base's, but more of its logic lies in them.
+channel, where the spare plan bars clusters, and 306 elsewhere. In the routed base 3,396 logic cells
+(8.6%) lie that far, 2,824 of them in pin channels (``spare-01``).
