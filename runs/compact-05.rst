@@ -89,9 +89,10 @@ Synthesis maps about a tenth of the cells to SLVT, and placement's setup repair 
 stage ends with 1,500 fewer, since its repairs resize cells once the tree's real latencies replace the
 ideal clock. We did not trace which. The routed base of release 1.3 has 11.8% (``spare-01``).
 
-The layout holds 25 spare clusters with 458 spare cells, 1.2% of the routed cells. Measured from each
-logic cell's origin to the nearest cluster's centre, the median distance is 9.5 um, 95% lie within
-33.5 um and the farthest is 47.2 um away. 8,121 of 38,732 logic cells (21.0%) lie more than 15 um from
-a cluster: 4,400 in the fault buffer's channel, 2,579 in the loop channel and 836 in the scheduler
-channel, where the spare plan bars clusters, and 306 elsewhere. In the routed base 3,396 logic cells
-(8.6%) lie that far, 2,824 of them in pin channels (``spare-01``).
+The layout holds 25 spare clusters with 458 spare cells, 1.2% of the routed cells, listed in
+``doc/compact_spare_cells.csv`` (``make compact-spare-table``, whose spare check passes). From each logic
+cell to the nearest cluster's centre, the table's script measures a median of 9.5 um, 95% within
+33.5 um and a largest distance of 47.2 um. 8,135 logic cells (21%) lie more than 15 um from a cluster,
+7,456 of them in macro pin channels (the fault buffer's, the loop's and the scheduler's), where the spare
+plan bars clusters. Outside the channels the largest distance is 46.1 um, which we did not trace. In
+the routed base 3,396 logic cells (8.6%) lie that far, 2,824 of them in pin channels (``spare-01``).
