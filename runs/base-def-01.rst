@@ -1,5 +1,5 @@
 base-def-01: the base's final DEF after the flow's scripts became shared with a derivative
-=========================================================================================
+==========================================================================================
 
 Release 1.4 lets a derivative keep its own scripts and settings under ``flow/NAME/``, so the base's
 scripts now source their settings, macro, pin, grid and spare scripts through ``flow_script`` in
