@@ -58,3 +58,38 @@ loop groups at 1.0 ns: ``to_replay`` +143.5 ps, ``table`` +179.9, ``t0_stage`` +
 ``to_scheduler`` +187.4, ``set_compare`` +223.0, ``t1_stage`` +151.5 ps outside the loop. At 1.25 ns
 each is 250 ps more. The lock check passed at both levels. The IR drop's worst VSS point lies over
 ``u_pt.u_way0``, the worst VDD point at a leaf buffer of the tree beside the queue.
+
+Excerpts of ``build/signoff/fbs_compact_1g``
+--------------------------------------------
+
+The checks in the order they ended (``fbs_compact_1g.log``), and some items of ``report.json``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 22 s
+    PASS  equiv        6 of 6 items passed, 78 s
+    PASS  lvs          7 of 7 items passed, 123 s
+    PASS  bench        16 of 16 items passed, 319 s
+    PASS  slack        36 of 36 items passed, 393 s
+    PASS  routing      6 of 6 items passed, 458 s
+    PASS  power        4 of 4 items passed, 589 s
+    PASS  drc          3 of 3 items passed, 663 s
+    PASS  ir           2 of 2 items passed, 690 s
+    PASS  clocks       16 of 16 items passed, 810 s
+    PASS  mutants      2 of 2 items passed, 1051 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+
+    slack: setup/func/SS: 0.1066 ns (at least 0), fi_valid[1] to u_fi.room[1]$_SDFF_PP0_/D
+    slack: hold/func/FF: 0.013344 ns (at least 0), u_cfg.hold_credits[23]$_DFFE_PP_/QN to u_cfg.apb_prdata[7]$_SDFF_PP0_/SI
+    clocks: port_skew/func/SS/core_clk: 0.0068408 ns (at most 0.05), u_rp.count_replay$_SDFF_PP0_/CLK at 0.2267, mean 0.2198
+    clocks: slew/func/TT: 44.635 ps (at most 60), u_sd.entry_key[0][29]$_DFFE_PP_/CLK; 0 of 6862 pins over
+    ir: drop/VDD: 0.71129 % (at most 2), 4.98 mV at clkbuf_leaf_26_core_clk (95.796, 52.38)
+    ir: drop/VSS: 0.90671 % (at most 2), 6.35 mV at u_pt.u_way0.u_mem (90.418, 98.64)
+    goals: die_area_um2: 21298 (at most 21376)
+    goals: clock_skew_ns: 0.01667 (at most 0.02)
+    lock: files: 0 of 10 locked files are missing or changed
+    routing: rules: 0 violations
+    routing: top_layer: 0 nets above M7
+
+The worst setup path at 1.0 ns is a fault-ingress input into its skid buffer, not the table loop, whose
+worst group has 143.5 ps.
