@@ -30,3 +30,9 @@ default of 8 threads.
 ``cmp`` finds the two final DEFs equal byte for byte. The GDS files differ in their header's
 time stamp (byte 16), which the stream writes, and nothing else was compared. The six released
 levels signed off on this DEF are recorded in the release run of 1.4.
+
+Two later changes to the shared ``flow/cts.tcl`` gave the same result. After 2b0ecbf (a derivative's
+balance step, sourced only where the derivative has one) ``make final`` rebuilt the base from the tree on,
+and its final DEF was again equal to 79f3519's. After 369f9d1 (the tree's non-default rule taken from the
+settings, where the base sets none) the tree stage's database came out equal byte for byte, so no later
+stage ran again, and the final DEF stayed equal.
