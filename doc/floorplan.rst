@@ -573,9 +573,11 @@ Compact derivative
 Release 1.4 adds ``fbs_compact``, the metal-only revision's function laid out afresh in a smaller
 L. The partition caps its box at 21,376 um2. The flow takes the derivative's own scripts from
 ``flow/compact/`` where they differ from the base's, namely the outline (``settings.tcl``), the
-macro plan (``macros.tcl``) and the bump anchor (``sources.tcl``). The figures below come from run
-``compact-01``, the derivative's first layout. Later runs change only the clock tree, so the macro,
-pin and placement figures of ``compact-01`` stand for the derivative.
+macro plan (``macros.tcl``), the bump anchor (``sources.tcl``), the spare mix from its own netlist
+(``spare_mix.txt``) and the balance of its clock tree (``tree_balance.tcl``, see the clocking
+document). The figures below come from run ``compact-01``, the derivative's first layout. Later runs
+changed only the clock tree, and their placement is the same, so the macro, pin and placement
+figures of ``compact-01`` stand for the derivative that ``signoff-17`` signed off (``compact-05``).
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
