@@ -12,6 +12,9 @@ since those models are typical only.
    * - Release
      - Figures from
      - Release run, from a clean checkout
+   * - 1.4
+     - ``signoff-17`` (ff16c97) for ``fbs_compact``; release 1.3's for the other revisions
+     - ``signoff-18`` (740b926)
    * - 1.3
      - ``signoff-14`` (fb79a7a), ``signoff-15`` (b91b076)
      - ``signoff-16`` (79f3519)
@@ -27,6 +30,200 @@ since those models are typical only.
    * - 1.0
      - ``signoff-05`` (5e3c84e)
      - ``signoff-06`` (d17ef4f)
+
+Release 1.4
+-----------
+
+Release 1.4 adds the compact derivative ``fbs_compact``: the metal-only revision's RTL and bench
+(the base RTL with the write-upgrade and metal-only patches, compared byte for byte with
+``fbs_meco``'s by ``make compact-source-check``), synthesized on its own at ``BATCH_DEPTH`` 40 and laid
+out afresh in an L of 160.002 x 133.11 um, 80% of the base's box. The three released revisions are
+built as in release 1.3: the scripts that the derivative shares with the base leave the base's final
+DEF equal byte for byte to 1.3's (``base-def-01``).
+
+Sign-off
+~~~~~~~~
+
+``signoff-17`` (``make signoff SIGNOFF_LEVELS="fbs_compact fbs_compact_1g" SIGNOFF_ARGS=--record`` at
+ff16c97) ran every own check of the four layouts and signed off both of the derivative's levels with
+SIGNOFF PASS (28 checks each), which recorded their figures. The release run ``signoff-18`` is
+described in its record.
+
+Targets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ``fbs_compact_1g`` (1.0 ns)
+     - ``fbs_compact`` (1.25 ns)
+   * - Setup at SS, at least +20 ps at 1.0 ns
+     - +106.6 ps
+     - +356.6 ps
+   * - Hold at SS / TT / FF, FF at least +9.9 ps
+     - +31.8 / +21.2 / +13.3 ps
+     - the same
+   * - Clock skew at most 20 ps; port skew
+     - 16.7 ps (FF), 9.5 ps
+     - the same
+   * - Outline, utilization about 65% of the L
+     - 21,297.9 um2; 63.7% of 16,678 um2 (``compact-01``)
+     - the same
+   * - Power at TT, at most 65.0 mW
+     - 56.97 mW
+     - 52.71 mW
+   * - IR drop per rail, at most 2%
+     - VDD 0.71%, VSS 0.91%
+     - VDD 0.61%, VSS 0.82%
+   * - SLVT, at most 25%
+     - 9.3% routed (``compact-05``)
+     - the same
+   * - Cells, synthesized and placed
+     - 31,060 and 39,190
+     - the same
+   * - Throughput, map-done to replay
+     - 1.6 cycles per fault, 5 cycles
+     - the same
+   * - Coverage, mutants
+     - 99.5% / 99.0%; 30 of 30, 19 of 20
+     - the same
+
+Table loop by group
+~~~~~~~~~~~~~~~~~~~
+
+The loop report on the derivative's routed layout (``make compact-loop-slack-routed`` in
+``signoff-17``), worst slack of each group at SS (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 ns
+     - 1.25 ns
+   * - ``to_replay``
+     - +143.5
+     - +393.5
+   * - ``table``
+     - +179.9
+     - +429.9
+   * - ``t0_stage``
+     - +186.9
+     - +436.9
+   * - ``to_scheduler``
+     - +187.4
+     - +437.4
+   * - ``set_compare``
+     - +223.0
+     - +473.0
+   * - ``clear_accept``
+     - +241.1
+     - +491.1
+   * - ``read_gate``
+     - +275.5
+     - +525.5
+   * - ``pending``
+     - +314.2
+     - +564.2
+   * - ``way_write``
+     - +550.1
+     - +800.1
+   * - ``write_gate``
+     - +673.1
+     - +923.1
+   * - ``t1_stage`` (outside the loop)
+     - +151.5
+     - +401.5
+
+The derivative's worst loop group has 85 ps more than ``fbs_meco``'s (``to_scheduler`` +58.8 ps at
+1.0 ns, ``meco-01``). Its table pipeline was placed and repaired with the upgrade's logic in the
+netlist, where ``fbs_meco`` carries the write-upgrade ECO on the base's placement.
+
+Power
+~~~~~
+
+The sign-off's power at TT on the workload run, by group (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``fbs_compact_1g``
+     - ``fbs_compact``
+   * - SRAM macros
+     - 47.24
+     - 44.84
+   * - Registers
+     - 5.76
+     - 4.65
+   * - Clock tree
+     - 2.51
+     - 2.02
+   * - Other logic
+     - 1.47
+     - 1.20
+   * - Total
+     - 56.97
+     - 52.71
+
+Leakage is 1.51 mW at both grades. Against ``fbs_meco`` (57.37 and 53.04 mW, ``signoff-15``) the
+derivative draws 0.40 and 0.33 mW less, with 20% less wire (257,396 um against 323,700 um).
+
+Floorplan and tree attempts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Sign-off skew, worst corner
+   * - ``compact-01``
+     - Macro plan derived from the data flow, the base's tree
+     - 20.7 ps (SS)
+   * - ``compact-02``
+     - Tree builder bound 8 ps
+     - not taken to sign-off (the builder's own skew grew from 12.7 to 14.7 ps)
+   * - ``compact-03``
+     - Balance step on leaf and feed drivers
+     - 21.2 ps (SS)
+   * - ``compact-04``
+     - Tree on the default rule
+     - 18.8 ps (SS)
+   * - ``compact-05``
+     - Balance step tries every leaf size
+     - 16.7 ps (FF)
+
+Open points
+~~~~~~~~~~~
+
+- The derivative's skew rests on a balance step that reads the placement's wire estimate (correlation
+  0.943 with the sign-off's arrivals, ``compact-03``). Its tree runs on the default rule, with more
+  coupling than the base's tree, which no check judges.
+- 8,135 of the derivative's logic cells (21%) lie over 15 um from a spare cluster, 7,456 of them in pin
+  channels (``compact-05``).
+- A rowless 10.2 um strip (704 um2) lies between the fault buffer and the way cluster.
+- 448 of the derivative's 960 pins lie on the other layer of their edge's pair than in the base, so a
+  parent takes each pin's layer from the derivative's abstract (integration notes).
+- The derivative's SLVT fell at the tree stage by 1,500 cells, and which repairs did it was not traced.
+- CI's compact lane relies on the base lane having placed first and on the metal-only lane having
+  patched its source, by their order and not by make.
+- Every open point of release 1.3 below stays.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A derivative's own scripts and settings stand in ``flow/NAME/`` and are taken wherever present
+  (``flow_script`` in ``flow/read.tcl``). The derivative's are its settings, macro plan, bump anchor,
+  balance step and spare mix.
+- The tree builder's bound and leaf size moved into the settings. A derivative may add a balance step
+  after the tree and a non-default-rule choice.
+- The floorplan check takes its utilization aim from ``UTILIZATION_TARGET`` and checks that every macro
+  lies in the core, off the notch and clear of the others.
+- The hand-off delivers four layouts, and the derivative's abstract is checked against its own outline
+  and the base's pins.
+- CI has a fourth lane for the derivative.
+- The README is short, and this document holds what it no longer does.
 
 Release 1.3
 -----------
