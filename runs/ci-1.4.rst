@@ -42,3 +42,15 @@ moved into this lane take the rest. CI is within its 20-minute aim by about 3 mi
 floorplan check reads the base's placed layout, which the base lane makes in its first step, and its
 source comparison reads the metal-only lane's patched source. Both come from the lanes' order, not from
 make, and both were in place in this run.
+
+ci-1.4b
+-------
+
+The same in a fresh clone of 58f9d98, the release's documents and records in, with the machine to
+itself::
+
+    ci: 50 passed, 0 failed
+
+    real    16m5.220s
+
+The lanes' steps summed to 871 s (base), 963 s (write-upgrade), 924 s (metal-only) and 396 s (compact).

@@ -74,3 +74,4 @@ cts,compact-05,ff16c97,0.107,0.000,0.0133,0,0,,39190,balance step tries every le
 signoff,signoff-17,ff16c97,0.107,0.000,0.0133,0,0,5710.97,31060,make signoff for fbs_compact and fbs_compact_1g with --record: SIGNOFF PASS at both; every own check of the four layouts passed; 41 min
 ci,ci-1.4,740b926,,,,,,,,.ci/run in a fresh clone at low priority beside signoff-18 with four lanes: ci: 50 passed 0 failed in 16 min 37 s; lanes 891/995/929/376 s
 signoff,signoff-18,740b926,0.032,0.000,0.0130,0,0,,31079,make signoff SIGNOFF_ARGS=--release in a clean clone beside the project (lock compared): SIGNOFF PASS at all eight levels; lock passed and records equal at every level; 102 min 33 s; make handoff of four layouts in the same checkout
+ci,ci-1.4b,58f9d98,,,,,,,,.ci/run in a fresh clone alone: ci: 50 passed 0 failed in 16 min 5 s; lanes 871/963/924/396 s
