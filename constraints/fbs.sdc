@@ -29,8 +29,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM models are typical only, so they carry twice the variation of the cells.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+# The SRAM models are typical only, so they carry twice the variation of the cells. A derivative with other
+# memories names its masters in SRAM_MASTERS.
+set sram_masters {fakeram_256x64 fakeregfile_128x64}
+if {[info exists ::env(SRAM_MASTERS)]} { set sram_masters $::env(SRAM_MASTERS) }
+if {[info exists ::SRAM_MASTERS]} { set sram_masters $::SRAM_MASTERS }
+set sram_cells [get_lib_cells [lmap master $sram_masters { string cat */ $master }]]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

@@ -150,9 +150,8 @@ set ::clock_tree_built 1
 read_constraints constraints/fbs.sdc
 estimate_parasitics -placement
 
-# A derivative's own balance of the register leaves, where it has one
-set balance_script [flow_script tree_balance.tcl]
-if {[file exists $balance_script]} { source $balance_script }
+# A derivative's own balance of the register leaves
+if {[info exists tree_balance_target]} { source [tree_balance_script] }
 report_clock_skew > $build/4_cts_skew.rpt
 report_clock_latency >> $build/4_cts_skew.rpt
 report_worst_slack -max

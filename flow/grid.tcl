@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grid
 # The SRAMs bring their supply on M4 across their width. Straps on M5, M6 and M7 over each one, denser than
 # the core's, reach the mesh on M8 within a few microns of every M4 pin.
-define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} -orient {R0 MY} -halo {0.54 0.1} -grid_over_boundary
+define_pdn_grid -name sram -macro -cells $sram_masters -orient {R0 MY} -halo {0.54 0.1} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.144 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 -offset 0.8

@@ -48,9 +48,14 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set channel [expr {round($spare_channel * $units)}]
+# A derivative may give some masters a pin-edge keep-out of their own (spare_channel_of).
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set depth $spare_channel
+    if {[info exists spare_channel_of] && [dict exists $spare_channel_of [[$inst getMaster] getName]]} {
+        set depth [dict get $spare_channel_of [[$inst getMaster] getName]]
+    }
+    set channel [expr {round($depth * $units)}]
     lassign [box_of $inst] x0 y0 x1 y1
     lappend keepouts [list $x0 $y0 $x1 $y1]
     if {[$inst getOrient] eq "R0"} {

@@ -144,7 +144,8 @@ check macros {
         if {[$inst getOrient] ni {R0 MY}} { lappend faults "[$inst getName] in [$inst getOrient]" }
         if {![$inst isFixed]} { lappend faults "[$inst getName] not fixed" }
     }
-    result macro_orientation [expr {$count == 11 && ![llength $faults]}] "$count macros, faults: [llength $faults] [lrange $faults 0 3]"
+    set expected [expr {[info exists ::env(MACRO_COUNT)] ? $::env(MACRO_COUNT) : 11}]
+    result macro_orientation [expr {$count == $expected && ![llength $faults]}] "$count macros, faults: [llength $faults] [lrange $faults 0 3]"
 
     # Each macro lies in the core, off the notch and clear of every other macro.
     set faults {}

@@ -151,7 +151,11 @@ set channels {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set width [expr {round($spare_channel * $units)}]
+    set depth $spare_channel
+    if {[info exists spare_channel_of] && [dict exists $spare_channel_of [[$inst getMaster] getName]]} {
+        set depth [dict get $spare_channel_of [[$inst getMaster] getName]]
+    }
+    set width [expr {round($depth * $units)}]
     if {[$inst getOrient] eq "R0"} {
         lappend channels [list [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
     } else {
@@ -206,5 +210,15 @@ puts [format "spares: distance from a logic cell to the nearest cluster's centre
     [share $distances 0.5] [share $distances 0.95] [share $distances 0.99] [expr {$farthest / $units}]]
 puts [format "spares: %d logic cells lie beyond 15 um, %d of them in macro pin channels; outside the channels the largest distance is %.1f um" \
     [expr {$far_in_channels + $far_elsewhere}] $far_in_channels [expr {$farthest_elsewhere / $units}]]
+
+# Reach limit of a derivative that sets one: the share of logic cells beyond 15 um, in percent
+if {[info exists spare_reach_limit]} {
+    set far_share [expr {100.0 * ($far_in_channels + $far_elsewhere) / $logic}]
+    if {$far_share > $spare_reach_limit} {
+        fail [format "reach: %.1f%% of the logic cells lie beyond 15 um, over the limit of %.1f%%" $far_share $spare_reach_limit]
+    } else {
+        puts [format "spares: reach: %.1f%% of the logic cells lie beyond 15 um (at most %.1f%%)" $far_share $spare_reach_limit]
+    }
+}
 if {$failures} { error "spares: $failures faults" }
 puts "spares: PASS"
