@@ -2,11 +2,16 @@
 
 FLOW_DIR := $(BUILD)/flow
 FLOW_VARIANT ?=
-FLOW_ENV := FLOW_BUILD=$(FLOW_DIR) $(if $(FLOW_VARIANT),FLOW_VARIANT=$(FLOW_VARIANT))
+# The SRAM masters of the layout, which the read step, the grid, the constraints' derate, the synthesis filter,
+# the equivalence black boxes and the stream name: the base's two unless a derivative sets its own.
+SRAM_MASTERS ?= fakeram_256x64 fakeregfile_128x64
+FLOW_ENV := FLOW_BUILD=$(FLOW_DIR) $(if $(FLOW_VARIANT),FLOW_VARIANT="$(FLOW_VARIANT)") SRAM_MASTERS="$(SRAM_MASTERS)"
 SOURCES_TABLE ?= signoff/fbs.sources.toml
-# A derivative's own scripts and settings (flow/NAME/ for FLOW_VARIANT=NAME) are inputs of every stage.
-VARIANT_FILES := $(if $(FLOW_VARIANT),$(sort $(wildcard flow/$(FLOW_VARIANT)/*)))
-SYNTH_RTL := $(filter-out %/fakeram_256x64.sv %/fakeregfile_128x64.sv,$(RTL_FILES))
+# A derivative's own scripts and settings (flow/NAME/ for each NAME of FLOW_VARIANT) are inputs of every stage.
+VARIANT_FILES := $(sort $(foreach variant,$(FLOW_VARIANT),$(wildcard flow/$(variant)/*)))
+space := $() $()
+SRAM_MODELS := $(addprefix %/,$(addsuffix .sv,$(SRAM_MASTERS)))
+SYNTH_RTL := $(filter-out $(SRAM_MODELS),$(RTL_FILES))
 ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Stage inputs by content
@@ -48,7 +53,7 @@ flow-force: ;
 synth: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 	rm -rf $(FLOW_DIR)/synth && mkdir -p $(FLOW_DIR)/synth
-	gatesyn tools/synth.tcl $(TOP) $(FLOW_DIR)/synth/netlist.v $(FLOW_DIR)/synth/stages $(FLOW_DIR)/synth \
+	SRAM_MASTERS="$(SRAM_MASTERS)" gatesyn tools/synth.tcl $(TOP) $(FLOW_DIR)/synth/netlist.v $(FLOW_DIR)/synth/stages $(FLOW_DIR)/synth \
 	    constraints/fbs.sdc $(SYNTH_RTL) > $(FLOW_DIR)/1_synth.log 2>&1 || (tail -20 $(FLOW_DIR)/1_synth.log; exit 1)
 	grep -h "FLOW-040" $(FLOW_DIR)/1_synth.log
 	mv $(FLOW_DIR)/synth/netlist.v $@
@@ -85,7 +90,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
 # as instances. The SRAM views have no layout, so their cells stay empty and are black boxes at sign-off.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-               $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+               $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach master,$(SRAM_MASTERS),$(PLATFORM)/lef/$(master).lef)
 STREAM_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -94,7 +99,7 @@ $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.odb &: $(FLOW_DIR)/6_final.stamp
 	$(FLOW_ENV) laypnr -exit flow/final.tcl > $(FLOW_DIR)/6_final.log 2>&1 || (tail -20 $(FLOW_DIR)/6_final.log; exit 1)
 	cat $(FLOW_DIR)/6_final_wns.rpt
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_gds.stamp
-	$(PYTHON) flow/stream.py $(FLOW_DIR)/6_final.def $@.tmp $(PLATFORM)/KLayout/asap7.lyt 'fakeram_256x64|fakeregfile_128x64' \
+	$(PYTHON) flow/stream.py $(FLOW_DIR)/6_final.def $@.tmp $(PLATFORM)/KLayout/asap7.lyt '$(subst $(space),|,$(strip $(SRAM_MASTERS)))' \
 	    $(STREAM_LEFS) $(STREAM_GDS) > $(FLOW_DIR)/6_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/6_gds.log; exit 1)
 	mv $@.tmp $@
 	tail -1 $(FLOW_DIR)/6_gds.log
@@ -106,7 +111,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 # The sign-off's feed points are generated from the M9 straps of the floorplan and the bump pitch of the
 # settings, and committed. The IR stage fails when they no longer lie on the straps.
 sources: $(FLOW_DIR)/2_floorplan.odb
-	$(FLOW_ENV) SOURCES_OUT=$(FLOW_DIR)/sources.toml laypnr -exit $(if $(wildcard flow/$(FLOW_VARIANT)/sources.tcl),flow/$(FLOW_VARIANT)/sources.tcl,flow/sources.tcl) \
+	$(FLOW_ENV) SOURCES_OUT=$(FLOW_DIR)/sources.toml laypnr -exit $(firstword $(wildcard $(foreach variant,$(FLOW_VARIANT),flow/$(variant)/sources.tcl)) flow/sources.tcl) \
 	    > $(FLOW_DIR)/sources.log 2>&1 || (tail -20 $(FLOW_DIR)/sources.log; exit 1)
 	grep -h "^sources:" $(FLOW_DIR)/sources.log
 	cp $(FLOW_DIR)/sources.toml $(SOURCES_TABLE)
@@ -152,7 +157,7 @@ $(VIEWS)/fbs.lef: $(FLOW_DIR)/views.stamp
 # tree cannot race the data that they shift.
 SCAN_DIR := $(FLOW_DIR)/scan
 KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
-SCAN_SOURCES := $(SCAN_DIR)/cells.v $(filter %/fakeram_256x64.sv %/fakeregfile_128x64.sv,$(RTL_FILES))
+SCAN_SOURCES := $(SCAN_DIR)/cells.v $(filter $(SRAM_MODELS),$(RTL_FILES))
 
 $(SCAN_DIR)/cells.v: $(KIT_MODELS)
 	@mkdir -p $(@D)
@@ -224,7 +229,7 @@ check-floorplan-bad:
 # which the RTL ties low, are taken off both designs.
 EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
 EQ_LIBS = $(sort $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
-EQ_BOXES = --blackbox fakeram_256x64 --blackbox fakeregfile_128x64
+EQ_BOXES = $(addprefix --blackbox ,$(SRAM_MASTERS))
 EQ_LIB_LIST = $(shell printf "'%s', " $(EQ_LIBS) | sed 's/, $$//')
 
 # Equivalence of both netlists with the RTL, under the name the top Makefile uses

@@ -13,8 +13,11 @@ foreach vt {LVT SLVT} {
         read_liberty $libs/asap7sc7p5t_[subst $group]
     }
 }
-read_liberty $libs/fakeram_256x64.lib
-read_liberty $libs/fakeregfile_128x64.lib
+set sram_masters {fakeram_256x64 fakeregfile_128x64}
+if {[info exists ::env(SRAM_MASTERS)]} { set sram_masters $::env(SRAM_MASTERS) }
+foreach master $sram_masters {
+    read_liberty $libs/$master.lib
+}
 
 # Cells barred
 # DFFHQx4 and DFFLQx4 have no scan twin, and the fractional sizes are left out as in the kit's own flow.
