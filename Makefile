@@ -20,6 +20,7 @@ include tools/eco.mk
 include meco/meco.mk
 include tools/meco.mk
 include compact/compact.mk
+include wide/wide.mk
 include tools/handoff.mk
 include proofs/proofs.mk
 include proofs/descriptor_hold.mk

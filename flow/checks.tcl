@@ -65,7 +65,8 @@ proc check_macros {} {
             }
         }
     }
-    if {[llength $macros] != 11} { lappend faults "[llength $macros] macros found, 11 expected" }
+    set expected [expr {[info exists ::env(MACRO_COUNT)] ? $::env(MACRO_COUNT) : 11}]
+    if {[llength $macros] != $expected} { lappend faults "[llength $macros] macros found, $expected expected" }
     if {[llength $faults]} { error "macros: [join $faults {; }]" }
     puts "macros: [llength $macros] legal"
 }

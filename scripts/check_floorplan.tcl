@@ -1,4 +1,5 @@
-# Floorplan and scan targets of fbs on a placed DEF; environment: FLOW_BUILD, CHECK_DEF, UTILIZATION_TARGET
+# Floorplan and scan targets of fbs on a placed DEF; environment: FLOW_BUILD, CHECK_DEF, UTILIZATION_TARGET,
+# MACRO_COUNT, PIN_REFERENCE
 source flow/read.tcl
 read_def $::env(CHECK_DEF)
 
@@ -202,6 +203,46 @@ check pins {
         }
     }
     result pin_sides [expr {$checked > 0 && ![llength $faults]}] "$checked pins, [llength $faults] off their edge [lrange $faults 0 3]"
+}
+
+# Pins against a reference table (PIN_REFERENCE)
+# A drop-in derivative keeps every pin's layer and shape from the layout that it replaces.
+if {[info exists ::env(PIN_REFERENCE)]} {
+    check pin_reference {
+        set reference [dict create]
+        set table [open $::env(PIN_REFERENCE)]
+        set table_units ""
+        while {[gets $table line] >= 0} {
+            if {[regexp {database units of (\d+) per um} $line -> table_units]} continue
+            if {[string match #* $line] || [string trim $line] eq ""} continue
+            if {[llength $line] != 6} { error "unparsed line in $::env(PIN_REFERENCE): $line" }
+            dict set reference [lindex $line 0] [lrange $line 1 end]
+        }
+        close $table
+        if {$table_units ne $units} { error "the table's units are not the layout's" }
+        set faults {}
+        set checked 0
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            set name [$bterm getName]
+            set shapes {}
+            foreach pin [$bterm getBPins] {
+                foreach box [$pin getBoxes] {
+                    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            if {![dict exists $reference $name]} {
+                lappend faults "$name not in the table"
+            } elseif {[llength $shapes] != 1 || [lindex $shapes 0] ne [dict get $reference $name]} {
+                lappend faults "$name at [join $shapes {, }], not [dict get $reference $name]"
+            }
+            dict unset reference $name
+            incr checked
+        }
+        foreach name [dict keys $reference] { lappend faults "$name missing" }
+        result pin_reference [expr {$checked > 0 && ![llength $faults]}] \
+            "$checked pins against [file tail $::env(PIN_REFERENCE)], [llength $faults] differ [lrange $faults 0 3]"
+    }
 }
 
 # Routing layers
