@@ -5,7 +5,9 @@ FLOW_VARIANT ?=
 # The SRAM masters of the layout, which the read step, the grid, the constraints' derate, the synthesis filter,
 # the equivalence black boxes and the stream name: the base's two unless a derivative sets its own.
 SRAM_MASTERS ?= fakeram_256x64 fakeregfile_128x64
-FLOW_ENV := FLOW_BUILD=$(FLOW_DIR) $(if $(FLOW_VARIANT),FLOW_VARIANT="$(FLOW_VARIANT)") SRAM_MASTERS="$(SRAM_MASTERS)"
+MACRO_COUNT ?= 11
+FLOW_ENV := FLOW_BUILD=$(FLOW_DIR) $(if $(FLOW_VARIANT),FLOW_VARIANT="$(FLOW_VARIANT)") SRAM_MASTERS="$(SRAM_MASTERS)" \
+            MACRO_COUNT=$(MACRO_COUNT)
 SOURCES_TABLE ?= signoff/fbs.sources.toml
 # A derivative's own scripts and settings (flow/NAME/ for each NAME of FLOW_VARIANT) are inputs of every stage.
 VARIANT_FILES := $(sort $(foreach variant,$(FLOW_VARIANT),$(wildcard flow/$(variant)/*)))
