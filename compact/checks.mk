@@ -8,13 +8,16 @@ COMPACT_CHECK_ENV := FLOW_BUILD=$(COMPACT_FLOW) FLOW_VARIANT=compact UTILIZATION
 # Floorplan check on bad layouts
 # Beside the base's bad floorplans, the check must fail the base's placed layout, which is laid out for 52%,
 # and a copy of the derivative's own with a macro in R90, a pin lifted off its edge and a cell in the notch,
-# naming each fault. Both layouts must have been built.
-BASE_PLACE_DEF := $(BUILD)/flow/3_place.def
+# naming each fault. The base is placed again in the derivative's folder, so that the check reads no other
+# build's output.
+BASE_PLACE_FLOW := $(COMPACT_DIR)/base_flow
+BASE_PLACE_DEF := $(BASE_PLACE_FLOW)/3_place.def
 COMPACT_FLOORPLAN_BAD := $(COMPACT_FLOW)/floorplan_bad
 
 compact-check-floorplan-bad: compact-floorplan-cases
 
-compact-floorplan-cases: $(BASE_PLACE_DEF) $(COMPACT_FLOW)/3_place.def $(COMPACT_CASES)/bad_floorplan.tcl scripts/check_floorplan.tcl
+compact-floorplan-cases: compact-place $(COMPACT_CASES)/bad_floorplan.tcl scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory FLOW_DIR=$(BASE_PLACE_FLOW) $(BASE_PLACE_FLOW)/3_place.odb
 	@mkdir -p $(COMPACT_FLOORPLAN_BAD)
 	$(COMPACT_CHECK_ENV) BAD_DEF_IN=$(COMPACT_FLOW)/3_place.def BAD_DEF_OUT=$(COMPACT_FLOORPLAN_BAD)/bad_place.def \
 	    openroad -exit -no_init $(COMPACT_CASES)/bad_floorplan.tcl > $(COMPACT_FLOORPLAN_BAD)/edit.log 2>&1 \

@@ -31,10 +31,13 @@ $(COMPACT_SRC)/applied: $(RTL_FILES) $(wildcard tb/*) $(COMPACT_PATCHES)
 	touch $@
 
 # The derivative's RTL and bench must equal the metal-only revision's byte for byte, and its design file
-# must differ from the metal-only one in the source folder alone.
-compact-source-check: compact-source meco-source
-	diff -r $(MECO_SRC)/rtl $(COMPACT_SRC)/rtl
-	diff -r $(MECO_SRC)/tb $(COMPACT_SRC)/tb
+# must differ from the metal-only one in the source folder alone. The metal-only rule makes its source again in
+# the derivative's folder, so that the check reads no other build's output.
+COMPACT_MECO := $(COMPACT_DIR)/meco
+compact-source-check: compact-source
+	$(MAKE) --no-print-directory MECO_DIR=$(COMPACT_MECO) meco-source
+	diff -r $(COMPACT_MECO)/src/rtl $(COMPACT_SRC)/rtl
+	diff -r $(COMPACT_MECO)/src/tb $(COMPACT_SRC)/tb
 	sed 's#$(MECO_SRC)/#SOURCE/#g' meco/design.json > $(COMPACT_DIR)/meco_design.json
 	sed 's#$(COMPACT_SRC)/#SOURCE/#g' compact/design.json > $(COMPACT_DIR)/compact_design.json
 	diff $(COMPACT_DIR)/meco_design.json $(COMPACT_DIR)/compact_design.json

@@ -29,10 +29,15 @@ $(WIDE_SRC)/applied: $(RTL_FILES) $(wildcard tb/*) $(WIDE_PATCHES)
 # folder and the added file and macro.
 WIDE_SOURCE_CHANGES := Files COMPACT/rtl/fbs_fb.sv differ|Only in WIDE/rtl: fbs_ram_256x256.sv|Only in WIDE/rtl/macros: fakeram7_256x256.sv
 
-wide-source-check: wide-source compact-source
-	diff -r $(COMPACT_SRC)/tb $(WIDE_SRC)/tb
-	{ diff -rq $(COMPACT_SRC)/rtl $(WIDE_SRC)/rtl; [ $$? -eq 1 ]; } > $(WIDE_DIR)/rtl_changes.txt
-	sed -i -e 's# and $(WIDE_SRC)/rtl/[^ ]*##' -e 's#$(COMPACT_SRC)/#COMPACT/#g' -e 's#$(WIDE_SRC)/#WIDE/#g' \
+# The compact rule makes its source again in the derivative's folder, so that the check reads no other build's
+# output.
+WIDE_COMPACT_SRC := $(WIDE_DIR)/compact/src
+
+wide-source-check: wide-source
+	$(MAKE) --no-print-directory COMPACT_DIR=$(WIDE_DIR)/compact compact-source
+	diff -r $(WIDE_COMPACT_SRC)/tb $(WIDE_SRC)/tb
+	{ diff -rq $(WIDE_COMPACT_SRC)/rtl $(WIDE_SRC)/rtl; [ $$? -eq 1 ]; } > $(WIDE_DIR)/rtl_changes.txt
+	sed -i -e 's# and $(WIDE_SRC)/rtl/[^ ]*##' -e 's#$(WIDE_COMPACT_SRC)/#COMPACT/#g' -e 's#$(WIDE_SRC)/#WIDE/#g' \
 	    $(WIDE_DIR)/rtl_changes.txt
 	printf '%s\n' '$(WIDE_SOURCE_CHANGES)' | tr '|' '\n' | LC_ALL=C sort > $(WIDE_DIR)/rtl_changes.expect
 	LC_ALL=C sort $(WIDE_DIR)/rtl_changes.txt | diff $(WIDE_DIR)/rtl_changes.expect -

@@ -61,3 +61,20 @@ wide-pictures-here:
 	$(call DOC_PICTURE,$(FLOW_DIR)/3_place.def,doc/images/fbs_wide_placement.png,PICTURE_UNITS=1)
 	$(call DOC_PICTURE,$(FLOW_DIR)/6_final.def,doc/images/fbs_wide_spares.png,PICTURE_SPARES=1)
 include wide/checks.mk
+
+# Track use of the routed layout: a map of the block, the vertical tracks along the fault buffer's channel
+# and M6 across the macro, with the channel taken from the macro plan in the floorplan log
+.PHONY: wide-track-map wide-track-map-bad
+WIDE_CHANNEL = awk '/^macro u_fb.u_ram.u_mem at/ { x = $$4 + 33.25; y = $$5 } /^macro u_pt.u_way3.u_mem at/ { east = $$4 } \
+	END { if (x && east) printf "%.2f,%.2f,%.2f,%.2f", x, y, east, y + 84.0 }' $(WIDE_FLOW)/2_floorplan.log
+
+wide-track-map: wide-final scripts/track_map.py
+	channel=$$($(WIDE_CHANNEL)); test -n "$$channel" || { echo "wide-track-map: no macro plan in the floorplan log"; exit 1; }; \
+	python3 scripts/track_map.py $(WIDE_FLOW)/6_final.def $(WIDE_DIR)/track_map.png --channel $$channel \
+	    --across 1.35,$$(echo $$channel | cut -d, -f2),$$(echo $$channel | cut -d, -f1),$$(echo $$channel | cut -d, -f4) \
+	    | tee $(WIDE_DIR)/track_map.txt
+
+# The map must stop on a layout without routed signals.
+wide-track-map-bad: wide-floorplan scripts/track_map.py
+	! python3 scripts/track_map.py $(WIDE_FLOW)/2_floorplan.def $(WIDE_DIR)/track_map_bad.png > $(WIDE_DIR)/track_map_bad.log 2>&1
+	grep "track_map: no routed signal segments" $(WIDE_DIR)/track_map_bad.log
