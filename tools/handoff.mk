@@ -1,12 +1,13 @@
-# Hand-off of the base, ECO and metal-only revisions and the compact derivative at both speed grades, included
-# by the top Makefile after tools/flow.mk, tools/eco.mk, tools/meco.mk and compact/compact.mk
+# Hand-off of the base, ECO and metal-only revisions and the compact and wide-memory derivatives at both speed
+# grades, included by the top Makefile after tools/flow.mk, tools/eco.mk, tools/meco.mk, compact/compact.mk and
+# wide/wide.mk
 #
 # The hand-off target first brings the flow, the ECO and metal-only stages and the derivative's layout up to
-# date. Past that, no rule here names their files as prerequisites, so that the views never set off a rebuild
+# date, and the derivatives' layouts. Past that, no rule here names their files as prerequisites, so that the views never set off a rebuild
 # of their own.
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_REVISIONS := fbs fbs_eco fbs_meco fbs_compact
+HANDOFF_REVISIONS := fbs fbs_eco fbs_meco fbs_compact fbs_wide
 HANDOFF_BASE_OUTLINE := fbs fbs_eco fbs_meco
 HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 4
@@ -45,6 +46,12 @@ handoff_loop_name_fbs_compact = 6_final
 handoff_variant_fbs_compact = FLOW_VARIANT=compact
 handoff_loop_fbs_compact = FLOW_BUILD=$(HANDOFF)/fbs_compact/$(1)/timing/loop $(handoff_variant_fbs_compact)
 
+handoff_inputs_fbs_wide = $(WIDE_FLOW)/6_final.odb $(WIDE_FLOW)/6_final.def $(WIDE_FLOW)/6_final.gds
+handoff_stage_fbs_wide = final
+handoff_loop_name_fbs_wide = 6_final
+handoff_variant_fbs_wide = FLOW_VARIANT="wide compact" SRAM_MASTERS="$(WIDE_SRAM_MASTERS)" MACRO_COUNT=8
+handoff_loop_fbs_wide = FLOW_BUILD=$(HANDOFF)/fbs_wide/$(1)/timing/loop $(handoff_variant_fbs_wide)
+
 handoff_database = $(word 1,$(handoff_inputs_$(1)))
 handoff_def = $(word 2,$(handoff_inputs_$(1)))
 handoff_gds = $(word 3,$(handoff_inputs_$(1)))
@@ -55,16 +62,16 @@ handoff_grade_files = $(addprefix $(1)/,fbs_func.sdc fbs_shift.sdc $(foreach run
     timing/loop/loop_slack.rpt)
 handoff_files = $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF)/$(revision)/,inputs.txt fbs_views.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),fbs_$(corner).lib) fbs.lef fbs.gds $(foreach grade,$(HANDOFF_GRADES),$(call handoff_grade_files,$(grade)))))
-.SECONDARY: $(handoff_files) $(HANDOFF)/lef_compare.txt $(HANDOFF)/fbs_compact/lef_check.txt
+.SECONDARY: $(handoff_files) $(HANDOFF)/lef_compare.txt $(HANDOFF)/fbs_compact/lef_check.txt $(HANDOFF)/fbs_wide/lef_check.txt
 
 .PHONY: handoff handoff-compare-bad handoff-grade-bad handoff-compact-bad
 
 # Every file is made anew on each call, the revisions side by side, from the routed databases, which the
 # flow, the ECO and metal-only stages and the derivative's flow bring up to date first.
-handoff: final eco meco meco-equivalence compact-final
+handoff: final eco meco meco-equivalence compact-final wide-final
 	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_REVISIONS) lef_compare.txt)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_JOBS) $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/summary.txt)
-	cat $(HANDOFF)/lef_compare.txt $(HANDOFF)/fbs_compact/lef_check.txt
+	cat $(HANDOFF)/lef_compare.txt $(HANDOFF)/fbs_compact/lef_check.txt $(HANDOFF)/fbs_wide/lef_check.txt
 
 # Inputs, and the constraints without the input drivers, which a timing model would otherwise count into every arc
 $(HANDOFF)/%/inputs.txt:
@@ -158,6 +165,14 @@ $(HANDOFF)/fbs_compact/lef_check.txt: $(HANDOFF_PIN_REFERENCE) $(HANDOFF)/fbs_co
 	$(call handoff_compact_check,$(HANDOFF)/fbs_compact/fbs.lef) >> $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# The wide-memory derivative takes fbs_compact's place in a parent, so its abstract must equal fbs_compact's:
+# outline, notch and every pin's name, layer and shape.
+$(HANDOFF)/fbs_wide/lef_check.txt: $(HANDOFF)/fbs_compact/fbs.lef $(HANDOFF)/fbs_wide/fbs.lef scripts/compare_lef.py
+	echo "fbs_compact against fbs_wide:" > $@.tmp
+	$(PYTHON) scripts/compare_lef.py $(HANDOFF)/fbs_compact/fbs.lef $(HANDOFF)/fbs_wide/fbs.lef $(TECH_LEF) >> $@.tmp \
+	    || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 # Check of one grade's folder
 # Arguments: the folder, its core period and the loop's stage. A file that is missing fails as one that shows
 # another period. The loop prints its period to its log only, and its report ends in a heading and 12 groups.
@@ -204,10 +219,13 @@ $(HANDOFF)/fbs_meco/summary.txt: $(HANDOFF)/fbs_meco/change/masks.txt
 # Abstract checks by revision
 $(foreach revision,$(HANDOFF_BASE_OUTLINE),$(HANDOFF)/$(revision)/summary.txt): $(HANDOFF)/lef_compare.txt
 $(HANDOFF)/fbs_compact/summary.txt: $(HANDOFF)/fbs_compact/lef_check.txt
+$(HANDOFF)/fbs_wide/summary.txt: $(HANDOFF)/fbs_wide/lef_check.txt
 handoff_abstracts = $(HANDOFF)/lef_compare.txt
 handoff_abstracts_fbs_compact = $(HANDOFF)/fbs_compact/lef_check.txt
 handoff_abstracts_title = Abstracts of the three revisions
 handoff_abstracts_title_fbs_compact = Abstract of the compact derivative
+handoff_abstracts_fbs_wide = $(HANDOFF)/fbs_wide/lef_check.txt
+handoff_abstracts_title_fbs_wide = Abstract of the wide-memory derivative against the compact derivative's
 
 # Summary
 # Hold is given at FF and SS beside each other, from the two sessions' port tables, which list the interfaces
