@@ -1,11 +1,11 @@
 signoff-18: the release run of 1.4
 ==================================
 
-The release run was made from a clean clone of commit 740b926 at ``/work/rel14``, beside the project's
-usual folder, so that the sign-off's ``lock`` check finds the locked files (review item L1), with an
+The release run was made from a clean clone of commit 740b926 in ``../rel14``, a folder beside the
+project's checkout, so that the sign-off's ``lock`` check finds the locked files (review item L1), with an
 empty build folder and the flow's default of 8 threads::
 
-    git clone <project> /work/rel14 && cd /work/rel14
+    git clone <project> ../rel14 && cd ../rel14
     make signoff SIGNOFF_ARGS=--release
 
 It rebuilt all four layouts, ran every own check of them, and signed off the eight levels, three at a
