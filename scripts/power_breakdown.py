@@ -561,6 +561,8 @@ def main():
     parser = argparse.ArgumentParser(description="Power breakdown of a sign-off output folder.")
     parser.add_argument("folder")
     parser.add_argument("--macro-mw", type=float, required=True, help="fixed power of each SRAM macro, mW")
+    parser.add_argument("--macro-mw-of", action="append", default=[], metavar="CELL=MW",
+                        help="fixed power of one SRAM master's macros where it differs, mW")
     parser.add_argument("--report")
     parser.add_argument("--instances")
     parser.add_argument("--activity")
@@ -589,6 +591,15 @@ def main():
     macro_instances = sorted(name for name, row in instances.items() if row["cell"] in macros)
     if not macro_instances:
         raise Failure("no SRAM macro in the instance table")
+    fixed_mw = {}
+    for setting in arguments.macro_mw_of:
+        cell, _, value = setting.partition("=")
+        try:
+            fixed_mw[cell] = float(value)
+        except ValueError:
+            raise Failure(f"unparsed --macro-mw-of {setting}, not CELL=MW") from None
+        if cell not in macros:
+            raise Failure(f"--macro-mw-of names {cell}, which is no SRAM master of the design")
 
     tree, sinks = trace_clocks(design, periods)
     flops = {instance for (instance, pin) in sinks if instance not in macro_instances}
@@ -605,8 +616,9 @@ def main():
         return rate * periods[clock] * 1e-9
 
     # Liberty: where the macros draw internal power
+    own = "".join(f", {cell} {value:.2f} mW" for cell, value in sorted(fixed_mw.items()))
     print(f"Power breakdown of {folder} ({figures.get('workload_ns', 0):.0f} ns workload run, "
-          f"{arguments.macro_mw:.2f} mW fixed per SRAM macro)")
+          f"{arguments.macro_mw:.2f} mW fixed per SRAM macro{own})")
     print()
     for cell, macro in sorted(macros.items()):
         clocks = [f"{pin} {data['energy_j'] * 1e12:.3f} pJ" for pin, data in macro["pins"].items()
@@ -668,7 +680,7 @@ def main():
     if group_w["SRAM pin switching"] < -1e-9:
         raise Failure("SRAM clock pin power from the Liberty exceeds the macros' reported power")
     group_w["SRAM clock pins"] = clock_pin_w
-    group_w["SRAM fixed"] = arguments.macro_mw * 1e-3 * len(macro_instances)
+    group_w["SRAM fixed"] = 1e-3 * sum(fixed_mw.get(instances[name]["cell"], arguments.macro_mw) for name in macro_instances)
     report_groups["macro"] += group_w["SRAM fixed"]
     order = ["SRAM clock pins", "SRAM fixed", "SRAM leakage", "SRAM pin switching", "clock tree", "sequential",
              "combinational", "standard-cell leakage"]
