@@ -48,7 +48,7 @@ signoff: final views eco meco compact-final wide-final
 	$(MAKE) check-scan check-floorplan spare-check check-reset-x sram-duty prove-open-run prove-descriptor-hold release-compare release-compare-x || status=1; \
 	$(MAKE) compact-source-check compact-check-scan compact-check-floorplan compact-spare-check compact-check-reset-x || status=1; \
 	$(MAKE) wide-source-check wide-pin-table-check wide-bench wide-trace-compare wide-trace-compare-x wide-check-scan wide-check-floorplan \
-	    wide-spare-check wide-check-reset-x wide-track-map || status=1; \
+	    wide-spare-check wide-check-reset-x wide-track-map wide-lookup-check || status=1; \
 	for period in $(GRADE_PERIODS); do \
 	    CORE_PERIOD_PS=$$period $(MAKE) loop-slack-routed eco-loop-slack meco-loop-slack meco-paths compact-loop-slack-routed wide-loop-slack-routed || status=1; \
 	    for corner in SS TT FF; do CORE_PERIOD_PS=$$period $(MAKE) clock-arrivals CORNER=$$corner || status=1; done; \
@@ -82,7 +82,7 @@ CI_COMPACT_STEPS := compact-synth compact-place compact-source-check compact-ear
                     compact-check-floorplan-bad compact-equivalence compact-check-reset-x compact-check-reset-x-bad \
                     prove-open-run prove-open-run-bad prove-descriptor-hold prove-descriptor-hold-bad \
                     eco-prove-open-run eco-prove-descriptor-hold
-CI_WIDE_STEPS := wide-source-check wide-trace-compare-x wide-trace-compare-x-bad wide-synth wide-place wide-early \
+CI_WIDE_STEPS := wide-source-check wide-lookup-check wide-trace-compare-x wide-trace-compare-x-bad wide-synth wide-place wide-early \
                  wide-check-floorplan wide-check-floorplan-bad wide-equivalence wide-check-reset-x wide-check-reset-x-bad
 
 # One lane: its steps in order, each line of the log ending with the step's verdict and time

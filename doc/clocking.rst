@@ -237,3 +237,50 @@ On the derivative's layout (``compact-05``) the step took the estimate from 22.5
 51 of 342 core leaves. The sign-off read 14.2 ps at SS, 14.9 ps at TT and 16.7 ps at FF, so its figure
 is 16.7 ps. The tree's nets on the default rule are exposed to more coupling than the base's, which the
 sign-off does not judge, and the extracted wires carry it into every figure above.
+
+Wide-memory derivative
+----------------------
+
+``fbs_wide`` keeps ``fbs_compact``'s trees, its settings for the tree builder and its balance step
+with the target of 16.0 ps. It reads them through its chain of variant folders, the settings from
+``flow/compact/settings.tcl`` by way of its own and the step from ``flow/compact/tree_balance.tcl``.
+Because the settings give a balance target, the tree stage would stop if that script were not
+found.
+
+The fault buffer's one macro has one clock gate, so the tree serves 14 SRAM clock gates on eight
+SRAMs where ``fbs_compact`` has 17 on eleven. As in the base, the gates are taken off the clock net
+before the tree is built and fed afterwards through a buffer of their own from above the nearest
+register leaf. In run ``wide-01`` the feed nets and the distances from each gate to that leaf's
+driver are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Feed net
+     - Distance (um)
+   * - ``u_fb.u_ram.u_mem``
+     - ``clknet_2_0__f_core_clk``
+     - 18.0
+   * - ``u_pt.u_way0.u_mem``, ``u_way2.u_mem``
+     - ``clknet_2_0__f_core_clk``
+     - 2.4 and 2.5
+   * - ``u_pt.u_way1.u_mem``, ``u_way3.u_mem``
+     - ``clknet_leaf_1_core_clk``
+     - 2.9 and 9.7
+   * - ``u_ms.u_dq_lo.u_mem``, ``u_dq_hi.u_mem``, ``u_trk.u_mem``
+     - ``clknet_leaf_2_core_clk``
+     - 4.9, 1.6 and 7.4
+
+The wide macro's clock pin lies at the top of its pin edge, in the north-west corner of the core,
+and its gate is fed from 18.0 um away. In ``fbs_compact`` the four banks' gates were fed from
+10.0 to 38.4 um away (``compact-05``).
+
+The tree builder gave ``core_clk`` 373 buffers for 6,581 sinks and ``apb_clk`` 20 for 297, and by
+its own estimate ``core_clk`` arrives at its registers between 223.5 and 239.0 ps at the slow
+corner. The balance step then resized 65 leaf drivers, and the flow's log reads::
+
+    balance: core registers' arrivals spread 20.8 ps before, 15.0 ps after 65 resized leaves
+
+That is within the step's target of 16.0 ps. The sign-off holds the derivative's clock skew figure
+to 20 ps, as for ``fbs_compact``, and reads it in ``signoff-19``.

@@ -456,3 +456,106 @@ the derivative's plan against the project as it stood.
        every row's pad lies on the straps: 7 VDD and 10 VSS bumps.
      - ``signoff/fbs_compact.sources.toml`` (``make compact-sources``) and the sign-off's IR drop on
        both rails in ``signoff-17``
+
+Review of the wide-memory derivative plan
+-----------------------------------------
+
+Release 1.5 adds ``fbs_wide``, ``fbs_compact`` with the fault buffer's four 256x64 banks in one
+256x256 macro, which a parent takes in the place of ``fbs_compact``. W1 and W2 come from reading
+release 1.4's records and CI, P1 to P3 are the points that the plan itself had to show, and R1 to
+R7 come from reading the derivative's plan against the project as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - A release record named the absolute folder of the clone that the release run was made in,
+       which means nothing in another checkout.
+     - low
+     - Records name folders relative to the checkout.
+     - Read at the release run ``signoff-20``
+   * - W2
+     - The compact lane of CI relied on the order of the lanes. Its floorplan check read the base's
+       placement, which the base lane builds first, and its source check read the metal-only
+       source that another lane patched, so the lane could not run alone.
+     - medium
+     - The compact and wide lanes make the metal-only source, the compact source and the base's
+       placement again in folders of their own, as prerequisites of their make rules.
+     - ``make ci-compact`` and ``make ci-wide`` from a clean checkout (``ci-1.5``)
+   * - P1
+     - One 256x256 macro must behave as the four banks together.
+     - checked
+     - The banks share enable, write and address, and every write carries a whole line, so one
+       word per line holds the same data. The macro's Liberty has the same read and clock figures
+       as a 256x64 bank.
+     - The port trace comparisons with the metal-only RTL (28 runs, in two and in four states)
+       and the bench
+   * - P2
+     - All 523 pins lie on M4 along one edge, and the channel in front of it must take the 256 + 256
+       line flops and 523 nets.
+     - checked, budget
+     - The channel is sized on M5 and M7 (R2) and gets 27.07 um.
+     - The global route of ``wide-01`` without overflow, and the track map
+   * - P3
+     - The wide macro's 12 mW for the IR analysis enter through the straps of one macro.
+     - open
+     - The SRAM grid covers the macro at the base's strap pitches, and nothing else was changed
+       for it.
+     - The sign-off's IR drop per rail with its worst point (``signoff-19``)
+   * - R1
+     - The abstract would differ from ``fbs_compact``'s, because the second pin placement after
+       the first global placement moves the die edge pins next to their logic.
+     - high
+     - The pins are created from ``fbs_compact``'s final layout and fixed, the second placement
+       is left out, and the floorplan check compares every pin with the table
+       (``pin_reference``).
+     - ``make wide-check-floorplan`` and ``wide-check-floorplan-bad`` (a pin moved along its
+       edge), and the hand-off's comparison of the two abstracts
+   * - R2
+     - The fault buffer channel was budgeted on the wrong layers. Along a vertical channel the
+       pins' nets run on M5 and M7.
+     - high
+     - The budget counts M5 and M7 tracks: 523 pins at the fill of ``fbs_compact``'s busiest
+       channels plus the straps' tracks give about 20 um, and the macro script stops below that.
+     - ``wide-01``: the channel is 27.07 um wide and 35% used at its worst cut
+   * - R3
+     - With clusters only at the ends of the pin channels, no cluster is near the channel logic,
+       and the limit of 10% of the logic cells beyond 15 um cannot be met.
+     - medium
+     - Clusters stand inside the channels, clear of the pins' escape tracks: 3 um from a 256x64
+       or 128x64 pin edge and 8 um from the wide macro's.
+     - The spare table's reach: 3.0% of the logic cells beyond 15 um
+   * - R4
+     - The macro's model would show a power gain that is not real. Its Liberty carries the clock
+       energy and leakage of one 256x64 macro.
+     - medium
+     - The SRAM part of the power figures is marked as an estimate, and no gain is claimed.
+     - The power split in the results document
+   * - R5
+     - The new macro is named nowhere. The derate, the SRAM grid, the library read step, the
+       synthesis filter, the black boxes of the equivalence check and the GDS merge's list all
+       name the base's two masters.
+     - high
+     - Each variant names its SRAM masters in ``SRAM_MASTERS``.
+     - The sign-off's constraint check at ``fbs_wide``, and the released final DEFs equal byte
+       for byte to release 1.4's
+   * - R6
+     - A derivative of a derivative falls back to the base's scripts wherever it has none of its
+       own, so it would take the base's die, bump anchor and an unbalanced tree.
+     - high
+     - The scripts are looked up in ``flow/wide/``, ``flow/compact/`` and then the base's, and a
+       missing balance script stops the tree stage.
+     - ``wide-01``: its die, its bump count and its balance line
+   * - R7
+     - M5 to M7 are not free over a macro. The SRAM grid's straps take part of them, so the
+       ingress nets cannot count on crossing the wide macro anywhere.
+     - low
+     - The ingress nets cross the macro on M6, where about 840 of the 1,312 tracks are free.
+     - The global route of ``wide-01`` without overflow, and the M6 count over the macro (259 of
+       884 tracks at the worst cut)

@@ -887,3 +887,386 @@ writes the points into the derivative's table of feed points from the floorplan.
 That makes 7 VDD and 10 VSS bumps. In the upper three rows the lattice sites east of the way
 cluster fall over the notch, where no M9 strap runs, and are left out. The partial sign-off of run
 ``compact-01`` did not run the IR stage, so this section gives no IR drop for the derivative.
+
+Wide-memory derivative
+----------------------
+
+Release 1.5 adds ``fbs_wide``, which is ``fbs_compact`` with the fault buffer's four 256x64 banks
+replaced by one ``fakeram7_256x256`` macro. A parent takes it in place of ``fbs_compact``, so the
+outline, the pins and their layers stay as they are, and only the inside is laid out again. The
+macro is 33.25 x 84.0 um. Its 523 signal pins lie on M4 along one long side at a pitch of
+0.144 um, the read data from 0.05 to 36.8 um along the edge, the write data from 39.7 to 76.5 um
+and the address and control pins from 79.4 to 83.7 um. The other three sides carry no pins. The
+figures below come from run ``wide-01``, the derivative's first layout, from placement through
+routing.
+
+Scripts of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow looks for each script in ``flow/wide/``, then in ``flow/compact/``, then among the base's
+scripts (``FLOW_VARIANT="wide compact"``). The derivative thus takes what it shares with
+``fbs_compact`` from there and not from the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Taken from
+     - Content
+   * - ``settings.tcl``
+     - ``flow/wide/``
+     - ``fbs_compact``'s settings, read first, then the utilization target of 64% and the spare
+       keep-outs in the pin channels
+   * - ``macros.tcl``
+     - ``flow/wide/``
+     - The macro plan below
+   * - ``pins.tcl``, ``edge_pins.tcl``
+     - ``flow/wide/``
+     - Every pin fixed where ``fbs_compact``'s final layout has it, and no second pin placement
+   * - ``spare_mix.txt``
+     - ``flow/wide/``
+     - The spare mix from the derivative's own netlist
+   * - ``sources.tcl``
+     - ``flow/compact/``
+     - The bump lattice centred on the core
+   * - ``tree_balance.tcl``
+     - ``flow/compact/``
+     - The balance step of the clock tree (see the clocking document)
+   * - All other scripts
+     - ``flow/``
+     -
+
+The SRAM masters are one setting, ``SRAM_MASTERS``, which for this derivative names
+``fakeram7_256x256`` beside the base's two masters. The library read step, the SRAM grid, the
+SRAMs' derate in the constraints, synthesis, the equivalence check's black boxes and the GDS
+merge all take their list of masters from it. ``MACRO_COUNT`` tells the floorplan check to expect
+eight macros. When the settings give a balance target and no ``tree_balance.tcl`` is found, the
+tree stage stops, so a missing script cannot leave the tree unbalanced without notice. With these
+changes the final DEFs of the base, the ECO, the metal-only revision and ``fbs_compact`` are still
+equal byte for byte to those of release 1.4.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die, the notch and the core are those of ``fbs_compact``: 160.002 x 133.11 um, a notch of
+63.99 x 59.94 um and the core's reflex corner at x = 94.662, y = 71.82 um. The pins are not
+placed again. ``make wide-pin-table`` writes the name, layer and shape of each of the 958 signal
+pins of ``fbs_compact``'s final layout into ``flow/wide/pins.txt``, and the floorplan creates
+every pin from that table and fixes it. The base and ``fbs_compact`` place their die edge pins a
+second time after the first global placement, next to the logic that they serve. That would move
+pins off ``fbs_compact``'s places and change the abstract, so the derivative leaves the step out.
+
+The floorplan check has an item for this, ``pin_reference``, which compares every pin's layer and
+shape with the table and fails on any pin that differs, is missing or is not in the table. On the
+placement of run ``wide-01`` all 958 pins are equal to it. ``make wide-pin-table-check`` extracts
+the table again from ``fbs_compact``'s final layout and compares the two, and the hand-off
+compares the two abstracts (see the integration notes).
+
+Macro plan
+~~~~~~~~~~
+
+The scheduler row and the way cluster stand where they stand in ``fbs_compact``, placed by the
+same rules. Only the west leg is arranged anew.
+
+We followed a fault's way through the buffer. Faults enter at the ``fi_*`` pins on the west edge
+and reach the ingress logic, and the fault buffer gathers four of them in its write line register.
+A full line goes into the macro through its write data pins in one cycle. A read returns a whole
+line through the read data pins into the read line register, and the head fault loads the key of
+the sort array, which fills the south-west. So the macro stands in the north-west corner, flush
+with the core's west edge and 0.24 um below its north edge (its foot on the 2.16 um grid), in MY,
+with its pins facing east into one channel. That channel holds the ingress logic, both line
+registers and the escapes of all 523 pins. Along the pin edge the read data pins come lowest,
+nearest the sort array, the write data pins above them and the address and control pins at the
+top.
+
+No pin edge faces a die edge or another macro. In R0 the pins would face the west edge 1.35 um
+away, with the ingress pins in front of them and no room for the line registers. To the east the
+channel ends at the back of the west way column, whose pins face the loop channel, so the channel
+carries the wide macro's pins alone. A pin edge facing it would put its own pins on the same
+vertical tracks.
+
+The macro's bare west side faces 270 of the 281 west edge pins, the ones between
+y = 47.52 and 131.52 um. Their nets reach the ingress logic in the channel over the macro on M6,
+or round its south end. The macro blocks M1 to M4, and over it the SRAM grid's straps take part
+of M5 to M7 (M5 and M6 every 2.16 um and M7 every 4.32 um for each rail). We counted about 840 of
+the 1,312 M6 tracks across the macro's 84 um height as clear of those straps, for 281 nets. The
+routed count is in the track use table below.
+
+``flow/wide/macros.tcl`` places the macros as follows. The wide macro needed no move off the M5
+tracks, and the other origins equal ``fbs_compact``'s. The origins are those of run ``wide-01``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Origin (um)
+     - Orientation
+     - Pins face
+   * - ``u_fb/u_ram``
+     - ``fakeram7_256x256``
+     - 1.35, 47.52
+     - MY
+     - the fault buffer channel
+   * - ``u_pt/u_way2``, ``u_way3``
+     - ``fakeregfile_128x64``
+     - 61.67, 82.08 and 61.67, 47.52
+     - MY
+     - the loop channel
+   * - ``u_pt/u_way0``, ``u_way1``
+     - ``fakeregfile_128x64``
+     - 86.24, 82.08 and 86.24, 47.52
+     - R0
+     - the loop channel
+   * - ``u_ms/u_dq_lo``
+     - ``fakeregfile_128x64``
+     - 92.77, 12.96
+     - MY
+     - the scheduler channel
+   * - ``u_ms/u_dq_hi``
+     - ``fakeregfile_128x64``
+     - 117.34, 12.96
+     - R0
+     - the scheduler channel
+   * - ``u_ms/u_trk``
+     - ``fakeram_256x64``
+     - 141.91, 12.96
+     - R0
+     - the tracker channel
+
+The macro reaches from y = 47.52 to 131.52 um. Its read data pins lie between y = 47.6 and
+84.3 um, the write data pins between 87.3 and 124.0 um and the address and control pins between
+127.0 and 131.3 um. In the placement of run ``wide-01`` the placer kept 534 of the ingress unit's
+539 flops and all 502 of the fault buffer's in the channel. Nine in ten of the write line's 256
+flops lie between y = 84 and 114 um, in front of the write pins. The read line's 200 flops lie
+beside them, nine in ten between y = 81 and 110 um, at the upper end of the read pins. Nine in ten
+of the sort array's 2,520 entry flops lie between x = 6 and 84 um and between y = 3 and 74 um,
+below the macro and the ways. 41 of the 44 flops of the sort key stand in the channel, with their
+median at x = 51.2, y = 78.2 um. The placement met setup at 1.0 ns with 107.6 ps to spare, where
+``fbs_compact``'s plan had 80.2 ps in run ``compact-01``.
+
+Fault buffer channel
+~~~~~~~~~~~~~~~~~~~~
+
+The channel runs from the macro's pin edge at x = 34.60 um to the back of the west way column at
+x = 61.67 um, 27.07 um wide. As in ``fbs_compact``, a pin's net climbs from M4 to M5 in front of
+the pin edge and runs along the channel on M5 or M7. All 523 pins lie on one edge that spans the
+channel's height, so at one height every one of them may need a vertical track. We sized the
+channel so that the pins fill its free tracks no more than the busiest channels of
+``fbs_compact`` are filled at their worst height (420 of 546 tracks, 0.77), and added the 44
+tracks that the core straps take in a 16.2 um channel (24 on M5, 20 on M7). With 20.8 M5 and
+15.6 M7 tracks to the micron::
+
+    width = (523 / 0.77 + 44) / 36.4 = (679 + 44) / 36.4 = 19.9 um
+
+The macro script stops when the channel comes out under 20 um. The channel gets 27.07 um, the
+room that is left between the macro flush with the core's west edge and the way cluster in its
+place from ``fbs_compact``. At its mid-height the channel has 536 free M5 tracks and 367 free M7 tracks,
+903 in all, against the 679 that the budget asks for. The other channels stand where they stand
+in ``fbs_compact``, with the same macros facing them, so the table repeats their figures from Pin
+channels of the derivative above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - x (um)
+     - Edges facing it
+     - Pins
+     - Pins at one height
+     - Width for them on M5, on M5 and M7 (um)
+     - Free M5 and M7 tracks
+   * - Fault buffer
+     - 34.60 to 61.67
+     - 1 wide RAM
+     - 523
+     - 523
+     - 25.1, 14.4
+     - 536 and 367
+   * - Loop
+     - 70.03 to 86.24
+     - 4 way, 2 at each height
+     - 840
+     - 420
+     - 20.2, 11.5
+     - 314 and 232
+   * - Scheduler
+     - 101.13 to 117.34
+     - 2 queue
+     - 420
+     - 420
+     - 20.2, 11.5
+     - 314 and 232
+   * - Tracker
+     - 125.70 to 141.91
+     - 1 RAM
+     - 139
+     - 139
+     - 6.7, 3.8
+     - 321 and 232
+
+The free tracks of the fault buffer channel are counted as the track map below counts them, at
+y = 89.52 um.
+
+Rows and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The channel's rows run from x = 35.15 to 61.13 um. At 25.97 um they are well over the 14 um below
+which a row beside a macro gets no tap, so they hold taps and logic. ``fbs_compact``'s rowless
+strip, 10.23 um wide between its second bank column and the way cluster (704 um2), is now part of
+the channel and holds rows.
+
+The die is ``fbs_compact``'s, so the L is the same 16,678.2 um2 by the formula under Utilization
+above. Synthesis gave 31,011 cells, 6,829 of them registers, against 31,071 for ``fbs_compact``.
+The floorplan and the placement of run ``wide-01`` hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Floorplan instances
+     - Floorplan area (um2)
+     - Placed instances
+     - Placed area (um2)
+   * - SRAM macros
+     - 8
+     - 5,180.6
+     - 8
+     - 5,180.6
+   * - Scan flops
+     - 6,829
+     - 2,490.2
+     - 6,878
+     - 2,511.2
+   * - Other cells
+     - 24,174
+     - 2,555.8
+     - 28,058
+     - 2,857.6
+   * - Taps and end caps
+     - 2,761
+     - 80.5
+     - 2,761
+     - 80.5
+   * - Total
+     - 33,772
+     - 10,307.2
+     - 37,705
+     - 10,629.9
+
+The wide macro takes 2,793 um2 where the four banks took 2,809 um2. That is 61.8% of the L after
+the floorplan and 63.7% after placement, which adds the repair buffers and 610 spare cells (49 of
+them flops). The floorplan check measures 63.7% on the placement and accepts the derivative's
+target of 64% within 4 points. It also finds the eight macros in R0 or MY, and SLVT cells make up
+6.5% of the placed cells.
+
+Power grid and supply bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative uses ``fbs_compact``'s grid. The SRAM grid covers the wide macro because
+``SRAM_MASTERS`` names it, with straps of each rail every 2.16 um on M5 and M6 and every 4.32 um
+on M7 up to the M8 mesh. The grid generator reports no via between M7 and M8 at three places on
+VSS along the top of the wide macro (x = 4.2 to 26.3 um, y = 131.69 to 131.71 um), where the ends
+of the macro's M7 straps overlap an M8 strap by 0.018 um, too little for a via. It reports the
+same at four places on VDD along the top of the lower ways (y = 81.11 um), as in ``fbs_compact``.
+The floorplan, placement and routing logs find every shape of both nets connected.
+
+For the IR analysis the sign-off adds 12 mW for the wide macro, the four banks' 3 mW each on the
+same area. That current now enters through the straps of one macro. This section gives no IR
+drop for the derivative. It comes from the sign-off of the derivative's levels.
+
+The bumps follow from ``fbs_compact``'s bump script through the chain of variant folders. On the
+same die it gives the same six lattice rows, 7 VDD and 10 VSS bumps with 35 and 50 feed points,
+and the derivative's table of feed points holds the same points as ``fbs_compact``'s.
+
+Spare cells
+~~~~~~~~~~~
+
+The base and ``fbs_compact`` keep every cluster 8 um from any macro's pin edge, which keeps the
+clusters out of the 16.2 um channels. In ``fbs_compact`` that left 21% of the logic cells more
+than 15 um from a cluster, most of them in the pin channels. The derivative lets clusters stand in
+the channels, 3 um from the pin edge of a 256x64 or 128x64 macro and 8 um from the wide macro's,
+whose channel carries the line registers and the escapes of all its pins (``spare_channel`` and
+``spare_channel_of`` in the settings). For this derivative the spare check also fails when more
+than 10% of the logic cells lie over 15 um from a cluster (``spare_reach_limit``). The mix comes
+from the derivative's netlist, where 8,994 gates feed the registers of the loop and register
+units, and it differs from ``fbs_compact``'s in one function (``AO21x1`` in place of
+``AND5x1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Clusters
+     - 33, 13 of them in pin channels: 6 in the fault buffer channel, 2 in the loop channel, 3 in
+       the scheduler channel and 2 in the tracker's
+   * - Spare cells (49 of them flops)
+     - 610
+   * - Buffers and hold cells on the spare flops' chain hops
+     - 70
+   * - Share of the 39,281 routed cells
+     - 1.73%
+   * - Distance from a logic cell to the nearest cluster's centre: median, 95%, largest
+     - 8.2 um, 14.3 um, 20.5 um
+   * - Logic cells more than 15 um from a cluster
+     - 1,176 (3.0%), 333 of them in the keep-out in front of a pin edge
+
+The cells of the clusters in the fault buffer channel start 8.3 um from the macro's pin edge. The
+reach of 3.0% compares with 21% in ``fbs_compact`` and 8.6% in the base.
+
+Track use
+~~~~~~~~~
+
+``make wide-track-map`` counts the tracks that the routed signals take. It cuts each tile of
+2.16 um through its middle, across the layer's direction. A signal segment that crosses the cut
+takes one track, a supply strap takes every track within half a pitch of its edges, and use is
+the share of the free tracks. Along the fault buffer channel it counts M5 and M7 at cuts 2.16 um
+apart, and across the macro M6. On the routed layout of run ``wide-01``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Layers
+     - Cuts
+     - Free tracks
+     - Taken, mean
+     - Taken at the worst cut
+   * - Fault buffer channel, x = 34.60 to 61.67 um
+     - M5 and M7
+     - 39
+     - 902
+     - 212
+     - 320 of 903 (35%) at y = 74.52 um
+   * - The same cut, M5 alone
+     - M5
+     - 1
+     - 536
+     -
+     - 231 (43%)
+   * - The same cut, M7 alone
+     - M7
+     - 1
+     - 367
+     -
+     - 89 (24%)
+   * - Across the macro, y = 47.52 to 131.52 um
+     - M6
+     - 15
+     - 884
+     - 249
+     - 259 (29%) at x = 32.67 um
+   * - Whole block, busiest layer per tile
+     - M4 to M7
+     - 74 x 61 tiles
+     -
+     -
+     - 82%, on M5 in the loop channel in front of ``u_way1`` (x = 84.2 to 86.4 um,
+       y = 64.8 to 67.0 um)
+
+The worst cut of the fault buffer channel lies in front of the read data pins. The channel
+uses about a third of its tracks where the budget allowed 77%, and 884 M6 tracks are free across
+the macro where we had counted about 840. The global route of run ``wide-01`` had no overflow, and
+the detailed route ended with no violation. ``make wide-track-map-bad`` shows the map stopping on
+the floorplan's DEF, which has no routed signals.

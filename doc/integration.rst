@@ -9,14 +9,15 @@ metal-only change of ``fbs_eco`` that adds a register bit to turn the write upgr
 the same outline, pins, clocks and port budgets, and any of them can be placed in the
 partition without any change around it. The compact derivative ``fbs_compact`` has the function
 of ``fbs_meco`` in a smaller L with the same ports on the same edges, and it needs a partition
-plan of its own (see Compact derivative below).
+plan of its own (see Compact derivative below). The wide-memory derivative ``fbs_wide`` can take
+the place of ``fbs_compact`` in that plan (see Wide-memory derivative below).
 
 Hand-off
 --------
 
 ``make handoff`` writes each revision's views into ``build/handoff/fbs``,
-``build/handoff/fbs_eco`` and ``build/handoff/fbs_meco``, and the derivative's into
-``build/handoff/fbs_compact``:
+``build/handoff/fbs_eco`` and ``build/handoff/fbs_meco``, and the derivatives' into
+``build/handoff/fbs_compact`` and ``build/handoff/fbs_wide``:
 
 ==================  ===============================================================
 View                Contents
@@ -329,3 +330,38 @@ from its sign-off levels ``fbs_compact`` (800 MHz) and ``fbs_compact_1g`` (1 GHz
 run records, where no sign-off run of the derivative was recorded when this section was written.
 The hand-off's ``summary.txt`` gives the slacks and port tables of the layout it was made from.
 The figures quoted above for ``fbs``, ``fbs_eco`` and ``fbs_meco`` do not apply to it.
+
+Wide-memory derivative
+----------------------
+
+``fbs_wide`` is ``fbs_compact`` with the fault buffer's four 256x64 SRAMs replaced by one
+``fakeram7_256x256``. A parent that was planned round ``fbs_compact`` can take it in the same
+place with no change around it. These are the same as in ``fbs_compact``:
+
+- The LEF outline, the notch and every pin's name, layer and shape. The derivative's pins are
+  fixed from ``fbs_compact``'s final layout and are not placed again. ``make handoff`` compares
+  the two abstracts and fails on any difference in outline, notch or pins. On the layout of run
+  ``wide-01`` its line in ``lef_check.txt`` reads "same outline (160.002 BY 133.11), 960 pins with
+  the same shapes, notch on 10 layers".
+- The ports, the registers and the function, which are those of ``fbs_meco``, ``UPGRADE_CTRL``
+  included, and the bench. The verification document gives the port trace comparisons
+  with the metal-only RTL.
+- The supply pins on the M9 straps, and the feed points, 7 VDD and 10 VSS bumps at five points
+  each.
+
+These differ:
+
+- The block holds eight SRAM macros instead of eleven. Its GDS references ``fakeram7_256x256``
+  beside ``fakeram_256x64`` and ``fakeregfile_128x64``, so a parent that merges or checks the GDS
+  needs that macro's views in its library list as well.
+- The timing views are the derivative's own. The Liberty models, the netlist, the SPEF, the clock
+  arrivals and the slacks come from its own layout, and the figures of ``fbs_compact`` do not
+  apply. The sign-off levels are ``fbs_wide`` (800 MHz) and ``fbs_wide_1g`` (1 GHz), and the
+  hand-off writes both grades into ``build/handoff/fbs_wide`` in the same form as for the other
+  revisions, without a ``change/`` folder.
+- The SRAM part of the power figures is an estimate. The macro's Liberty carries the clock energy
+  and leakage of one 256x64 macro, and the IR analysis adds 12 mW for it, which is the four banks'
+  3 mW each. The derivative's power figures therefore claim no saving over ``fbs_compact``.
+
+The static IR limit of 2% per rail holds for the derivative as for the others. Its sign-off reads
+the drop per rail with its worst point, and the run records give it.

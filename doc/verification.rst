@@ -472,6 +472,65 @@ through every chain and the floorplan, Vt and scan targets (``make meco-checks``
 (``make meco-loop-slack``), and the setup and hold of every endpoint behind a net of the change,
 before and after (``make meco-paths``).
 
+Wide-memory derivative
+----------------------
+
+``fbs_wide`` changes only the fault buffer of ``fbs_compact``. The patch ``wide/rtl.patch`` puts
+its lines into one 256x256 RAM (``fbs_ram_256x256``, with a clock gate of its own and a simulation
+model of ``fakeram7_256x256`` written from the macro's pins), and the bench is the metal-only
+revision's, unchanged. ``make wide-source-check`` shows that the bench is equal byte for byte to
+``fbs_compact``'s, that the RTL differs only in ``fbs_fb.sv`` and the two added files, and that
+the design file differs from ``fbs_compact``'s only in its source folder and the added file and
+macro. ``make wide-bench`` runs the twelve runs of ``wide/design.json``, and all of them pass.
+
+The derivative must behave at its ports as the metal-only RTL does in every cycle. ``make
+wide-trace-compare`` runs 28 runs on the metal-only RTL and on the derivative's RTL, both in the
+metal-only bench: the twelve runs of the write-upgrade revision with ``DISABLE`` at 0 and at 1, and
+``test=switch`` and ``test=merge_order``, each with ``DISABLE`` at 0 and at 1. Every trace and APB
+line of the two is equal, over 454,016 core cycles. ``make wide-trace-compare-x`` makes the same
+comparison in the four-state simulator, which starts every flop and memory unknown, with the same
+result. Each comparison is seen to fail on ``tests/cases/wide/lanes_swapped.patch``, an RTL that
+writes the second and third faults of each line to each other's place in the word. A trace line
+then differs in 14 of the 28 runs. ``make wide-check-reset-x`` runs the four-state reset check on
+the derivative's RTL, and ``wide-check-reset-x-bad`` fails it on a replay head without its reset.
+
+The bench has a weakness here. It passes ``lanes_swapped.patch`` in all its runs, so only the
+trace comparisons catch a fault buffer that keeps faults in the wrong place of a line. CI runs the
+four-state comparison and its bad case.
+
+The own checks run on the derivative's layout as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Check, and the bad input it is seen to fail on
+   * - ``wide-check-floorplan``
+     - The floorplan check at the derivative's target of 64%, with eight macros and every pin
+       compared with ``fbs_compact``'s pin table. ``wide-check-floorplan-bad`` fails it on a copy
+       of the placed layout with the wide macro in R90, a south pin lifted off the die edge, a west
+       pin moved 2.16 um along its edge, which only the pin table sees, and a cell in the notch,
+       and each fault must be named (``tests/cases/wide/``)
+   * - ``wide-check-scan``
+     - The shift through every chain of the routed netlist. ``wide-check-scan-bad`` fails it on
+       two swapped flops and on a cut chain
+   * - ``wide-spare-check``
+     - The spare check on the routed DEF with the derivative's reach limit of 10%.
+       ``wide-spare-check-bad`` fails it on a copy with five faulty spares, each of which must be
+       named, and on a copy without the clusters west of x = 80 um, which the reach limit must fail
+   * - ``wide-track-map``
+     - The track use of the routed layout along the fault buffer channel and across the macro.
+       ``wide-track-map-bad`` shows it stopping on the floorplan's DEF, which has no routed signals
+   * - ``wide-pin-table-check``
+     - The pin table extracted again from ``fbs_compact``'s final layout and compared with the
+       committed one
+
+``make wide-equivalence`` proves the synthesized and placed netlists equal to the derivative's RTL,
+with the SRAMs as black boxes. ``make signoff`` runs the source, pin table, bench, trace, scan,
+floorplan, spare, reset and track checks of the derivative beside those of the other layouts, and
+signs off its levels ``fbs_wide`` and ``fbs_wide_1g``.
+
 Make targets and CI
 -------------------
 
@@ -594,7 +653,7 @@ The test command, which CI runs through ``.ci/run``, is::
 
     make ci
 
-It runs four lanes side by side and counts their steps together. The base lane runs the flow
+It runs five lanes side by side and counts their steps together. The base lane runs the flow
 through placement first, then the sign-off's lock, design, bench, coverage and mutants checks of
 the base, the flow's stops on unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, equivalence of the synthesized and placed netlists with the RTL, the early
@@ -616,9 +675,17 @@ the placed DEF, the floorplan check and its bad inputs, equivalence of both netl
 derivative's RTL, and the four-state reset check and its bad input. It then runs the proofs of
 the open-run mutant and the descriptor hold, for the base with their bad inputs and for the ECO
 revision, which fill the shortest lane. CI does not route the derivative, so its scan and spare
-checks run outside CI. No lane waits for another. The compact lane's floorplan check reads the
-base's placed DEF, which the base lane builds first, and the compact lane compares its source
-only after placement, long after the metal-only lane has patched its copy.
+checks run outside CI.
+
+The wide lane checks the wide-memory derivative's source, runs the four-state trace comparison with
+the metal-only RTL and its bad input, synthesizes and places the derivative, and runs the early
+sign-off of ``fbs_wide`` and ``fbs_wide_1g`` on the placed DEF, the floorplan check and its bad
+input, equivalence of both netlists with the derivative's RTL, and the four-state reset check and
+its bad input. CI does not route it either, so its scan, spare and track checks run outside CI.
+
+No lane waits for another. The compact and wide lanes make the metal-only source, the compact
+source and the base's placement again in folders of their own, so each of them also runs alone
+from a clean checkout (``make ci-compact``, ``make ci-wide``).
 
 Repository folders
 ------------------

@@ -41,3 +41,11 @@ wide-spare-check-bad: wide-final scripts/spare_table.tcl $(WIDE_CASES)/bad_spare
 	done < $(WIDE_CASES)/bad_spares.expect
 	grep -F "spares: FAIL reach:" $(WIDE_SPARE_BAD)/far_spares.log
 	@echo "wide-spare-check-bad: the check fails on all $$(grep -c . $(WIDE_CASES)/bad_spares.expect) faults and on the reach, as it must"
+
+# Script lookup through the chain of variant folders, and the stop on a balance target without its script
+.PHONY: wide-lookup-check
+wide-lookup-check: flow/read.tcl $(WIDE_CASES)/lookup.tcl
+	@mkdir -p $(WIDE_DIR)
+	FLOW_BUILD=$(WIDE_DIR) openroad -exit -no_init $(WIDE_CASES)/lookup.tcl > $(WIDE_DIR)/lookup.log 2>&1 \
+	    || { grep "^lookup:" $(WIDE_DIR)/lookup.log; tail -5 $(WIDE_DIR)/lookup.log; exit 1; }
+	grep "^lookup:" $(WIDE_DIR)/lookup.log
