@@ -39,7 +39,7 @@ spare-check-bad: $(SPARE_DEF) scripts/spare_table.tcl tests/cases/spares/bad_spa
 	@echo "spare-check-bad: the check fails on all four faults, as it must"
 
 # The ECO must carry every spare over as the base has it: fixed, in the same place, on the same nets and
-# leaves, with the same cells on its chain hops.
+# leaves, with the same cells on its chain hops. The tables' header lines name their layouts and are left out.
 .PHONY: eco-spare-check
 eco-spare-check: $(FLOW_DIR)/6_final.def $(ECO_DIR)/flow/7_eco.def scripts/spare_table.tcl
 	@mkdir -p $(SPARE_DIR)
@@ -48,7 +48,9 @@ eco-spare-check: $(FLOW_DIR)/6_final.def $(ECO_DIR)/flow/7_eco.def scripts/spare
 	        > $(SPARE_DIR)/$${stage%%:*}.log 2>&1 || { grep "^spares:" $(SPARE_DIR)/$${stage%%:*}.log; exit 1; }; \
 	done
 	grep "^spares: [0-9]* cells in" $(SPARE_DIR)/eco.log
-	diff $(SPARE_DIR)/base.csv $(SPARE_DIR)/eco.csv > $(SPARE_DIR)/eco.diff || { head $(SPARE_DIR)/eco.diff; exit 1; }
+	grep -v '^#' $(SPARE_DIR)/base.csv > $(SPARE_DIR)/base.rows
+	grep -v '^#' $(SPARE_DIR)/eco.csv > $(SPARE_DIR)/eco.rows
+	diff $(SPARE_DIR)/base.rows $(SPARE_DIR)/eco.rows > $(SPARE_DIR)/eco.diff || { head $(SPARE_DIR)/eco.diff; exit 1; }
 	@echo "eco-spare-check: every spare, its place, nets, leaf and hop cells are as in the base"
 
 # The ECO's comparison must fail on the bad layout's table, whose spares differ from the base's.
