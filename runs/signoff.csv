@@ -159,3 +159,43 @@ fbs_meco_1g,setup_slack_ns,0.031613
 fbs_meco_1g,synth_cells,31060
 fbs_meco_1g,timed_endpoints,30412
 fbs_meco_1g,wire_length_um,323700
+fbs_wide,bench_map_done_to_replay_cycles,5
+fbs_wide,bench_scattered_cycles,1600
+fbs_wide,bench_scattered_faults,400
+fbs_wide,bench_sustained_cycles,3200
+fbs_wide,bench_sustained_faults,2000
+fbs_wide,bench_upgrade_map_done_to_replay_cycles,5
+fbs_wide,cell_area_um2,5696.45
+fbs_wide,core_area_um2,20513.8
+fbs_wide,cycles_per_fault,1.6
+fbs_wide,die_area_um2,21297.9
+fbs_wide,excepted_endpoints,756
+fbs_wide,exceptions,10
+fbs_wide,hold_slack_ns,0.013321
+fbs_wide,max_delays_ns,11.25
+fbs_wide,period_ns,1.25
+fbs_wide,power_mw,51.0684
+fbs_wide,setup_slack_ns,0.327292
+fbs_wide,synth_cells,31003
+fbs_wide,timed_endpoints,30340
+fbs_wide,wire_length_um,273684
+fbs_wide_1g,bench_map_done_to_replay_cycles,5
+fbs_wide_1g,bench_scattered_cycles,1600
+fbs_wide_1g,bench_scattered_faults,400
+fbs_wide_1g,bench_sustained_cycles,3200
+fbs_wide_1g,bench_sustained_faults,2000
+fbs_wide_1g,bench_upgrade_map_done_to_replay_cycles,5
+fbs_wide_1g,cell_area_um2,5696.45
+fbs_wide_1g,core_area_um2,20513.8
+fbs_wide_1g,cycles_per_fault,1.6
+fbs_wide_1g,die_area_um2,21297.9
+fbs_wide_1g,excepted_endpoints,756
+fbs_wide_1g,exceptions,10
+fbs_wide_1g,hold_slack_ns,0.013321
+fbs_wide_1g,max_delays_ns,11
+fbs_wide_1g,period_ns,1
+fbs_wide_1g,power_mw,55.0469
+fbs_wide_1g,setup_slack_ns,0.077292
+fbs_wide_1g,synth_cells,31003
+fbs_wide_1g,timed_endpoints,30340
+fbs_wide_1g,wire_length_um,273684
