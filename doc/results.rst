@@ -12,6 +12,9 @@ since those models are typical only.
    * - Release
      - Figures from
      - Release run, from a clean checkout
+   * - 1.5
+     - ``signoff-19`` (8b05bc8) for ``fbs_wide``; release 1.4's for the other layouts
+     - ``signoff-20`` (3a091c6)
    * - 1.4
      - ``signoff-17`` (ff16c97) for ``fbs_compact``; release 1.3's for the other revisions
      - ``signoff-18`` (740b926)
@@ -30,6 +33,225 @@ since those models are typical only.
    * - 1.0
      - ``signoff-05`` (5e3c84e)
      - ``signoff-06`` (d17ef4f)
+
+Release 1.5
+-----------
+
+Release 1.5 adds the wide-memory derivative ``fbs_wide``: ``fbs_compact`` with the fault buffer's four
+256x64 banks in one ``fakeram7_256x256`` macro. Its RTL is ``fbs_compact``'s with ``wide/rtl.patch``,
+whose port traces equal the metal-only RTL's over 28 runs (454,016 core cycles) in two and four states,
+and its bench is the metal-only bench. It keeps ``fbs_compact``'s outline and pins, and the hand-off
+compares the two abstracts equal. The released layouts are built as in release 1.4: their final DEFs are
+equal byte for byte to those built from 740b926 after every script change of this release.
+
+Sign-off
+~~~~~~~~
+
+``signoff-19`` signed off both of the derivative's levels with SIGNOFF PASS (28 checks each) and
+recorded their figures. The release run ``signoff-20`` is described in its record.
+
+Targets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ``fbs_wide_1g`` (1.0 ns)
+     - ``fbs_wide`` (1.25 ns)
+   * - Setup at SS, at least +20 ps at 1.0 ns
+     - +77.3 ps
+     - +327.3 ps
+   * - Hold at SS / TT / FF, FF at least +9.9 ps
+     - +31.4 / +20.9 / +13.3 ps
+     - the same
+   * - Clock skew at most 20 ps; port skew
+     - 17.95 ps, 11.4 ps
+     - the same
+   * - Outline and abstract of ``fbs_compact``; utilization about 64% of the L
+     - 21,297.9 um2, abstract equal (hand-off); 63.7% of 16,678 um2 (``wide-01``)
+     - the same
+   * - Power at TT, at most 65.0 mW
+     - 55.05 mW
+     - 51.07 mW
+   * - IR drop per rail, at most 2%, wide macro at 12 mW
+     - VDD 0.79%, VSS 0.88%
+     - VDD 0.68%, VSS 0.80%
+   * - SLVT, at most 25%
+     - 8.3% routed
+     - the same
+   * - Cells, synthesized and routed; macros
+     - 31,003 and 39,281; eight
+     - the same
+   * - Throughput, map-done to replay
+     - 1.6 cycles per fault, 5 cycles
+     - the same
+   * - Coverage, mutants
+     - 99.2% / 98.7%; 30 of 30, 19 of 20
+     - the same
+   * - Spares: 1 to 2%; at most 10% of logic cells over 15 um
+     - 1.73%; 3.0% (``wide-01``)
+     - the same
+
+The SLVT share by stage, counted in the stage's DEF without taps and macros: 7.7% of 31,003 cells
+from synthesis, 6.5% of 34,936 after placement (124 fewer SLVT cells among 3,933 more cells), 8.8% of
+37,107 after the tree and its repairs at both corners (1,002 more SLVT cells), and 8.3% of 39,281 after
+routing, whose repair adds 2,174 cells, 3 of them SLVT. Which repairs chose SLVT at the tree stage was
+not traced.
+
+Table loop by group
+~~~~~~~~~~~~~~~~~~~
+
+The loop report on the derivative's routed layout (``make wide-loop-slack-routed`` in ``signoff-19``),
+worst slack of each group at SS (ps), with ``fbs_compact``'s at 1.0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 ns
+     - 1.25 ns
+     - ``fbs_compact``, 1.0 ns
+   * - ``to_replay``
+     - +149.2
+     - +399.2
+     - +143.5
+   * - ``to_scheduler``
+     - +154.6
+     - +404.6
+     - +187.4
+   * - ``clear_accept``
+     - +172.9
+     - +422.9
+     - +241.1
+   * - ``table``
+     - +191.4
+     - +441.4
+     - +179.9
+   * - ``t0_stage``
+     - +215.5
+     - +465.5
+     - +186.9
+   * - ``set_compare``
+     - +228.2
+     - +478.2
+     - +223.0
+   * - ``read_gate``
+     - +250.5
+     - +500.5
+     - +275.5
+   * - ``pending``
+     - +301.0
+     - +551.0
+     - +314.2
+   * - ``way_write``
+     - +526.0
+     - +776.0
+     - +550.1
+   * - ``write_gate``
+     - +648.6
+     - +898.6
+     - +673.1
+   * - ``t1_stage`` (outside the loop)
+     - +150.5
+     - +400.5
+     - +151.5
+
+Power
+~~~~~
+
+The sign-off's power at TT on the workload run, split by ``make power-breakdown`` with the wide macro's
+12 mW (``--macro-mw-of fakeram7_256x256=12``), beside ``fbs_compact``'s from the same script on a power
+and slack run of its layout (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``fbs_wide_1g``
+     - ``fbs_wide``
+     - ``fbs_compact_1g``
+     - ``fbs_compact``
+   * - SRAM fixed (specification's figure per macro)
+     - 33.000
+     - 33.000
+     - 33.000
+     - 33.000
+   * - SRAM clock pins (estimate, Liberty)
+     - 11.174
+     - 9.082
+     - 12.731
+     - 10.347
+   * - SRAM leakage (estimate, Liberty)
+     - 1.031
+     - 1.031
+     - 1.418
+     - 1.418
+   * - SRAM pin switching
+     - 0.078
+     - 0.063
+     - 0.090
+     - 0.073
+   * - Clock tree
+     - 2.474
+     - 1.995
+     - 2.504
+     - 2.019
+   * - Registers
+     - 5.748
+     - 4.636
+     - 5.738
+     - 4.628
+   * - Other logic and standard-cell leakage
+     - 1.542
+     - 1.262
+     - 1.491
+     - 1.223
+   * - Total
+     - 55.047
+     - 51.068
+     - 56.973
+     - 52.708
+
+The SRAM rows other than the fixed figure are estimates from the macros' Liberty. The wide macro's
+Liberty gives it the clock energy per edge (1.345 pJ) and the leakage of one 256x64 macro, so its clock
+pin draws 0.42 mW at 800 MHz where the four banks drew 1.69 mW, and it leaks 0.13 mW where they leaked
+0.52 mW. That accounts for the 1.64 mW by which ``fbs_wide`` reads lower. We claim no power gain from
+it: a macro with four banks' bits would draw more on each edge than this model says, and the IR analysis
+takes it at the four banks' 12 mW. The logic, the tree and the registers draw the same within 0.05 mW.
+
+Open points
+~~~~~~~~~~~
+
+- The locked bench passes a wide RTL whose faults are swapped within a line
+  (``tests/cases/wide/lanes_swapped.patch``) in every run. Only the trace comparison with the metal-only
+  RTL catches it, in 14 of 28 runs.
+- The SRAM power split of the derivative rests on a model with one 256x64 macro's figures (above).
+- Three places on VSS at the top of the wide macro get no M7 to M8 via, where the macro's grid straps
+  meet an M8 strap over 0.018 um, besides the four of ``fbs_compact``. The supply check passes, and the
+  worst IR points lie elsewhere.
+- The derivative's skew (17.95 ps, 2.05 ps to spare) rests on ``fbs_compact``'s balance step, with the
+  same limits as there.
+- The derivative's pins are those of ``fbs_compact``, so 448 of them lie on the other layer of their
+  edge's pair than in the base, as in ``fbs_compact``.
+- Every open point of release 1.4 stays, but for the compact lane's reliance on lane order and the
+  rowless strip, which the derivative takes back.
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``FLOW_VARIANT`` names a chain of folders, nearest first (``wide compact``), and settings that give a
+  balance target stop the tree stage when no balance script is found (``make wide-lookup-check``).
+- ``SRAM_MASTERS`` names the SRAM masters of a layout for the read step, the grid, the constraints'
+  derate, synthesis, the equivalence black boxes and the stream, the base's two by default.
+  ``MACRO_COUNT`` gives the expected macro count to the flow's checks and the floorplan check.
+- The floorplan check compares every pin with a table (``PIN_REFERENCE``), and the spare plan takes a
+  keep-out per master and a reach limit.
+- The compact and wide CI lanes make what they read of other builds again in their own folders, and CI
+  has a fifth lane for the derivative.
+- The ECO spare check compares the tables without their header lines.
+- ``make handoff`` delivers five layouts and compares ``fbs_wide``'s abstract with ``fbs_compact``'s.
+- A track map of a routed layout (``scripts/track_map.py``) and a power split with a figure per master.
 
 Release 1.4
 -----------
