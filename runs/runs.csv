@@ -78,3 +78,4 @@ ci,ci-1.4b,58f9d98,,,,,,,,.ci/run in a fresh clone alone: ci: 50 passed 0 failed
 place,wide-01,5543e2b,0.108,0.000,0.0069,0,0,10629.9,34936,wide derivative's first floorplan: fault buffer in one macro north-west facing a 27.07 um channel; 63.7% of the L; pins equal to fbs_compact's; routed clean; channel M5+M7 peak 35% and M6 over the macro 29%; spares 1.73% with 3.0% beyond 15 um
 signoff,signoff-19,8b05bc8,0.077,0.000,0.0133,0,0,5696.45,31003,make signoff for fbs_wide and fbs_wide_1g with --record: SIGNOFF PASS at both; skew 17.95 ps; IR 0.88%; eco-spare-check failed on the tables' header lines and passed after fedccf4; 55 min
 flow,sdc-01,6370dd1,,,,,,,,release 1.4's constraints and the current ones written back by the timer on the base's netlist: equal in func and shift but for the date line; fbs_wide's adds the derate on fakeram7_256x256
+ci,ci-1.5,3a091c6,,,,,,,,.ci/run in a fresh clone at low priority beside signoff-20 with five lanes: ci: 62 passed 0 failed in 19 min 52 s; lanes 1008/1188/1092/533/348 s; make ci-wide (8b05bc8) and ci-compact (efdd110) alone in fresh clones passed 11 and 15 steps
