@@ -524,7 +524,8 @@ The own checks run on the derivative's layout as well:
        ``wide-track-map-bad`` shows it stopping on the floorplan's DEF, which has no routed signals
    * - ``wide-pin-table-check``
      - The pin table extracted again from ``fbs_compact``'s final layout and compared with the
-       committed one
+       committed one. ``wide-pin-table-check-bad`` fails the comparison on a table with one pin moved
+       by one database unit
 
 ``make wide-equivalence`` proves the synthesized and placed netlists equal to the derivative's RTL,
 with the SRAMs as black boxes. ``make signoff`` runs the source, pin table, bench, trace, scan,

@@ -35,6 +35,14 @@ wide-pin-table-check: compact-final scripts/pin_table.py
 	diff flow/wide/pins.txt $(WIDE_DIR)/compact_pins.txt
 	@echo "wide-pin-table-check: the pin table equals fbs_compact's final layout"
 
+# The comparison must fail on a table with one pin moved by one database unit.
+.PHONY: wide-pin-table-check-bad
+wide-pin-table-check-bad: wide-pin-table-check
+	awk '$$1 == "md_valid" { $$4 += 1; $$6 += 1 } { print }' flow/wide/pins.txt > $(WIDE_DIR)/pins_moved.txt
+	! cmp -s flow/wide/pins.txt $(WIDE_DIR)/pins_moved.txt
+	! diff -q $(WIDE_DIR)/pins_moved.txt $(WIDE_DIR)/compact_pins.txt > /dev/null
+	@echo "wide-pin-table-check-bad: the comparison fails on the moved pin, as it must"
+
 # Spare cells: the mix from the derivative's own netlist, its table and its checks
 wide-spare-mix: wide-synth scripts/spare_mix.py
 	python3 scripts/spare_mix.py $(WIDE_FLOW)/1_synth.v flow/wide/spare_mix.txt
