@@ -79,3 +79,4 @@ place,wide-01,5543e2b,0.108,0.000,0.0069,0,0,10629.9,34936,wide derivative's fir
 signoff,signoff-19,8b05bc8,0.077,0.000,0.0133,0,0,5696.45,31003,make signoff for fbs_wide and fbs_wide_1g with --record: SIGNOFF PASS at both; skew 17.95 ps; IR 0.88%; eco-spare-check failed on the tables' header lines and passed after fedccf4; 55 min
 flow,sdc-01,6370dd1,,,,,,,,release 1.4's constraints and the current ones written back by the timer on the base's netlist: equal in func and shift but for the date line; fbs_wide's adds the derate on fakeram7_256x256
 ci,ci-1.5,3a091c6,,,,,,,,.ci/run in a fresh clone at low priority beside signoff-20 with five lanes: ci: 62 passed 0 failed in 19 min 52 s; lanes 1008/1188/1092/533/348 s; make ci-wide (8b05bc8) and ci-compact (efdd110) alone in fresh clones passed 11 and 15 steps
+signoff,signoff-20,3a091c6,0.032,0.000,0.0130,0,0,,31079,make signoff SIGNOFF_ARGS=--release in a clean clone beside the project (lock compared): SIGNOFF PASS at all ten levels; lock passed and records equal at every level; 147 min 36 s; released DEFs equal to 740b926's; make handoff of five layouts in the same checkout
