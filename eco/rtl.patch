@@ -192,9 +192,9 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
      end
    end
  
-@@ -302,6 +338,36 @@
-   logic spare_ready;
-   logic [7:0] spare_tag;
+@@ -308,11 +344,41 @@
+   logic next_ready;
+   logic [7:0] next_tag;
  
 +  // Walk record
 +  // A walk that held a page keeps its tag for the upgrade.
@@ -228,17 +228,23 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
 +
    assign found = lowest_one_hot(free_map);
    assign found_tag = index_of(found);
-   assign refill = (|free_map) & !(tag_ready & spare_ready);
-@@ -313,7 +379,7 @@
-       tag_candidate <= '0;
+   assign any_free = |free_map;
+   assign refill = any_free & !(tag_ready & spare_ready);
+-  assign release_direct = release_valid & !any_free & !spare_ready;
++  assign release_direct = release_free & !any_free & !spare_ready;
+   assign next_ready = refill | release_direct;
+   assign next_tag = any_free ? found_tag : release_tag;
+ 
+@@ -324,7 +390,7 @@
        spare_ready <= 1'b0;
      end else begin
--      free_map <= (free_map & ~({TAGS{refill}} & found)) | ({TAGS{release_valid}} & (TAGS'(1) << release_tag));
-+      free_map <= (free_map & ~({TAGS{refill}} & found)) | ({TAGS{release_free}} & (TAGS'(1) << release_tag));
+       free_map <= (free_map & ~({TAGS{refill}} & found))
+-                  | ({TAGS{release_valid & !release_direct}} & (TAGS'(1) << release_tag));
++                  | ({TAGS{release_free & !release_direct}} & (TAGS'(1) << release_tag));
        if (open) begin
-         tag_ready <= spare_ready | refill;
-         tag_candidate <= spare_ready ? spare_tag : found_tag;
-@@ -348,19 +414,22 @@
+         tag_ready <= spare_ready | next_ready;
+         tag_candidate <= spare_ready ? spare_tag : next_tag;
+@@ -359,19 +425,22 @@
      end
    end
  
@@ -265,7 +271,7 @@ diff -ruN a/rtl/fbs_ms.sv b/rtl/fbs_ms.sv
    assign descriptor_issued = issue;
  
    always_ff @(posedge clk) begin
-@@ -450,16 +519,15 @@
+@@ -461,16 +530,15 @@
    end
  
    // Tracker

@@ -1,8 +1,8 @@
 // Registers: the APB slave on apb_clk, the configuration copy to the core and the counters.
 // A write marks the configuration dirty, and the whole set then goes to the core through a
 // holding register under a four-phase request and acknowledge, so the core takes either the
-// old set or the complete new one. The counters run on core_clk and a second handshake loop
-// copies a snapshot of all four to the register side over and over.
+// old set or the complete new one. The counters run on core_clk. In a second handshake loop the register
+// side asks for a copy over and over, and the core answers each request with a fresh snapshot of all four.
 module fbs_cfg (
   input  logic        clk,
   input  logic        reset,
@@ -56,6 +56,9 @@ module fbs_cfg (
   logic start;
   logic ready_sync;
   logic enabled_sync;
+  logic enabled_last;
+  logic status_ready;
+  logic status_enabled;
   logic core_ready_flop;
   logic core_enabled_flop;
   logic pready;
@@ -66,8 +69,8 @@ module fbs_cfg (
   logic hold_enable;
 
   logic [31:0] count_copy [4];
-  logic count_request_sync;
-  logic count_acknowledge;
+  logic count_request;
+  logic count_acknowledge_sync;
 
   logic [9:0] word;
   logic mapped;
@@ -84,8 +87,9 @@ module fbs_cfg (
   logic [31:0] count [4];
   logic [31:0] count_snapshot [4];
   logic [3:0] count_pulse;
-  logic count_request;
-  logic count_acknowledge_sync;
+  logic count_request_sync;
+  logic count_acknowledge;
+  logic count_take;
 
   // Access decode
   assign word = apb_paddr[11:2];
@@ -98,10 +102,10 @@ module fbs_cfg (
   always_comb begin
     read_value = '0;
     if (word == WORD_CTRL) begin
-      read_value[0] = enabled_sync;
+      read_value[0] = status_enabled;
     end
     if (word == WORD_STATUS) begin
-      read_value[2:0] = {busy, enabled_sync, ready_sync};
+      read_value[2:0] = {busy, status_enabled, status_ready};
     end
     if (word == WORD_XFER_CODE) begin
       read_value[2:0] = xfer_code;
@@ -253,6 +257,20 @@ module fbs_cfg (
     .out  (enabled_sync)
   );
 
+  // Both levels fall at the same core edge on a core reset, but each synchronizer resolves on its own. So
+  // STATUS shows ENABLED only while ready, and CORE_READY 0 in the cycle in which ENABLED falls, and a read
+  // never shows a pair that the core did not pass through.
+  always_ff @(posedge apb_clk) begin
+    if (apb_reset) begin
+      enabled_last <= 1'b0;
+    end else begin
+      enabled_last <= enabled_sync;
+    end
+  end
+
+  assign status_enabled = enabled_sync && ready_sync;
+  assign status_ready = ready_sync && !(enabled_last && !enabled_sync);
+
   // Counters
   assign count_pulse = {count_drop, count_replay, count_descriptor, count_fault};
 
@@ -261,54 +279,61 @@ module fbs_cfg (
       for (int i = 0; i < 4; i++) begin
         count[i] <= '0;
       end
-      count_request <= 1'b0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         count[i] <= count[i] + 32'(count_pulse[i]);
       end
-      if (!count_request && !count_acknowledge_sync) begin
-        count_request <= 1'b1;
-      end else if (count_request && count_acknowledge_sync) begin
-        count_request <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!count_request && !count_acknowledge_sync) begin
-      count_snapshot <= count;
     end
   end
 
   // Counter copy loop
-  fbs_sync u_count_request_sync (
-    .clk  (apb_clk),
-    .reset(apb_reset),
-    .in   (count_request),
-    .out  (count_request_sync)
-  );
-
-  fbs_sync u_count_acknowledge_sync (
-    .clk  (clk),
-    .reset(reset),
-    .in   (count_acknowledge),
-    .out  (count_acknowledge_sync)
-  );
-
+  // Neither reset clears the core's half of the loop, so the snapshot changes only when the core takes a
+  // request, never while the register side can load it. The core takes requests in its reset too, so the
+  // copies read the zeroed counters within one round.
   always_ff @(posedge apb_clk) begin
     if (apb_reset) begin
       for (int i = 0; i < 4; i++) begin
         count_copy[i] <= '0;
       end
-      count_acknowledge <= 1'b0;
+      count_request <= 1'b0;
     end else begin
-      if (count_request_sync && !count_acknowledge) begin
+      if (count_request && count_acknowledge_sync) begin
         count_copy <= count_snapshot;
-        count_acknowledge <= 1'b1;
-      end else if (!count_request_sync) begin
-        count_acknowledge <= 1'b0;
+        count_request <= 1'b0;
+      end else if (!count_request && !count_acknowledge_sync) begin
+        count_request <= 1'b1;
       end
     end
   end
+
+  fbs_sync u_count_request_sync (
+    .clk  (clk),
+    .reset(1'b0),
+    .in   (count_request),
+    .out  (count_request_sync)
+  );
+
+  assign count_take = count_request_sync && !count_acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (count_take) begin
+      count_acknowledge <= 1'b1;
+    end else if (!count_request_sync) begin
+      count_acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_take) begin
+      count_snapshot <= count;
+    end
+  end
+
+  fbs_sync u_count_acknowledge_sync (
+    .clk  (apb_clk),
+    .reset(apb_reset),
+    .in   (count_acknowledge),
+    .out  (count_acknowledge_sync)
+  );
 
 endmodule

@@ -295,16 +295,26 @@ module fbs_ms
   // Tag pool
   // Up to two candidate tags stand ready outside the free map, so that the search reads flops alone and the
   // table's decision only moves the spare candidate up. A candidate is the lowest free tag when it is found.
+  // With the free map empty, a released tag becomes the candidate it refills at once rather than entering the
+  // map, so that the very next decision can take it.
   logic [TAGS-1:0] free_map;
   logic [TAGS-1:0] found;
   logic [7:0] found_tag;
   logic refill;
   logic spare_ready;
   logic [7:0] spare_tag;
+  logic any_free;
+  logic release_direct;
+  logic next_ready;
+  logic [7:0] next_tag;
 
   assign found = lowest_one_hot(free_map);
   assign found_tag = index_of(found);
-  assign refill = (|free_map) & !(tag_ready & spare_ready);
+  assign any_free = |free_map;
+  assign refill = any_free & !(tag_ready & spare_ready);
+  assign release_direct = release_valid & !any_free & !spare_ready;
+  assign next_ready = refill | release_direct;
+  assign next_tag = any_free ? found_tag : release_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -313,16 +323,17 @@ module fbs_ms
       tag_candidate <= '0;
       spare_ready <= 1'b0;
     end else begin
-      free_map <= (free_map & ~({TAGS{refill}} & found)) | ({TAGS{release_valid}} & (TAGS'(1) << release_tag));
+      free_map <= (free_map & ~({TAGS{refill}} & found))
+                  | ({TAGS{release_valid & !release_direct}} & (TAGS'(1) << release_tag));
       if (open) begin
-        tag_ready <= spare_ready | refill;
-        tag_candidate <= spare_ready ? spare_tag : found_tag;
+        tag_ready <= spare_ready | next_ready;
+        tag_candidate <= spare_ready ? spare_tag : next_tag;
         spare_ready <= 1'b0;
       end else if (!tag_ready) begin
-        tag_ready <= refill;
-        tag_candidate <= found_tag;
+        tag_ready <= next_ready;
+        tag_candidate <= next_tag;
       end else if (!spare_ready) begin
-        spare_ready <= refill;
+        spare_ready <= next_ready;
       end
     end
   end
@@ -330,7 +341,7 @@ module fbs_ms
   // The spare loads without waiting for the decision, since a spare taken up in the same cycle stays unused.
   always_ff @(posedge clk) begin
     if (!spare_ready) begin
-      spare_tag <= found_tag;
+      spare_tag <= next_tag;
     end
   end
 
