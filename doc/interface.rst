@@ -209,7 +209,8 @@ Bits       Field           Meaning
 
 ``sequence`` counts descriptors in the order they enter the descriptor queue, which is also
 the order in which they are issued. ``ce_desc`` of a port holds the last descriptor issued
-on that port and is 0 after a core reset.
+on that port and is 0 after a core reset. In the cycle in which a core reset closes the ports,
+``ce_desc`` can hold a descriptor whose ``ce_valid`` the reset suppressed.
 
 Normal operation
 ----------------
@@ -217,12 +218,13 @@ Normal operation
 Ingress and the fault buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each stream has a two-entry skid buffer, so ``fi_ready[i]`` is high whenever that buffer
-has room. An arbiter passes one fault per cycle from the skid buffers to the fault buffer.
-It serves the streams round robin: after stream i is served, the search for the next fault
-starts at stream i+1. Faults of one stream keep their order. The fault buffer holds 1,024
-faults in arrival order. When it is full the arbiter stops and the skid buffers fill, so
-``fi_ready`` falls. A fault that was taken is never dropped, except by a core reset.
+Each stream has a two-entry skid buffer, so ``fi_ready[i]`` is high whenever that buffer has
+room. An arbiter passes one fault per cycle from the skid buffers to the fault buffer. It
+serves the streams round robin: after stream i is served, the search for the next fault starts
+at stream i+1. After a core reset the search starts at stream 0. Faults of one stream keep
+their order. The fault buffer holds 1,024 faults in arrival order. When it is full the arbiter
+stops and the skid buffers fill, so ``fi_ready`` falls. A fault that was taken is never
+dropped, except by a core reset.
 
 Batches
 ~~~~~~~
@@ -238,8 +240,14 @@ Faults with the same address space and page in one batch are merged into one ent
 entry's engine mask is the OR of their engines and its access type is the strongest of
 theirs. A closed batch drains in ascending order of {asid, vpn}, one entry per cycle, into
 the in-flight table. The next batch starts to load in the same cycle as the last entry
-drains. With faults always waiting, a batch of 40 faults with no merges therefore takes
-exactly 80 cycles, so the block sustains one fault every 2.0 cycles.
+drains. With faults always waiting and no entry sent back, a batch of 40 faults with no merges
+therefore takes exactly 80 cycles, so the block sustains one fault every 2.0 cycles.
+
+The limit case in the plan's "Sustained workload" is a scattered workload of distinct one-page
+migrations at code 0, which needs a drain lookup and a clear for every fault. Its walks clear at
+most one page every two cycles, so the table fills and sends entries back. In ``test=workload``
+the bench takes 411 faults in the 1,600 cycles of its scattered window (``scattered_faults`` and
+``scattered_cycles``), 3.9 cycles per fault.
 
 The in-flight table
 ~~~~~~~~~~~~~~~~~~~
@@ -288,31 +296,37 @@ the next page of the same address space with the same writable bit. A run is cut
 - where the writable bit changes,
 - at the end of the batch, after its last lookup is decided.
 
+A last entry that joins a clear one or two cycles ahead of it ends its batch two edges after it
+entered the table, as a decided entry would. One that joins from the retry buffer passes the end
+to the nearest older entry still to be decided.
+
 Attaches, joins and sends back between two allocations do not cut a run. A run therefore
 holds 1 to 2^c pages within one aligned block. When a run opens it takes a free migration
-tag and reserves a slot in the descriptor queue. Which free tag it takes is not specified,
-but two runs opened one after the other never share a tag. When it is cut its descriptor enters the
-queue. All pages of a run carry its tag in the table.
+tag and reserves a slot in the descriptor queue. Which free tag it takes is not specified. A
+tag belongs to one run at a time, and a freed tag can be taken by the next run. When a run is
+cut its descriptor enters the queue. All pages of a run carry its tag in the table.
 
 Issue and credits
 ~~~~~~~~~~~~~~~~~
 
-The descriptor queue holds 128 descriptors and issues them in order, at most one per cycle.
-How many cycles pass between a run's cut and its issue is not specified beyond this order and
-the credit rules.
-The head issues when the block is enabled and some port has a credit. Ports are chosen round
-robin among those with credit: after port i issues, the search starts at port i+1. Each
-issue pulses ``ce_valid`` of its port for one cycle and takes one credit from that port.
-Each ``ce_credit`` pulse gives one back. A port's credit count saturates at 255. A credit
-pulse and an issue on the same port in the same cycle leave the count unchanged.
+The descriptor queue holds 128 descriptors and issues them in order, at most one per cycle. How
+many cycles pass between a run's cut and its issue is not specified beyond this order and the
+credit rules. The head issues when the block is enabled and some port has a credit. Ports are
+chosen round robin among those with credit: after port i issues, the search starts at port i+1.
+After a core reset the search starts at port 0. Each issue pulses ``ce_valid`` of its port for
+one cycle and takes one credit from that port. Each ``ce_credit`` pulse gives one back. A
+port's credit count saturates at 255. A credit pulse and an issue on the same port in the same
+cycle leave the count unchanged.
 
 Map-done and replay
 ~~~~~~~~~~~~~~~~~~~
 
 A map-done names a tag whose descriptor was issued. It enters a four-entry tag queue, and
-``md_ready`` is low while that queue is full, counting a map-done that is still being checked. For each tag in turn the replay unit reads
-the run and walks it in page order as clears. A clear frees the page's entry and sends one
-replay with the page's mask, which also holds the engines of the entries that joined it.
+``md_ready`` is low while that queue is full, counting a map-done that is still being checked,
+which a dropped map-done is at the two edges after the edge that takes it. For each tag in turn
+the replay unit reads the run and walks it in page order as clears. A clear frees the page's
+entry and sends one replay with the page's mask, which also holds the engines of the entries
+that joined it.
 A clear enters the table only once a place in the four-entry replay FIFO is kept for its
 replay, so ``rp_ready`` held low stalls the walk and never loses a replay. After the last
 page's clear is decided the tag is free again. Replays leave in the order their clears
@@ -354,6 +368,8 @@ edge n.
        with no merges starts 80 edges after the one before
    * - A map-done taken at edge m, with no walk pending and no entry draining
      - Its first clear enters the table at edge m+2
+   * - A walk's last clear enters the table at edge x, and another tag waits in the tag queue
+     - The next walk's first clear enters at edge x+2
    * - A clear enters the table at edge x, with an empty replay FIFO
      - ``rp_valid`` is high after edge x+2, and the replay is taken at edge x+3 if
        ``rp_ready`` is high
@@ -362,6 +378,11 @@ edge n.
 
 So a lone fault taken on a stream at edge e with a timeout of 0 enters the table at edge
 e+4, and a map-done taken at edge m gives a replay taken at edge m+5.
+
+An issue is decided in the cycle before its ``ce_valid`` pulse, and every rule of this document
+counts it in that cycle. A ``ce_credit`` pulse taken at edge e counts in the cycle after e, so
+the first issue that can use its credit pulses ``ce_valid`` after edge e+2. A map-done is checked
+in the cycle after the edge that takes it, against the issues decided before that cycle.
 
 Registers
 ---------
@@ -500,13 +521,14 @@ again right after the reset, before the copy engines have drained.
 Register reset
 ~~~~~~~~~~~~~~
 
-While the register side's synchronized reset is asserted, ``apb_pready`` is low. An access
-held through a register reset completes in the second cycle after the release. A register
-reset alone returns the registers to their reset values and does not change the core's copy,
-so the core goes on with the configuration it last took. A configuration transfer that the
-reset cuts short leaves the core with either the old copy or the complete new one, never a
-mix. The core keeps running and counting. The register side's counter copies read 0 until the
-next copy from the core arrives, within 16 ``apb_clk`` cycles of the release.
+While the register side's synchronized reset is asserted, ``apb_pready`` is low. An access held
+through a register reset completes in the second cycle after the release, and a held write
+takes effect. A register reset alone returns the registers to their reset values and does not
+change the core's copy, so the core goes on with the configuration it last took. A
+configuration transfer that the reset cuts short leaves the core with either the old copy or
+the complete new one, never a mix. The core keeps running and counting. The register side's
+counter copies read 0 until the next copy from the core arrives, within 16 ``apb_clk`` cycles
+of the release.
 
 Scan
 ----

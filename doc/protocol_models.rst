@@ -308,10 +308,8 @@ taken at edge e enters the table at e+4 and a map-done taken at edge m gives a c
        engine, so the old map-done would clear the new run before its page is mapped. With
        one credit programmed, the same trace gives the engine a descriptor it has no room for.
      - Software writes ``CTRL.ENABLE`` only while ``STATUS.ENABLED`` reads 0, after the copy
-       engines and the neighbour have drained. Test: ``CREDITS0`` = 1, one descriptor out
-       without its credit, write ``CTRL.ENABLE`` and assert ``core_rst_n`` within the next
-       4 ``apb_clk`` cycles. After the initialization, ``STATUS.ENABLED`` must stay 0 and no
-       ``ce_valid`` may pulse until a new enable is written.
+       engines and the neighbour have drained. It is a rule for software, so it has no block
+       test.
    * - The ready tag is searched over the free map at the start of the cycle
        (``SEARCH_AFTER_WRITE``)
      - Two new pages in one set drain in consecutive cycles. The first allocates tag 0 in its
@@ -443,7 +441,8 @@ with it, and the RTL should do the same.
 - ``drain_enable`` is the registered state "retry buffer empty". A drained entry taken into T0
   in the cycle of a send-back is sent back with the others.
 - Sent-back entries re-enter on consecutive cycles once woken, and a descriptor issued in the
-  cycle of the send-back need not wake them. The model passes with either choice, because every
+  cycle of the send-back wakes them, as the interface document states. The pipeline model leaves
+  that wake out (``WAKE_IN_SEND_BACK_CYCLE``) and passes with either choice, because every
   issued descriptor, upgrades included, later gives a clear.
 - Every clear decision wakes the retry buffer, whether it frees, holds or finds no entry.
 - Joined entries stay in their stage as bubbles and are not sent back.
