@@ -14,6 +14,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/trace.mk
 include tools/checks.mk
+include tools/cdc.mk
 include model/model.mk
 include eco/eco.mk
 include tools/eco.mk
