@@ -148,6 +148,15 @@ Own checks
        held at 1 (``tests/cases/mutants/tracker_enable.patch``), which reads 100% against
        30.3%, and on six bad logs: a missing port, an unparsed line, a failed run, a port over
        its ceiling and a port given twice (``tests/cases/duty/``, ``mutants-02``)
+   * - ``cfg-cdc-check``
+     - A bench of the register unit alone (``tests/cdc/fbs_cfg_tb.sv``), in the base and the
+       metal-only revision, with a synchronizer model whose first flop may take a change one
+       edge late (``tests/cdc/fbs_sync_late.sv``) and 96 resets of each domain placed against
+       the counter copy loop. Every copy load must take a snapshot that is still from two
+       ``apb_clk`` periods before the load to one after it, every ``STATUS`` pair read must be
+       one that the core held, in order, and every counter read must meet the 16-cycle rule.
+       ``cfg-cdc-check-bad`` fails all three on the register unit before its counter loop and
+       status pair were mended (``tests/cases/cdc/``)
    * - ``handoff-grade-bad``
      - The hand-off's check of each grade's constraints and reports; fails on 21 faulty copies,
        among them another period, a missing report and a driving cell
