@@ -9,7 +9,7 @@ module fbs_cfg_tb;
   localparam int FRESH_CYCLES = 16;
   localparam int HISTORY_CYCLES = 64;
   localparam int PHASE_CYCLES = 53;
-  localparam int PRINT_LIMIT = 12;
+  localparam int PRINT_LIMIT = 40;
   localparam int INIT_CYCLES = 128;
 
   // The load flop sees the request through two synchronizer flops, so it loads more than two
@@ -220,6 +220,12 @@ module fbs_cfg_tb;
   end
 
   // Latest time, up to t, at which counter i held value, or -1 if not in the kept history
+
+  function automatic string held_text(input realtime held);
+    return held < 0.0 ? $sformatf("not held in the last %0d apb_clk cycles", HISTORY_CYCLES)
+                      : $sformatf("last held at %0.3f ns", held);
+  endfunction
+
   function automatic realtime held_until(input int i, input logic [31:0] value, input realtime t);
     realtime finish;
 
@@ -269,7 +275,8 @@ module fbs_cfg_tb;
   endfunction
 
   // A pair seen at time t must be one that the core held at or after the previous match, and no
-  // earlier than STATUS_FOLLOW apb_clk periods before the previous observation
+  // earlier than STATUS_FOLLOW apb_clk periods before the previous observation. After a register
+  // reset the pair may read its reset value 00 until it first shows another.
   localparam int STATUS_FOLLOW = 4;
 
   typedef struct {
@@ -279,13 +286,14 @@ module fbs_cfg_tb;
   } observer_t;
 
   observer_t mux_observer = '{0, 0.0, 1'b1};
-  realtime register_release = 0.0;
   observer_t port_observer = '{0, 0.0, 1'b1};
+  realtime register_release = 0.0;
 
   function automatic void check_pair(input logic [1:0] seen, input realtime t, inout observer_t observer,
                                      input int lag, input string where);
     realtime earliest;
     realtime finish;
+    bit near_release;
 
     earliest = observer.last - (STATUS_FOLLOW + lag) * APB_PERIOD;
     observer.last = t;
@@ -300,11 +308,12 @@ module fbs_cfg_tb;
         return;
       end
     end
-    errors_status_release += observer.after_reset;
+    near_release = register_release > 0.0 && t - register_release <= (STATUS_FOLLOW + lag) * APB_PERIOD;
+    errors_status_release += near_release;
     report("status", $sformatf("%s read %s, which the core did not hold between %0.3f ns and %0.3f ns in order (core pairs from %0.3f ns, ready and enabled:%s)%s",
                                where, pair_text(seen), earliest, t, core_pairs[observer.pointer].start,
                                pairs_since(observer.pointer),
-                               observer.after_reset ? $sformatf(", first pair after the register release at %0.3f ns", register_release) : ""));
+                               near_release ? $sformatf(", %0.3f ns after the register release at %0.3f ns", t - register_release, register_release) : ""));
     observer.after_reset = 1'b0;
   endfunction
 
@@ -428,8 +437,8 @@ module fbs_cfg_tb;
         end
         if (copy_value[i] != 0 && copy_end[i] < bound && !copy_stale_reported[i]) begin
           copy_stale_reported[i] = 1'b1;
-          report("counter", $sformatf("count_copy[%0d] = 0x%h from %0.3f ns, last held by the counter at %0.3f ns, before the bound %0.3f ns of a read completing at %0.3f ns",
-                                      i, copy_value[i], now, copy_end[i], bound, edge_time(apb_cycle) + 2 * APB_PERIOD));
+          report("counter", $sformatf("count_copy[%0d] = 0x%h at %0.3f ns, %s, before the bound %0.3f ns of a read completing at %0.3f ns",
+                                      i, copy_value[i], now, held_text(copy_end[i]), bound, edge_time(apb_cycle) + 2 * APB_PERIOD));
         end
       end
     end
@@ -508,8 +517,8 @@ module fbs_cfg_tb;
       end else if (data != 0) begin
         held = held_until(i, data, finish);
         if (held < bound) begin
-          report("counter", $sformatf("counter %0d read 0x%h at %0.3f ns, last held at %0.3f ns, before the bound %0.3f ns (counter now 0x%h)",
-                                      i, data, finish, held, bound, model[i]));
+          report("counter", $sformatf("counter %0d read 0x%h at %0.3f ns, %s, before the bound %0.3f ns (counter now 0x%h)",
+                                      i, data, finish, held_text(held), bound, model[i]));
         end
       end
     end
@@ -613,7 +622,7 @@ module fbs_cfg_tb;
     $display("BENCH INFO core resets %0d (%0d on an enabled core), register resets %0d", core_resets, core_resets_enabled, apb_resets);
     $display("BENCH INFO copy loads %0d, status samples %0d, STATUS reads %0d, counter reads %0d, arrivals checked %0d, skipped %0d",
              loads, status_samples, status_reads, counter_reads, arrivals_checked, arrivals_skipped);
-    $display("BENCH INFO errors: snapshot %0d, status %0d (%0d of them first pairs after a register release), counter %0d, bench %0d",
+    $display("BENCH INFO errors: snapshot %0d, status %0d (%0d of them just after a register release), counter %0d, bench %0d",
              errors_snapshot, errors_status, errors_status_release, errors_counter, errors_bench);
     pass = errors_snapshot == 0 && errors_status == 0 && errors_counter == 0 && errors_bench == 0;
     if (pass) begin
