@@ -2,7 +2,7 @@
 #
 # The bench runs fbs_cfg of the base and of the metal-only revision with the late synchronizer model in
 # place of rtl/fbs_sync.sv. The bad target runs it on the unmended register unit, which must show errors
-# of all three checks.
+# of all three checks, and a status error at a core reset rather than just after a register release.
 
 CDC_DIR := $(BUILD)/cdc
 CDC_BENCH := tests/cdc/fbs_sync_late.sv tests/cdc/fbs_cfg_tb.sv
@@ -38,6 +38,9 @@ cfg-cdc-check-bad: rtl/fbs_pkg.sv $(CDC_BAD) $(CDC_BENCH)
 	    if grep -q "^BENCH ERROR \[$$tag\]" $(CDC_DIR)/bad.log; then grep -m1 "^BENCH ERROR \[$$tag\]" $(CDC_DIR)/bad.log; \
 	    else echo "cfg-cdc-check-bad: no $$tag error on $(CDC_BAD)"; status=1; fi; \
 	done; \
+	if ! grep '^BENCH ERROR \[status\]' $(CDC_DIR)/bad.log | grep -m1 -v 'after the register release'; then \
+	    echo "cfg-cdc-check-bad: no status error away from a register release on $(CDC_BAD)"; status=1; \
+	fi; \
 	grep '^BENCH INFO errors' $(CDC_DIR)/bad.log; \
 	exit $$status
 	@echo "cfg-cdc-check-bad: every check fails on the unmended register unit as it should"
