@@ -56,9 +56,9 @@ module fbs_cfg (
   logic start;
   logic ready_sync;
   logic enabled_sync;
-  logic enabled_last;
-  logic status_ready;
-  logic status_enabled;
+  logic [1:0] status_seen;
+  logic [1:0] status_held;
+  logic [1:0] status_pair;
   logic core_ready_flop;
   logic core_enabled_flop;
   logic pready;
@@ -102,10 +102,10 @@ module fbs_cfg (
   always_comb begin
     read_value = '0;
     if (word == WORD_CTRL) begin
-      read_value[0] = status_enabled;
+      read_value[0] = status_pair[1];
     end
     if (word == WORD_STATUS) begin
-      read_value[2:0] = {busy, status_enabled, status_ready};
+      read_value[2:0] = {busy, status_pair};
     end
     if (word == WORD_XFER_CODE) begin
       read_value[2:0] = xfer_code;
@@ -257,19 +257,20 @@ module fbs_cfg (
     .out  (enabled_sync)
   );
 
-  // Both levels fall at the same core edge on a core reset, but each synchronizer resolves on its own. So
-  // STATUS shows ENABLED only while ready, and CORE_READY 0 in the cycle in which ENABLED falls, and a read
-  // never shows a pair that the core did not pass through.
+  // Both levels change at the same core edge on a core reset, and both synchronizers refill after a register
+  // reset, but each resolves on its own, so their pair can pass through a state that the core never held
+  // for one cycle. STATUS takes the pair only once it has stood for two samples.
   always_ff @(posedge apb_clk) begin
     if (apb_reset) begin
-      enabled_last <= 1'b0;
+      status_seen <= '0;
+      status_held <= '0;
     end else begin
-      enabled_last <= enabled_sync;
+      status_seen <= {enabled_sync, ready_sync};
+      status_held <= status_pair;
     end
   end
 
-  assign status_enabled = enabled_sync && ready_sync;
-  assign status_ready = ready_sync && !(enabled_last && !enabled_sync);
+  assign status_pair = (status_seen == {enabled_sync, ready_sync}) ? status_seen : status_held;
 
   // Counters
   assign count_pulse = {count_drop, count_replay, count_descriptor, count_fault};
