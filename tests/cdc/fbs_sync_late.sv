@@ -8,6 +8,7 @@ module fbs_sync (
 
   logic meta;
   logic late;
+  logic in_last;
   int unsigned state;
 
   // Seed from +seed and the instance path, so each instance draws its own sequence
@@ -35,15 +36,17 @@ module fbs_sync (
     return state[16];
   endfunction
 
-  // A first stage that sees its input change keeps the old value for that edge about half the
-  // time, as a flop that goes metastable and resolves to the old value does, never twice running
+  // A first stage whose input changed since the last edge keeps the old value for that edge about half
+  // the time, as a flop that goes metastable and resolves to the old value does, never twice running. An
+  // input that stood still over the whole cycle, as when the stages refill after a reset, is taken.
   always @(posedge clk) begin
+    in_last <= in;
     if (reset) begin
       meta <= 1'b0;
       out <= 1'b0;
       late <= 1'b0;
     end else begin
-      if (in !== meta && !late && coin()) begin
+      if (in !== meta && in !== in_last && !late && coin()) begin
         late <= 1'b1;
       end else begin
         meta <= in;
