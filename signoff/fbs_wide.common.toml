@@ -66,7 +66,7 @@ reason = "the register reset pin is asynchronous and enters a two-flop synchroni
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg.request", "u_cfg.acknowledge", "u_cfg.count_request", "u_cfg.count_acknowledge", "u_cfg.core_ready_flop", "u_cfg.core_enabled_flop"]
-reason = "four-phase request and acknowledge of the configuration and counter transfers, and the two status levels"
+reason = "four-phase request and acknowledge of the configuration and counter transfers, and the two status levels, which STATUS takes once their pair has stood two samples"
 
 [[crossing]]
 scheme = "qualified"
@@ -81,7 +81,7 @@ reason = "the holding flop of UPGRADE_CTRL is stable while the request is high, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.count_snapshot"]
-reason = "the counter snapshot is stable while its request is high, and the register side loads it only from its synchronized request"
+reason = "the core loads the counter snapshot only when it takes a request and raises its acknowledge, neither reset touches it, and the register side loads it only from its synchronized acknowledge"
 
 # Inputs that no register reads
 [[allow]]
