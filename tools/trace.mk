@@ -44,7 +44,8 @@ $(TRACE_DIR)/bad/obj/Vfbs_tb: $(TRACE_BAD_RTL) $(TB_DEPS) $(TB_CELLS) tools/trac
 # Every run in the reference and the candidate variant, then the traces compared; the summary goes to
 # $(TRACE_DIR)/<candidate>.txt. An optional third argument names a file of the runs that are expected to
 # differ, one a line: the run's plusargs joined by commas, its first differing trace line, that line's cycle
-# and the cause. Each such run must differ exactly there, and its candidate may fail the bench.
+# and the cause. Each such run must differ exactly there, and either variant may fail the bench in it, as an
+# earlier RTL does in the runs that hold the tests of its mended faults.
 trace_compare = failed=0; runs=0; cycles=0; index=0; listed_runs=0; : > $(TRACE_DIR)/$(2).txt; \
 	for run in $(TRACE_RUNS); do \
 	    index=$$((index + 1)); \
@@ -59,7 +60,7 @@ trace_compare = failed=0; runs=0; cycles=0; index=0; listed_runs=0; : > $(TRACE_
 	    lines=$$(grep -c '^TRACE ' $(TRACE_DIR)/$(2)/$$name.trace); \
 	    apb=$$(grep -c '^APB ' $(TRACE_DIR)/$(2)/$$name.trace); \
 	    listed=$(if $(3),$$(awk -v run="$$run" '$$1 == run { print $$2 " " $$3 }' $(3)),); \
-	    if [ "$$first_end" != "BENCH PASS" ] || { [ "$$second_end" != "BENCH PASS" ] && [ -z "$$listed" ]; }; then \
+	    if [ -z "$$listed" ] && { [ "$$first_end" != "BENCH PASS" ] || [ "$$second_end" != "BENCH PASS" ]; }; then \
 	        result="FAIL run ended with '$$first_end' and '$$second_end'"; \
 	    elif [ "$$lines" -eq 0 ] || ! grep -q '^TRACE ' $(TRACE_DIR)/$(1)/$$name.trace; then \
 	        result="FAIL no trace"; \
