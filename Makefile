@@ -46,7 +46,8 @@ GRADE_PERIODS := 1250 1000
 
 signoff: final views eco meco compact-final wide-final
 	status=0; \
-	$(MAKE) check-scan check-floorplan spare-check check-reset-x sram-duty prove-open-run prove-descriptor-hold release-compare release-compare-x || status=1; \
+	$(MAKE) check-scan check-floorplan spare-check check-reset-x cfg-cdc-check sram-duty prove-open-run prove-descriptor-hold release-compare \
+	    release-compare-x || status=1; \
 	$(MAKE) compact-source-check compact-check-scan compact-check-floorplan compact-spare-check compact-check-reset-x || status=1; \
 	$(MAKE) wide-source-check wide-pin-table-check wide-bench wide-trace-compare wide-trace-compare-x wide-check-scan wide-check-floorplan \
 	    wide-spare-check wide-check-reset-x wide-track-map wide-lookup-check || status=1; \
@@ -73,7 +74,7 @@ signoff: final views eco meco compact-final wide-final
 # close the ECO lane, long after the metal-only lane has made their sources. Every step runs, and the last
 # line counts them.
 CI_STEPS := place ci-signoff equivalence early check-floorplan check-floorplan-bad spare-check-placed check-reset-x check-reset-x-bad \
-            bench-bad power-breakdown-bad sram-duty sram-duty-bad
+            cfg-cdc-check cfg-cdc-check-bad bench-bad power-breakdown-bad sram-duty sram-duty-bad
 CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-release-compare eco-early eco-sram-duty eco-release-compare-x \
                 trace-compare trace-compare-bad release-compare release-compare-bad release-compare-x release-compare-x-bad \
                 meco-trace-compare-base meco-trace-compare-bad
