@@ -111,7 +111,7 @@ meco-edits-bad: $(ECO_FLOW)/7_eco.odb flow/meco.tcl $(MECO_SRC)/applied $(wildca
 	        laypnr -exit flow/meco.tcl > $(MECO_BAD)/$$case/edit.log 2>&1; echo $$? > $(MECO_BAD)/$$case/rc; \
 	done
 	! grep -qx 0 $(MECO_BAD)/no_spare/rc && grep "no free NAND2x1 spare for edit upper_zero" $(MECO_BAD)/no_spare/edit.log
-	! grep -qx 0 $(MECO_BAD)/unparsed/rc && grep "unparsed edit line: rewire _55396_ B" $(MECO_BAD)/unparsed/edit.log
+	! grep -qx 0 $(MECO_BAD)/unparsed/rc && grep "unparsed edit line: rewire _55739_ B" $(MECO_BAD)/unparsed/edit.log
 	grep -qx 0 $(MECO_BAD)/join_inverted/rc
 	$(call meco_eqcheck,$(realpath $(MECO_BAD))/join_inverted/eqcheck,$(MECO_BAD)/join_inverted/8_meco_patched.v,$(MECO_BAD)/join_inverted/8_meco_registers.txt)
 	! { cd $(MECO_BAD)/join_inverted/eqcheck && eqcheck --config job.yaml > eqcheck.log 2>&1; }
