@@ -47,7 +47,10 @@ passes at depths 24, 32 and 40.
      - Every tag in use, the freed tag reused, five pages of one set, an open run across a
        send-back; batches that end without an allocation, with no run open or in the cycle
        after a run's end, while every credit is used up, each queued descriptor checked in
-       order
+       order; with every tag out on a fresh core, a fault taken at each edge from m-4 to m+3 of
+       the map-done at edge m that frees the only tag, so that at m-1 its entry is decided in
+       the cycle after that clear, each taking the freed tag on the port given a credit, and a
+       later fault taking the next freed tag
    * - ``test=limits_queue``
      - Queue and fault buffer full, zero credits then the enable, the enable while enabled,
        credit saturation, credit pulses meeting issues, long replay backpressure, a full tag
@@ -56,10 +59,15 @@ passes at depths 24, 32 and 40.
      - Core reset in mid-traffic with a transfer offered on every port as it asserts, ports
        closing at the edge, stale credits and map-dones for all tags while new runs wait
        unissued, the enable after the reset, an access in the first cycle after the
-       initialization (R5, R6, S1, S5)
+       initialization; ``FAULTS`` reading 0 from 16 ``apb_clk`` cycles after a core reset
+       zeroes it and after the release, with the reset placed at each of 16 core cycles
+       (R5, R6, S1, S5)
    * - ``test=reset_apb``
      - The register map, an access held through a register reset, an access in the first
-       cycle after the release, the core keeping its copy, a transfer cut short (R6, S5)
+       cycle after the release, the core keeping its copy, a transfer cut short; ``FAULTS``,
+       ``DESCRIPTORS`` and ``REPLAYS`` read across a register reset of 60 cycles under
+       traffic, each a value held in the 16 ``apb_clk`` cycles before the read, or 0 in the
+       first reads after the release (R6, S5)
    * - ``test=merge_order``
      - The merge rule of the interface document (Normal operation, Batches) at every entry
        rank that a merge can reach: each batch loads p distinct pages, then a second fault on
