@@ -154,8 +154,9 @@ loop-groups: scripts/loop_slack.tcl scripts/path_groups.tcl
 # 8db8946, and rtl/release_1_0_1/ and eco/release_1_0_1_rtl.patch those of 8d5ab9e, all written by
 # scripts/release_reference.sh. Only the loop comparison above reads the 1.0.1 copy, and no target reads its
 # patch, which the script writes with it. No design.json names them, so neither the bench nor the synthesis
-# reads them. Each revision's bench runs on release 1.1's RTL and on the current RTL, and every run must pass
-# in both with equal port traces.
+# reads them. Each revision's bench runs on release 1.1's RTL and on the current RTL. A run listed in
+# tests/cases/differ/ must differ exactly at its first differing line, and every other run must pass in both
+# with equal port traces.
 RELEASE_DIR := $(BUILD)/release
 RELEASE_RTL := $(call release_rtl,release_1_1)
 RELEASE_BAD_RTL := $(foreach file,$(SIM_RTL),$(or $(wildcard tests/cases/release/$(notdir $(file))),$(file)))
@@ -185,8 +186,8 @@ $(RELEASE_DIR)/bad/obj/Vfbs_tb: $(RELEASE_BAD_RTL) $(TB_DEPS) $(TB_CELLS) tools/
 	$(call trace_build,bad,$(RELEASE_BAD_RTL))
 
 release-compare: TRACE_DIR := $(RELEASE_DIR)
-release-compare: $(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/new/obj/Vfbs_tb
-	@$(call trace_compare,reference,new)
+release-compare: $(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/new/obj/Vfbs_tb tests/cases/differ/release_1_1.txt
+	@$(call trace_compare,reference,new,tests/cases/differ/release_1_1.txt)
 
 # ECO bench, taken from the copy that make eco-source writes (build/eco/src, eco.mk's ECO_SRC, which is read
 # after this file). The release's ECO RTL is its patch applied to a copy of its RTL without the generated-copy
