@@ -33,7 +33,7 @@ max = 52
 # The holding register of UPGRADE_CTRL stands on a spare flop, which the configuration crossing's names miss.
 [[crossing]]
 scheme = "qualified"
-from = ["spare_31_19_SDFHx1"]
+from = ["spare_27_18_SDFHx1"]
 reason = "the holding flop of UPGRADE_CTRL is stable while the request is high, and the core loads its copy only from its synchronized request"
 
 # Outline frozen at RTL freeze (commit 7ab78d6)
