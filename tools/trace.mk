@@ -220,8 +220,8 @@ $(RELEASE_ECO_DIR)/new/obj/Vfbs_tb: $(RELEASE_ECO_SRC)/applied eco/design.json $
 
 eco-release-compare: TRACE_DIR := $(RELEASE_ECO_DIR)
 eco-release-compare: TRACE_RUNS := $(RELEASE_ECO_RUNS)
-eco-release-compare: $(RELEASE_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_ECO_DIR)/new/obj/Vfbs_tb
-	@$(call trace_compare,reference,new)
+eco-release-compare: $(RELEASE_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_ECO_DIR)/new/obj/Vfbs_tb tests/cases/differ/eco_release_1_1.txt
+	@$(call trace_compare,reference,new,tests/cases/differ/eco_release_1_1.txt)
 
 # The comparison must fail on the register file in tests/cases/release/, whose read port is clocked by the
 # write enable, with a trace line that differs in at least one run (a trace cut short is not enough). Run this
