@@ -71,10 +71,14 @@ random runs and ``limits_queue`` (``ce_valid`` or a counter read), and ``reset_a
 under traffic). A port trace differs first on ``md_ready``, ``ce_valid`` or a replay where a freed tag now
 serves the next decision, and on ``prdata`` of a counter read where the copy is fresher. The scattered
 window of ``test=workload`` takes 411 faults in 1,600 cycles (400 before), since fewer entries are sent
-back for want of a tag. With the new tests, ``limits_table`` and ``reset_core`` differ too, and release
-1.1's RTL fails them. The lists of these runs with their first differing line are not written yet, so
-``release-compare``, ``release-compare-x``, ``eco-release-compare``, ``eco-release-compare-x`` and
-``trace-compare`` fail.
+back for want of a tag. With the new tests and the status mend (cf38026), every run of the base and write-upgrade
+benches differs from release 1.1's RTL, first at a ``STATUS`` read where ``ENABLED`` now shows one
+``apb_clk`` cycle later (line 453, cycle 404, in ten of the base's runs), and release 1.1's RTL fails the
+new tests in ``limits_table``, ``reset_core`` and ``reset_apb``. ``tests/cases/differ/release_1_1.txt``
+and ``eco_release_1_1.txt`` list each run with its first differing line and cycle, and
+``release-compare`` and ``eco-release-compare`` pass with them ("12 runs differ as listed"). The lists
+for ``release-compare-x``, ``eco-release-compare-x`` and ``trace-compare`` are not written, so those
+fail.
 
 Layouts
 -------
@@ -180,5 +184,5 @@ SS. The pass was not kept, and the goal stays missed.
 What was not run
 ----------------
 
-Lists of the runs that differ from earlier RTL; the sign-off of ``fbs_compact`` and ``fbs_wide`` in full;
+The lists of the four-state and loop comparisons; the sign-off of ``fbs_compact`` and ``fbs_wide`` in full;
 CI; a release run from a clean checkout.
