@@ -559,3 +559,59 @@ R7 come from reading the derivative's plan against the project as it stood.
      - The ingress nets cross the macro on M6, where about 840 of the 1,312 tracks are free.
      - The global route of ``wide-01`` without overflow, and the M6 count over the macro (259 of
        884 tracks at the worst cut)
+
+Review of the RTL mends
+-----------------------
+
+The mends of the tag pool, the counter copy loop and the status pair change the register unit's
+crossings, so they were read against the interface document and the project as it stood. C1 to C3 come
+from the unit check of the register unit and C4 to C6 from working the mended RTL through the rest of the
+project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - With ``ENABLED`` gated by ready and ``CORE_READY`` held low only in the cycle ``ENABLED`` falls,
+       a register reset on an enabled core lets the ready synchronizer refill a cycle before the
+       enabled one, and ``STATUS`` reads (1, 0) for one cycle.
+     - medium
+     - ``STATUS`` takes the synchronized pair once it has stood two samples, one cycle later than
+       before and still within the interface's 4 cycles.
+     - ``cfg-cdc-check`` at seeds 1 to 32
+   * - C2
+     - A late-resolving model that may hold a first stage at its reset value while it refills from a
+       steady input shows pairs that no silicon gives, so the status check fails a correct design.
+     - low
+     - Only an input that changed since the last edge may be taken late.
+     - ``cfg-cdc-check``, and ``cfg-cdc-check-bad`` still failing all three checks
+   * - C3
+     - If the core's acknowledge were reset by the core reset while the request is still high, the
+       core would take a second snapshot at once, while the register side may still load the first.
+     - high
+     - Neither reset clears the core's half of the loop, as in the configuration handshake.
+     - ``cfg-cdc-check`` (snapshot stability around every load)
+   * - C4
+     - The comparisons with release 1.1's RTL fail every run, since the status pair shows one cycle
+       later and the earlier RTL fails the new tests.
+     - low
+     - Each run is listed with its first differing line and cycle; no comparison is loosened for the
+       runs not listed.
+     - ``release-compare``, ``eco-release-compare``
+   * - C5
+     - The metal-only edits name nets of the old write-upgrade layout, which synthesis numbers anew.
+     - high
+     - Each name is found again by its function over its cone (``scripts/meco_names.py``).
+     - ``make meco`` (52 nets), ``meco-equivalence``
+   * - C6
+     - ``fbs_wide``'s pins are fixed from a table of ``fbs_compact``'s old final layout, 865 of whose
+       958 pins move with the new netlist.
+     - high
+     - The table is taken again from the new layout.
+     - ``wide-pin-table-check``
