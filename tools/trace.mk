@@ -97,8 +97,8 @@ trace_compare = failed=0; runs=0; cycles=0; index=0; listed_runs=0; : > $(TRACE_
 	fi; \
 	[ $$failed -eq 0 ]
 
-trace-compare: $(TRACE_DIR)/first/obj/Vfbs_tb $(TRACE_DIR)/new/obj/Vfbs_tb
-	@$(call trace_compare,first,new)
+trace-compare: $(TRACE_DIR)/first/obj/Vfbs_tb $(TRACE_DIR)/new/obj/Vfbs_tb tests/cases/differ/loop_first.txt
+	@$(call trace_compare,first,new,tests/cases/differ/loop_first.txt)
 
 # The comparison must fail on the loop in tests/cases/trace/, whose clear in T2 joins the lookup behind it by
 # the T0 compare, one cycle early. The bench itself passes that loop in some runs.
