@@ -76,9 +76,9 @@ benches differs from release 1.1's RTL, first at a ``STATUS`` read where ``ENABL
 ``apb_clk`` cycle later (line 453, cycle 404, in ten of the base's runs), and release 1.1's RTL fails the
 new tests in ``limits_table``, ``reset_core`` and ``reset_apb``. ``tests/cases/differ/release_1_1.txt``
 and ``eco_release_1_1.txt`` list each run with its first differing line and cycle, and
-``release-compare`` and ``eco-release-compare`` pass with them ("12 runs differ as listed"). The lists
-for ``release-compare-x``, ``eco-release-compare-x`` and ``trace-compare`` are not written, so those
-fail.
+``release-compare`` and ``eco-release-compare`` pass with them ("12 runs differ as listed"). ``trace-compare`` (the first table loop's RTL) passes with
+``loop_first.txt`` in the same way. The lists for ``release-compare-x`` and ``eco-release-compare-x`` are
+not written, so those fail.
 
 Layouts
 -------
