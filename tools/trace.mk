@@ -276,8 +276,8 @@ $(RELEASE_X_DIR)/bad/obj/Vfbs_tb: $(SIM_RTL) $(RELEASE_X_DIR)/bad/src/fbs_cfg.sv
 	$(call xstate_runner,$(RELEASE_X_DIR)/bad,$(TB_DIR),$(filter-out rtl/fbs_cfg.sv,$(SIM_RTL)) $(RELEASE_X_DIR)/bad/src/fbs_cfg.sv $(TB_CELLS) $(TB_FILES))
 
 release-compare-x: TRACE_DIR := $(RELEASE_X_DIR)
-release-compare-x: $(RELEASE_X_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_DIR)/new/obj/Vfbs_tb
-	@$(call trace_compare,reference,new)
+release-compare-x: $(RELEASE_X_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_DIR)/new/obj/Vfbs_tb tests/cases/differ/release_1_1.txt
+	@$(call trace_compare,reference,new,tests/cases/differ/release_1_1.txt)
 
 release-compare-x-bad: TRACE_DIR := $(RELEASE_X_DIR)
 release-compare-x-bad: $(RELEASE_X_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_DIR)/bad/obj/Vfbs_tb
