@@ -77,8 +77,8 @@ benches differs from release 1.1's RTL, first at a ``STATUS`` read where ``ENABL
 new tests in ``limits_table``, ``reset_core`` and ``reset_apb``. ``tests/cases/differ/release_1_1.txt``
 and ``eco_release_1_1.txt`` list each run with its first differing line and cycle, and
 ``release-compare`` and ``eco-release-compare`` pass with them ("12 runs differ as listed"). ``trace-compare`` (the first table loop's RTL) passes with
-``loop_first.txt`` in the same way. The lists for ``release-compare-x`` and ``eco-release-compare-x`` are
-not written, so those fail.
+``loop_first.txt`` in the same way. ``release-compare-x`` passes with the base's list, since in four states the
+same runs differ first at the same lines. ``eco-release-compare-x`` has no list and fails.
 
 Layouts
 -------
