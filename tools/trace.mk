@@ -301,5 +301,5 @@ $(RELEASE_X_ECO_DIR)/new/obj/Vfbs_tb: $(RELEASE_ECO_SRC)/applied eco/design.json
 
 eco-release-compare-x: TRACE_DIR := $(RELEASE_X_ECO_DIR)
 eco-release-compare-x: TRACE_RUNS := $(RELEASE_ECO_RUNS)
-eco-release-compare-x: $(RELEASE_X_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_ECO_DIR)/new/obj/Vfbs_tb
-	@$(call trace_compare,reference,new)
+eco-release-compare-x: $(RELEASE_X_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_ECO_DIR)/new/obj/Vfbs_tb tests/cases/differ/eco_release_1_1.txt
+	@$(call trace_compare,reference,new,tests/cases/differ/eco_release_1_1.txt)
