@@ -78,7 +78,7 @@ new tests in ``limits_table``, ``reset_core`` and ``reset_apb``. ``tests/cases/d
 and ``eco_release_1_1.txt`` list each run with its first differing line and cycle, and
 ``release-compare`` and ``eco-release-compare`` pass with them ("12 runs differ as listed"). ``trace-compare`` (the first table loop's RTL) passes with
 ``loop_first.txt`` in the same way. ``release-compare-x`` passes with the base's list, since in four states the
-same runs differ first at the same lines. ``eco-release-compare-x`` has no list and fails.
+same runs differ first at the same lines. ``eco-release-compare-x`` passes with the write-upgrade list in the same way.
 
 Layouts
 -------
@@ -184,5 +184,5 @@ SS. The pass was not kept, and the goal stays missed.
 What was not run
 ----------------
 
-The lists of the four-state and loop comparisons; the sign-off of ``fbs_compact`` and ``fbs_wide`` in full;
+The sign-off of ``fbs_compact`` and ``fbs_wide`` in full;
 CI; a release run from a clean checkout.
