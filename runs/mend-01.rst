@@ -181,6 +181,22 @@ the estimate; with the gate sizes added it fixed the descriptor gate but left th
 ingress gates then being the latest. Moving a gate onto its buffer's feed overshoots by about 30 ps at
 SS. The pass was not kept, and the goal stays missed.
 
+Sign-off of the revisions
+-------------------------
+
+``signoff run --record`` of ``fbs``, ``fbs_eco`` and ``fbs_meco`` at both grades started at 814f668's
+layouts (three at a time, four jobs each). When this record was written, ``fbs`` had passed 26 checks,
+bench, gatesim (24 items, the new tests on both netlists), rtl, equiv, crossings, coverage, slack, clocks,
+power, ir and drc among them, with mutants and the rest still running. ``fbs_eco`` failed ``frozen`` on
+exceptions that named the old layout's removed cells, and ``fbs_meco`` failed ``crossings`` on the old
+spare flop's name. Both configurations were written again after these two runs had started (e85f900),
+so their ``_1g`` runs read the new names. ``fbs_meco`` also failed ``frozen`` on its M7 and V6 layers::
+
+    fail layer/M7: 1 changes: _06489_ (VIA67 gone from 98.256 57.04)
+
+because the metal-only route rerouted ``_06489_``, which the renamed ``needs_slot`` edit reads and which
+has a wire on M7 in the new ECO layout. That stays open.
+
 What was not run
 ----------------
 
