@@ -185,9 +185,13 @@ Sign-off of the revisions
 -------------------------
 
 ``signoff run --record`` of ``fbs``, ``fbs_eco`` and ``fbs_meco`` at both grades started at 814f668's
-layouts (three at a time, four jobs each). When this record was written, ``fbs`` had passed 26 checks,
-bench, gatesim (24 items, the new tests on both netlists), rtl, equiv, crossings, coverage, slack, clocks,
-power, ir and drc among them, with mutants and the rest still running. ``fbs_eco`` failed ``frozen`` on
+layouts (three at a time, four jobs each). ``fbs`` ended in SIGNOFF PASS (28 checks, 58 min): bench and
+gatesim (24 items, the new tests on both netlists), rtl, equiv, crossings, coverage, mutants 96.7% and
+90.0% of control, setup +360 ps at 1.25 ns, hold +13.4 ps, clock skew 19.4 ps, power 53.29 mW, IR 0.79%,
+31,253 synthesized and 40,396 placed cells, 1.6 cycles per fault, map-done to replay 5 cycles.
+``fbs_meco`` ended in SIGNOFF FAIL: besides the two failures below, ``size``, ``equiv`` and ``gatesim``
+could not run, because these direct runs did not build its synthesized netlist
+(``build/meco/flow/1_synth.v``, which ``make signoff`` makes). The other four levels were still running. ``fbs_eco`` failed ``frozen`` on
 exceptions that named the old layout's removed cells, and ``fbs_meco`` failed ``crossings`` on the old
 spare flop's name. Both configurations were written again after these two runs had started (e85f900),
 so their ``_1g`` runs read the new names. ``fbs_meco`` also failed ``frozen`` on its M7 and V6 layers::
