@@ -1,23 +1,23 @@
 name,figure,value
 fbs,bench_map_done_to_replay_cycles,5
 fbs,bench_scattered_cycles,1600
-fbs,bench_scattered_faults,400
+fbs,bench_scattered_faults,411
 fbs,bench_sustained_cycles,3200
 fbs,bench_sustained_faults,2000
-fbs,cell_area_um2,5837.76
+fbs,cell_area_um2,5831.37
 fbs,core_area_um2,25840.7
 fbs,cycles_per_fault,1.6
 fbs,die_area_um2,26719.9
 fbs,excepted_endpoints,752
 fbs,exceptions,10
-fbs,hold_slack_ns,0.013737
+fbs,hold_slack_ns,0.013395
 fbs,max_delays_ns,11.25
 fbs,period_ns,1.25
-fbs,power_mw,53.1276
-fbs,setup_slack_ns,0.360085
-fbs,synth_cells,31079
-fbs,timed_endpoints,30354
-fbs,wire_length_um,317049
+fbs,power_mw,53.2882
+fbs,setup_slack_ns,0.359972
+fbs,synth_cells,31253
+fbs,timed_endpoints,30366
+fbs,wire_length_um,296842
 fbs_1g,bench_map_done_to_replay_cycles,5
 fbs_1g,bench_scattered_cycles,1600
 fbs_1g,bench_scattered_faults,400
@@ -121,24 +121,23 @@ fbs_eco_1g,timed_endpoints,30406
 fbs_eco_1g,wire_length_um,322471
 fbs_meco,bench_map_done_to_replay_cycles,5
 fbs_meco,bench_scattered_cycles,1600
-fbs_meco,bench_scattered_faults,400
+fbs_meco,bench_scattered_faults,411
 fbs_meco,bench_sustained_cycles,3200
 fbs_meco,bench_sustained_faults,2000
 fbs_meco,bench_upgrade_map_done_to_replay_cycles,5
-fbs_meco,cell_area_um2,5867.36
+fbs_meco,cell_area_um2,5876.6
 fbs_meco,core_area_um2,25840.7
 fbs_meco,cycles_per_fault,1.6
 fbs_meco,die_area_um2,26719.9
 fbs_meco,excepted_endpoints,756
 fbs_meco,exceptions,10
-fbs_meco,hold_slack_ns,0.01299
+fbs_meco,hold_slack_ns,0.011299
 fbs_meco,max_delays_ns,11.25
 fbs_meco,period_ns,1.25
-fbs_meco,power_mw,53.0358
-fbs_meco,setup_slack_ns,0.281613
-fbs_meco,synth_cells,31060
-fbs_meco,timed_endpoints,30412
-fbs_meco,wire_length_um,323700
+fbs_meco,power_mw,53.2064
+fbs_meco,setup_slack_ns,0.308757
+fbs_meco,timed_endpoints,30424
+fbs_meco,wire_length_um,304218
 fbs_meco_1g,bench_map_done_to_replay_cycles,5
 fbs_meco_1g,bench_scattered_cycles,1600
 fbs_meco_1g,bench_scattered_faults,400
