@@ -438,6 +438,8 @@ def main():
     parser.add_argument("--allow", help="file of nets that may differ, one a line")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF, for widths and vias")
     parser.add_argument("--show", type=int, default=40, help="differing nets listed")
+    parser.add_argument("--frozen-layers", nargs="+", default=[],
+                        help="layers on which no shape may change, not even on an allowed net")
     args = parser.parse_args()
 
     try:
@@ -477,7 +479,7 @@ def main():
     names = sorted({name for name, _ in before_nets} | {name for name, _ in after_nets})
     changed_layers = Counter()
     held_layers = Counter()
-    differing, outside = [], []
+    differing, outside, on_frozen = [], [], []
     for name in names:
         reasons = []
         layers = set()
@@ -510,6 +512,9 @@ def main():
             changed_layers[layer] += 1
             if name not in allowed:
                 held_layers[layer] += 1
+        frozen_changed = sorted(layers & set(args.frozen_layers))
+        if frozen_changed:
+            on_frozen.append(f"{name} on {' '.join(frozen_changed)}")
         line = f"{name}: {', '.join(reasons)}; layers {' '.join(sorted(layers)) or 'none'}"
         if name not in allowed:
             outside.append(line)
@@ -532,16 +537,23 @@ def main():
     for name, other, layer, gap in crowded[:args.show]:
         print(f"  {name} on {layer}, {gap} from {other}")
 
+    if args.frozen_layers:
+        print(f"def-wires: {len(on_frozen)} nets changed on the frozen layers {' '.join(args.frozen_layers)}")
+        for line in on_frozen[:args.show]:
+            print(f"  {line}")
+
     unlisted = sorted(allowed - set(names))
     if unlisted:
         print(f"def-wires: {len(unlisted)} allowed nets are in neither file: {' '.join(unlisted[:5])}")
-    if outside or cell_faults or unlisted or crowded:
+    if outside or cell_faults or unlisted or crowded or on_frozen:
         for line in outside[:args.show]:
             print(f"def-wires: FAIL: {line}")
+        for line in on_frozen[:args.show]:
+            print(f"def-wires: FAIL: frozen layer changed: {line}")
         if held_layers:
             print(f"def-wires: FAIL: held nets changed on {' '.join(sorted(held_layers))}")
         print(f"def-wires: FAIL: {len(outside)} nets outside the allowed list and {len(cell_faults)} cells differ, "
-              f"{len(crowded)} shapes crowd a non-default rule")
+              f"{len(crowded)} shapes crowd a non-default rule, {len(on_frozen)} nets changed on frozen layers")
         sys.exit(1)
     print("def-wires: PASS: only allowed nets differ")
 

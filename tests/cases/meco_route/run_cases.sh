@@ -33,7 +33,8 @@ expect_pass() {
 
 # Splice of the small pair
 expect_pass splice python3 scripts/def_splice.py $cases/patched.def $cases/routed.def $cases/nets.txt $work/spliced.def
-expect_pass spliced-holds python3 scripts/def_wires_compare.py $cases/patched.def $work/spliced.def --allow $cases/nets.txt --lef $lef
+expect_pass spliced-holds python3 scripts/def_wires_compare.py $cases/patched.def $work/spliced.def --allow $cases/nets.txt --lef $lef \
+    --frozen-layers M7 M8 M9 V6 V7 V8 V9
 echo _00002_ > $work/held.txt
 expect_pass spliced-wires python3 scripts/def_wires_compare.py $cases/routed.def $work/spliced.def --allow $work/held.txt --lef $lef
 if cmp -s <(grep -v '^ *- _0000[13]_\|^      \(+ ROUTED\|NEW\)' $cases/patched.def) \
@@ -53,6 +54,9 @@ expect_fail splice-unparsed-line "unparsed line in the wiring of _00002_" \
     python3 scripts/def_splice.py $cases/patched_unparsed_line.def $cases/routed.def $cases/nets.txt $work/bad.def
 expect_fail compare-held-moved "_00002_: regular shapes -1 +1; layers M3" \
     python3 scripts/def_wires_compare.py $cases/patched.def $cases/held_segment_moved.def --allow $cases/nets.txt --lef $lef
+expect_fail compare-frozen-layer "frozen layer changed: _00001_ on M7" \
+    python3 scripts/def_wires_compare.py $cases/routed.def $cases/routed_frozen_layer.def --allow $cases/nets.txt --lef $lef \
+    --frozen-layers M7 M8 M9 V6 V7 V8 V9
 expect_fail compare-no-file "No such file" \
     python3 scripts/def_wires_compare.py $cases/patched.def $work/absent.def --allow $cases/nets.txt --lef $lef
 
