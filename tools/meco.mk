@@ -39,7 +39,7 @@ $(MECO_FLOW)/8_meco.def $(MECO_FLOW)/8_meco.v &: $(MECO_FLOW)/8_meco.stamp
 	python3 scripts/def_splice.py $(MECO_FLOW)/8_meco_patched.def $(MECO_FLOW)/8_meco_scratch.def $(MECO_FLOW)/8_meco_nets.txt \
 	    $(MECO_FLOW)/8_meco.def.tmp
 	python3 scripts/def_wires_compare.py $(ECO_FLOW)/7_eco.def $(MECO_FLOW)/8_meco.def.tmp --allow $(MECO_FLOW)/8_meco_nets.txt \
-	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef > $(MECO_FLOW)/8_meco_compare.txt 2>&1 \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --frozen-layers M7 M8 M9 V6 V7 V8 V9 > $(MECO_FLOW)/8_meco_compare.txt 2>&1 \
 	    || (grep -v '^  ' $(MECO_FLOW)/8_meco_compare.txt | tail -8; exit 1)
 	grep -v '^  ' $(MECO_FLOW)/8_meco_compare.txt | tail -5
 	mv $(MECO_FLOW)/8_meco.def.tmp $(MECO_FLOW)/8_meco.def
