@@ -151,11 +151,12 @@ Own checks
    * - ``sram-duty``, ``eco-sram-duty``
      - The share of core clock edges at which each of the 17 SRAM ports is enabled on the
        workload run of each revision's bench, which runs unchanged under a monitor
-       (``scripts/sram_duty_tb.sv``), held to the plan's table of SRAM port duties plus one
-       point (``scripts/sram_duty.tsv``). ``sram-duty-bad`` fails it on the tracker's enable
-       held at 1 (``tests/cases/mutants/tracker_enable.patch``), which reads 100% against
-       30.3%, and on six bad logs: a missing port, an unparsed line, a failed run, a port over
-       its ceiling and a port given twice (``tests/cases/duty/``, ``mutants-02``)
+       (``scripts/sram_duty_tb.sv``), held to each port's duty on that run of the current RTL
+       plus one point (``scripts/sram_duty.tsv``, ``duty-01``). ``sram-duty-bad`` fails it on
+       the tracker's enable held at 1 (``tests/cases/mutants/tracker_enable.patch``), which
+       reads 100% against 31.5%, and on six bad logs: a missing port, an unparsed line, a
+       failed run, a port over its ceiling and a port given twice (``tests/cases/duty/``,
+       ``mutants-02``, ``duty-01``)
    * - ``cfg-cdc-check``
      - A bench of the register unit alone (``tests/cdc/fbs_cfg_tb.sv``), in the base and the
        metal-only revision, with a synchronizer model whose first flop may take a change one
@@ -313,9 +314,9 @@ and the tracker's enable held at 1 (106), and ``fbs_eco`` caught 30 of 30 and 19
 survivor being the open-run mutant (105). The open-run mutant keeps its proof of port
 equivalence (``prove-open-run`` and its ECO form). The tracker's enable mutant changes only how
 often the tracker's clock runs, which no port shows, so no bench test can catch it. The SRAM duty
-check catches it, since the plan fixes each SRAM port's duty on the workload run: the tracker's
-enable is high at 29.35% of the edges in both revisions, and at 100% in the mutant (run
-``mutants-02``). The sign-off's mutant run reads only the locked bench, so its count still
+check catches it, since it holds each SRAM port's duty on the workload run: the tracker's enable
+is high at 30.42% of the edges in both revisions (``duty-01``), and at 100% in the mutant (runs
+``mutants-02``, ``duty-01``). The sign-off's mutant run reads only the locked bench, so its count still
 names mutant 106 a survivor.
 
 Write-upgrade revision

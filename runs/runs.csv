@@ -82,3 +82,4 @@ ci,ci-1.5,3a091c6,,,,,,,,.ci/run in a fresh clone at low priority beside signoff
 signoff,signoff-20,3a091c6,0.032,0.000,0.0130,0,0,,31079,make signoff SIGNOFF_ARGS=--release in a clean clone beside the project (lock compared): SIGNOFF PASS at all ten levels; lock passed and records equal at every level; 147 min 36 s; released DEFs equal to 740b926's; make handoff of five layouts in the same checkout
 mend,mend-01,3a56e00,0.109,0.000,0.0134,0,,,31264,RTL mended (tag pool; counter copy loop; status pair) and every layout made again; flow setup +108.96 (fbs) +24.98 (fbs_eco) +24.57 (fbs_meco) +95.26 (fbs_compact) +89.61 ps (fbs_wide); --only slack clocks at 1 GHz: +110.0/+59.5/+58.8/+100.4/+94.0 ps; skew 19.4/19.9/20.0/23.3/20.8 ps; derivatives miss their 20 ps goal
 signoff,signoff-21,814f668,0.360,0.000,0.0134,0,0,,31253,signoff run --record of fbs on the mended RTL's layout: SIGNOFF PASS (28); fbs_meco SIGNOFF FAIL (frozen M7 via; crossings on the old spare name; no synthesized netlist built); fbs_eco and the 1g levels unfinished at landing
+power,duty-01,3647f82,,,,,,,,SRAM port duties on the workload run: release 1.5 (65f3786) tracker 29.35% of 17155 edges; mended RTL 30.42% of 16899 (53 more descriptors); ceilings now the mended duties rounded up plus one point
