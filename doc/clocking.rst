@@ -202,6 +202,20 @@ of 20 registers does not follow its drive strength. For the latest leaf of ``com
 ``BUFx6f`` came 16.8 ps ahead of the ``BUFx4`` that the builder had chosen, and the larger ``BUFx8`` only
 11.5 ps.
 
+A register clock gate heads a branch of its own, with the builder's leaf buffers under it, and the
+builder hangs the gate on one of its leaf nets, so that the gated registers sit two levels below a
+leaf driver where the free registers sit one. On the mended RTL's first compact layout
+(``mend-01``), read after its repairs, three ingress entries' gates and the first descriptor
+slot's gate came out 12.7 to 14.4 ps after the mean of all core registers; resizing leaves could
+not move those branches, and the step ended at 23.9 ps (``mend-02``). The step therefore
+also treats each gate as a driver of every register below it: it tries the gate sizes of both
+threshold voltages, and it tries lifting the gate one level, onto the net that feeds its present
+driver, straight or through a buffer of its own of each leaf size. A level of the tree is about
+30 ps at the slow corner, so a straight lift overshoots (the three ingress gates came out 18 ps
+early); the buffer of its own lands the branch within a few picoseconds of the mean. Gates are
+tried once their branch lies more than 1 ps from the mean, leaves outside a quarter of the target
+as before. A buffer left driving nothing would be removed; none was.
+
 The step is only as good as the estimate it reads. Register by register, the estimate after the tree
 tracked the sign-off's arrivals with a correlation of 0.943 and one sigma of 1.41 ps (``compact-03``).
 It knows no non-default rule, though, which the builder gives to the upper half of the tree's levels,
