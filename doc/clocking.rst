@@ -247,9 +247,13 @@ The target of the step follows from the 20 ps and from what the estimate misses:
      - 16.0 ps
      - ``tree_balance_target`` in ``flow/compact/settings.tcl``
 
-On the derivative's layout (``compact-05``) the step took the estimate from 22.5 to 15.9 ps, resizing
-51 of 342 core leaves. The sign-off read 14.2 ps at SS, 14.9 ps at TT and 16.7 ps at FF, so its figure
-is 16.7 ps. The tree's nets on the default rule are exposed to more coupling than the base's, which the
+On the derivative's layout of release 1.4 (``compact-05``) the step took the estimate from 22.5 to
+15.9 ps, resizing 51 of 342 core leaves, and the sign-off read 14.2 ps at SS, 14.9 ps at TT and 16.7 ps
+at FF. On the present layout (``mend-02``) the step reads::
+
+    balance: core registers' arrivals spread 24.4 ps before, 15.7 ps after 63 resized drivers and 9 lifted gates
+
+and the sign-off's figure is 18.6 ps (``signoff-22``). The tree's nets on the default rule are exposed to more coupling than the base's, which the
 sign-off does not judge, and the extracted wires carry it into every figure above.
 
 Wide-memory derivative
@@ -292,9 +296,9 @@ and its gate is fed from 18.0 um away. In ``fbs_compact`` the four banks' gates 
 
 The tree builder gave ``core_clk`` 373 buffers for 6,581 sinks and ``apb_clk`` 20 for 297, and by
 its own estimate ``core_clk`` arrives at its registers between 223.5 and 239.0 ps at the slow
-corner. The balance step then resized 65 leaf drivers, and the flow's log reads::
+corner (``wide-01``). On the present layout (``mend-02``) the flow's log reads::
 
-    balance: core registers' arrivals spread 20.8 ps before, 15.0 ps after 65 resized leaves
+    balance: core registers' arrivals spread 24.1 ps before, 16.0 ps after 95 resized drivers and 0 lifted gates
 
 That is within the step's target of 16.0 ps. The sign-off holds the derivative's clock skew figure
-to 20 ps, as for ``fbs_compact``, and reads it in ``signoff-19``.
+to 20 ps, as for ``fbs_compact``, and reads 16.7 ps (``signoff-22``).

@@ -484,8 +484,9 @@ netlist names them after those registers, from the stage's register list (``meco
 ``make meco-edits-bad`` shows the stage stopping on an edit that no spare serves and on an
 unparsed line, and the check failing on edits that feed the inverted copy to the ``join_hold``
 gate. ``make meco-route-bad`` shows the splice and the wiring comparison failing on a missing
-net, a net with other connections, an unparsed line, a held segment moved and a missing file
-(``tests/cases/meco_route/``). The own checks run on the changed layout too: the scan shift
+net, a net with other connections, an unparsed line, a held segment moved, an allowed net given a
+wire on a frozen layer (M7 to M9, V6 to V9, which the stage's comparison holds) and a missing file
+(``tests/cases/meco_route/``, ``mend-02``). The own checks run on the changed layout too: the scan shift
 through every chain and the floorplan, Vt and scan targets (``make meco-checks``), the loop slack
 (``make meco-loop-slack``), and the setup and hold of every endpoint behind a net of the change,
 before and after (``make meco-paths``).
@@ -610,7 +611,8 @@ Command                           Result
                                   must fail
 ``make meco-route-bad``           The splice and the wiring comparison on small DEFs with a
                                   missing net, a net with other connections, an unparsed line,
-                                  a held segment moved and a missing file
+                                  a held segment moved, a wire on a frozen layer and a missing
+                                  file
 ``make meco-checks``              Scan shift through every chain of the metal-only netlist,
                                   and the floorplan, Vt and scan targets on its DEF
 ``make meco-loop-slack``          The loop slack of the metal-only layout
