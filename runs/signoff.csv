@@ -20,84 +20,84 @@ fbs,timed_endpoints,30366
 fbs,wire_length_um,296842
 fbs_1g,bench_map_done_to_replay_cycles,5
 fbs_1g,bench_scattered_cycles,1600
-fbs_1g,bench_scattered_faults,400
+fbs_1g,bench_scattered_faults,411
 fbs_1g,bench_sustained_cycles,3200
 fbs_1g,bench_sustained_faults,2000
-fbs_1g,cell_area_um2,5837.76
+fbs_1g,cell_area_um2,5831.37
 fbs_1g,core_area_um2,25840.7
 fbs_1g,cycles_per_fault,1.6
 fbs_1g,die_area_um2,26719.9
 fbs_1g,excepted_endpoints,752
 fbs_1g,exceptions,10
-fbs_1g,hold_slack_ns,0.013737
+fbs_1g,hold_slack_ns,0.013395
 fbs_1g,max_delays_ns,11
 fbs_1g,period_ns,1
-fbs_1g,power_mw,57.5228
-fbs_1g,setup_slack_ns,0.110085
-fbs_1g,synth_cells,31079
-fbs_1g,timed_endpoints,30354
-fbs_1g,wire_length_um,317049
+fbs_1g,power_mw,57.7197
+fbs_1g,setup_slack_ns,0.109972
+fbs_1g,synth_cells,31253
+fbs_1g,timed_endpoints,30366
+fbs_1g,wire_length_um,296842
 fbs_compact,bench_map_done_to_replay_cycles,5
 fbs_compact,bench_scattered_cycles,1600
-fbs_compact,bench_scattered_faults,400
+fbs_compact,bench_scattered_faults,411
 fbs_compact,bench_sustained_cycles,3200
 fbs_compact,bench_sustained_faults,2000
 fbs_compact,bench_upgrade_map_done_to_replay_cycles,5
-fbs_compact,cell_area_um2,5710.97
+fbs_compact,cell_area_um2,5802.07
 fbs_compact,core_area_um2,20513.8
 fbs_compact,cycles_per_fault,1.6
 fbs_compact,die_area_um2,21297.9
 fbs_compact,excepted_endpoints,756
 fbs_compact,exceptions,10
-fbs_compact,hold_slack_ns,0.013344
+fbs_compact,hold_slack_ns,0.010421
 fbs_compact,max_delays_ns,11.25
 fbs_compact,period_ns,1.25
-fbs_compact,power_mw,52.7082
-fbs_compact,setup_slack_ns,0.356604
-fbs_compact,synth_cells,31060
-fbs_compact,timed_endpoints,30374
-fbs_compact,wire_length_um,257396
+fbs_compact,power_mw,53.0681
+fbs_compact,setup_slack_ns,0.353145
+fbs_compact,synth_cells,31515
+fbs_compact,timed_endpoints,30392
+fbs_compact,wire_length_um,257876
 fbs_compact_1g,bench_map_done_to_replay_cycles,5
 fbs_compact_1g,bench_scattered_cycles,1600
-fbs_compact_1g,bench_scattered_faults,400
+fbs_compact_1g,bench_scattered_faults,411
 fbs_compact_1g,bench_sustained_cycles,3200
 fbs_compact_1g,bench_sustained_faults,2000
 fbs_compact_1g,bench_upgrade_map_done_to_replay_cycles,5
-fbs_compact_1g,cell_area_um2,5710.97
+fbs_compact_1g,cell_area_um2,5802.07
 fbs_compact_1g,core_area_um2,20513.8
 fbs_compact_1g,cycles_per_fault,1.6
 fbs_compact_1g,die_area_um2,21297.9
 fbs_compact_1g,excepted_endpoints,756
 fbs_compact_1g,exceptions,10
-fbs_compact_1g,hold_slack_ns,0.013344
+fbs_compact_1g,hold_slack_ns,0.010421
 fbs_compact_1g,max_delays_ns,11
 fbs_compact_1g,period_ns,1
-fbs_compact_1g,power_mw,56.9727
-fbs_compact_1g,setup_slack_ns,0.106604
-fbs_compact_1g,synth_cells,31060
-fbs_compact_1g,timed_endpoints,30374
-fbs_compact_1g,wire_length_um,257396
+fbs_compact_1g,power_mw,57.4111
+fbs_compact_1g,setup_slack_ns,0.103145
+fbs_compact_1g,synth_cells,31515
+fbs_compact_1g,timed_endpoints,30392
+fbs_compact_1g,wire_length_um,257876
 fbs_eco,bench_map_done_to_replay_cycles,5
 fbs_eco,bench_scattered_cycles,1600
-fbs_eco,bench_scattered_faults,400
+fbs_eco,bench_scattered_faults,411
 fbs_eco,bench_sustained_cycles,3200
 fbs_eco,bench_sustained_faults,2000
 fbs_eco,bench_upgrade_map_done_to_replay_cycles,5
-fbs_eco,cell_area_um2,5867.36
+fbs_eco,cell_area_um2,5876.6
 fbs_eco,core_area_um2,25840.7
 fbs_eco,cycles_per_fault,1.6
 fbs_eco,die_area_um2,26719.9
-fbs_eco,eco_cells,315
+fbs_eco,eco_cells,546
 fbs_eco,excepted_endpoints,752
 fbs_eco,exceptions,10
-fbs_eco,hold_slack_ns,0.01299
+fbs_eco,hold_slack_ns,0.011264
 fbs_eco,max_delays_ns,11.25
 fbs_eco,period_ns,1.25
-fbs_eco,power_mw,53.164
-fbs_eco,setup_slack_ns,0.28188
-fbs_eco,synth_cells,31055
-fbs_eco,timed_endpoints,30406
-fbs_eco,wire_length_um,322471
+fbs_eco,power_mw,53.3343
+fbs_eco,setup_slack_ns,0.309522
+fbs_eco,synth_cells,31038
+fbs_eco,timed_endpoints,30418
+fbs_eco,wire_length_um,303426
 fbs_eco_1g,bench_map_done_to_replay_cycles,5
 fbs_eco_1g,bench_scattered_cycles,1600
 fbs_eco_1g,bench_scattered_faults,400
@@ -131,70 +131,71 @@ fbs_meco,cycles_per_fault,1.6
 fbs_meco,die_area_um2,26719.9
 fbs_meco,excepted_endpoints,756
 fbs_meco,exceptions,10
-fbs_meco,hold_slack_ns,0.011299
+fbs_meco,hold_slack_ns,0.011289
 fbs_meco,max_delays_ns,11.25
 fbs_meco,period_ns,1.25
-fbs_meco,power_mw,53.2064
-fbs_meco,setup_slack_ns,0.308757
+fbs_meco,power_mw,53.206
+fbs_meco,setup_slack_ns,0.303809
+fbs_meco,synth_cells,31515
 fbs_meco,timed_endpoints,30424
-fbs_meco,wire_length_um,304218
+fbs_meco,wire_length_um,304200
 fbs_meco_1g,bench_map_done_to_replay_cycles,5
 fbs_meco_1g,bench_scattered_cycles,1600
-fbs_meco_1g,bench_scattered_faults,400
+fbs_meco_1g,bench_scattered_faults,411
 fbs_meco_1g,bench_sustained_cycles,3200
 fbs_meco_1g,bench_sustained_faults,2000
 fbs_meco_1g,bench_upgrade_map_done_to_replay_cycles,5
-fbs_meco_1g,cell_area_um2,5867.36
+fbs_meco_1g,cell_area_um2,5876.6
 fbs_meco_1g,core_area_um2,25840.7
 fbs_meco_1g,cycles_per_fault,1.6
 fbs_meco_1g,die_area_um2,26719.9
 fbs_meco_1g,excepted_endpoints,756
 fbs_meco_1g,exceptions,10
-fbs_meco_1g,hold_slack_ns,0.01299
+fbs_meco_1g,hold_slack_ns,0.011289
 fbs_meco_1g,max_delays_ns,11
 fbs_meco_1g,period_ns,1
-fbs_meco_1g,power_mw,57.3743
-fbs_meco_1g,setup_slack_ns,0.031613
-fbs_meco_1g,synth_cells,31060
-fbs_meco_1g,timed_endpoints,30412
-fbs_meco_1g,wire_length_um,323700
+fbs_meco_1g,power_mw,57.5777
+fbs_meco_1g,setup_slack_ns,0.053809
+fbs_meco_1g,synth_cells,31515
+fbs_meco_1g,timed_endpoints,30424
+fbs_meco_1g,wire_length_um,304200
 fbs_wide,bench_map_done_to_replay_cycles,5
 fbs_wide,bench_scattered_cycles,1600
-fbs_wide,bench_scattered_faults,400
+fbs_wide,bench_scattered_faults,411
 fbs_wide,bench_sustained_cycles,3200
 fbs_wide,bench_sustained_faults,2000
 fbs_wide,bench_upgrade_map_done_to_replay_cycles,5
-fbs_wide,cell_area_um2,5696.45
+fbs_wide,cell_area_um2,5746.46
 fbs_wide,core_area_um2,20513.8
 fbs_wide,cycles_per_fault,1.6
 fbs_wide,die_area_um2,21297.9
 fbs_wide,excepted_endpoints,756
 fbs_wide,exceptions,10
-fbs_wide,hold_slack_ns,0.013321
+fbs_wide,hold_slack_ns,0.013601
 fbs_wide,max_delays_ns,11.25
 fbs_wide,period_ns,1.25
-fbs_wide,power_mw,51.0684
-fbs_wide,setup_slack_ns,0.327292
-fbs_wide,synth_cells,31003
-fbs_wide,timed_endpoints,30340
-fbs_wide,wire_length_um,273684
+fbs_wide,power_mw,51.3858
+fbs_wide,setup_slack_ns,0.337746
+fbs_wide,synth_cells,30970
+fbs_wide,timed_endpoints,30356
+fbs_wide,wire_length_um,285438
 fbs_wide_1g,bench_map_done_to_replay_cycles,5
 fbs_wide_1g,bench_scattered_cycles,1600
-fbs_wide_1g,bench_scattered_faults,400
+fbs_wide_1g,bench_scattered_faults,411
 fbs_wide_1g,bench_sustained_cycles,3200
 fbs_wide_1g,bench_sustained_faults,2000
 fbs_wide_1g,bench_upgrade_map_done_to_replay_cycles,5
-fbs_wide_1g,cell_area_um2,5696.45
+fbs_wide_1g,cell_area_um2,5746.46
 fbs_wide_1g,core_area_um2,20513.8
 fbs_wide_1g,cycles_per_fault,1.6
 fbs_wide_1g,die_area_um2,21297.9
 fbs_wide_1g,excepted_endpoints,756
 fbs_wide_1g,exceptions,10
-fbs_wide_1g,hold_slack_ns,0.013321
+fbs_wide_1g,hold_slack_ns,0.013601
 fbs_wide_1g,max_delays_ns,11
 fbs_wide_1g,period_ns,1
-fbs_wide_1g,power_mw,55.0469
-fbs_wide_1g,setup_slack_ns,0.077292
-fbs_wide_1g,synth_cells,31003
-fbs_wide_1g,timed_endpoints,30340
-fbs_wide_1g,wire_length_um,273684
+fbs_wide_1g,power_mw,55.4281
+fbs_wide_1g,setup_slack_ns,0.087746
+fbs_wide_1g,synth_cells,30970
+fbs_wide_1g,timed_endpoints,30356
+fbs_wide_1g,wire_length_um,285438
