@@ -232,8 +232,8 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of c39dc85 with an empty HOME, beside the sign-off's layouts: 64 passed,
-0 failed, in 27 min 34 s (``ci-mend-02``). The commits after it change the balance step, which CI
-does not run, and documents.
+0 failed, in 27 min 34 s (``ci-mend-02``). The same in a fresh clone of 71302c0, which adds the
+balance step (not in CI's steps), documents and records: 64 passed, 0 failed, in about 23 minutes.
 
 What was not run
 ----------------

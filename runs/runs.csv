@@ -84,5 +84,5 @@ mend,mend-01,3a56e00,0.109,0.000,0.0134,0,,,31264,RTL mended (tag pool; counter 
 signoff,signoff-21,814f668,0.360,0.000,0.0134,0,0,,31253,signoff run --record of fbs on the mended RTL's layout: SIGNOFF PASS (28); fbs_meco SIGNOFF FAIL (frozen M7 via; crossings on the old spare name; no synthesized netlist built); fbs_eco and the 1g levels unfinished at landing
 power,duty-01,3647f82,,,,,,,,SRAM port duties on the workload run: release 1.5 (65f3786) tracker 29.35% of 17155 edges; mended RTL 30.42% of 16899 (53 more descriptors); ceilings now the mended duties rounded up plus one point
 mend,mend-02,8e6ee6b,0.098,0.000,0.0139,0,,,31515,metal-only needs_slot edit on a net without M7 (frozen 11 of 11); balance step moves register clock gates: compact 24.4 to 15.7 ps (9 gates lifted) and wide 24.1 to 16.0 ps by the estimate; flow setup at 1.0 ns +108.96/+24.98/+24.54/+97.57/+82.09 ps; fbs_eco counts 546 ECO cells against 400
-ci,ci-mend-02,c39dc85,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the layout runs: ci: 64 passed 0 failed in 27 min 34 s
+ci,ci-mend-02,c39dc85,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the layout runs: ci: 64 passed 0 failed in 27 min 34 s; again at 71302c0: 64 passed 0 failed in about 23 min
 signoff,signoff-22,8e6ee6b,0.054,0.000,0.0104,0,0,,31253,make signoff SIGNOFF_ARGS=--record (own checks all passed) and fbs_meco_1g fbs_compact_1g fbs_wide_1g by the same command: SIGNOFF PASS at 8 levels; fbs_eco FAIL (goals: eco_cells 546 over 400); fbs_eco_1g not run; skew 18.6 ps (fbs_compact) and 16.7 ps (fbs_wide)
