@@ -4,20 +4,24 @@
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_SYNTH_RTL := $(filter-out %/fakeram_256x64.sv %/fakeregfile_128x64.sv,$(ECO_RTL_FILES))
 ECO_ENV := FLOW_BUILD=$(FLOW_DIR) ECO_BUILD=$(ECO_FLOW)
+# Synthesis effort of the patched RTL: at low effort the new netlist keeps more of the base's nets, so the
+# netlist update brings 204 cells instead of 375 and repair far fewer buffers (runs eco-06)
+ECO_SYNTH_EFFORT := low
 
 .PHONY: eco-synth eco eco-final
 
 $(ECO_FLOW)/1_synth.stamp: $(ECO_SRC)/applied tools/synth.tcl constraints/fbs.sdc flow-force
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_SYNTH_RTL) tools/synth.tcl constraints/fbs.sdc > $@.new
+	@echo "effort $(ECO_SYNTH_EFFORT)" >> $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
-# Synthesis of the patched RTL with the base's script
+# Synthesis of the patched RTL with the base's script at the ECO's effort
 eco-synth: $(ECO_FLOW)/1_synth.v
 $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.stamp
 	rm -rf $(ECO_FLOW)/synth && mkdir -p $(ECO_FLOW)/synth
-	gatesyn tools/synth.tcl $(TOP) $(ECO_FLOW)/synth/netlist.v $(ECO_FLOW)/synth/stages $(ECO_FLOW)/synth \
+	SYNTH_EFFORT=$(ECO_SYNTH_EFFORT) gatesyn tools/synth.tcl $(TOP) $(ECO_FLOW)/synth/netlist.v $(ECO_FLOW)/synth/stages $(ECO_FLOW)/synth \
 	    constraints/fbs.sdc $(ECO_SYNTH_RTL) > $(ECO_FLOW)/1_synth.log 2>&1 || (tail -20 $(ECO_FLOW)/1_synth.log; exit 1)
 	mv $(ECO_FLOW)/synth/netlist.v $@
 	head -4 $(ECO_FLOW)/synth/cells.rpt | tail -1

@@ -32,7 +32,14 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $stages
+# Effort
+# The base and the derivatives take the default effort. The write-upgrade ECO names its own (SYNTH_EFFORT), chosen
+# for the netlist whose nets the base's routed database already holds most of (runs eco-06).
+if {[info exists ::env(SYNTH_EFFORT)]} {
+    synthesize -stages $stages -effort $::env(SYNTH_EFFORT)
+} else {
+    synthesize -stages $stages
+}
 
 report_cell_usage > $reports/cells.rpt
 report_design_area > $reports/area.rpt
