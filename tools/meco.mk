@@ -104,7 +104,10 @@ meco-eqcheck-layout: $(MECO_FLOW)/8_meco.v $(MECO_SRC)/applied
 # fail on edits that invert the join_hold gate's input, each in a folder of its own
 MECO_BAD := $(MECO_DIR)/bad
 .PHONY: meco-edits-bad
-meco-edits-bad: $(ECO_FLOW)/7_eco.odb flow/meco.tcl $(MECO_SRC)/applied $(wildcard tests/cases/meco_edits/*.txt)
+# The folder is made ahead of the recipe, which takes its real path for the checker
+$(MECO_BAD):
+	mkdir -p $@
+meco-edits-bad: $(ECO_FLOW)/7_eco.odb flow/meco.tcl $(MECO_SRC)/applied $(wildcard tests/cases/meco_edits/*.txt) | $(MECO_BAD)
 	for case in no_spare unparsed join_inverted; do \
 	    rm -rf $(MECO_BAD)/$$case && mkdir -p $(MECO_BAD)/$$case; \
 	    FLOW_BUILD=$(FLOW_DIR) ECO_BUILD=$(ECO_FLOW) MECO_BUILD=$(MECO_BAD)/$$case MECO_EDITS=tests/cases/meco_edits/$$case.txt \
