@@ -13,13 +13,9 @@ except = [
     "u_ms.entry_upgrade$_SDFF_PP0_", "u_ms.pass_held$_SDFF_PP0_", "u_ms.track_read_late$_SDFF_PP0_",
     "u_ms.walk_port[0]$_DFFE_PP_", "u_ms.walk_port[1]$_DFFE_PP_", "u_pt.t2_hit_state[0]$_DFF_P_",
     "u_pt.t2_hit_state[1]$_DFF_P_", "u_pt.upgrade_cleared$_SDFFE_PP0P_",
-    "_32331_", "_32353_", "_32354_", "_32468_", "_32471_", "_32473_", "_41431_", "_41560_", "_42329_",
-    "_43001_", "_43084_", "_43085_", "_43086_", "_43100_", "_43101_", "_43102_", "_43212_", "_43213_",
-    "_43220_", "_43221_", "_43235_", "_43245_", "_43246_", "_43247_", "_43248_", "_43249_", "_43253_",
-    "_43254_", "_43305_", "_43306_", "_43307_", "_43334_", "_43368_", "_43528_", "_43531_", "_53864_",
-    "_53865_", "_53866_", "_53868_", "_53869_", "_53870_", "_53871_", "_53872_", "_54233_", "_54235_",
-    "_54237_", "_54238_", "_54627_", "_54670_", "_54671_", "_54928_", "_55636_", "_55637_", "_55710_",
-    "_55711_", "hold5795", "hold7859", "hold7906", "hold8667", "hold9832", "rebuffer2069", "rebuffer2070",
+    "_32468_", "_32471_", "_32473_", "_42329_", "_43001_", "_53863_", "_53864_", "_53865_", "_53866_",
+    "_53868_", "_53869_", "_53870_", "_53871_", "_53872_", "_54627_", "_54670_", "_54671_", "_54928_",
+    "_54931_", "_55710_", "_55711_", "hold5795", "hold7859", "hold7906", "hold8611", "hold8667", "hold9832",
     "u_ms.u_dq_lo.u_mem_3791", "u_ms.u_dq_lo.u_mem_3792", "u_ms.u_dq_lo.u_mem_3794",
     "u_pt.p1_entry[63]$_DFF_P__3795"
 ]
