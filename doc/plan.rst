@@ -585,9 +585,9 @@ cells rather than a resynthesis:
 - Core side: one flop in the configuration copy, reset to 0 and loaded at the take, which
   ``u_cfg`` passes to ``u_pt`` as ``cfg_upgrade_disable``.
 - In ``u_pt``, one AND with the inverted copy on each of the two decisions that start an
-  upgrade. ``needs_slot`` takes it on one of the four terms of the OR that forms its complement,
-  the one whose net lies on M1 to M3 alone, so that no frozen layer changes, and ``join_hold`` on
-  ``slot_ready``.
+  upgrade. In the write-upgrade layout ``needs_slot`` is formed by a four-input AND and
+  ``join_hold`` by a five-input AND; each takes the AND on a term whose net lies on M1 to M3
+  alone, so that no frozen layer changes (``eco-06``), ``join_hold`` on the slot term.
   A hold of a page that is already in the upgrade or held state is left alone, so such a page
   finishes its upgrade.
 

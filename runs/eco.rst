@@ -9,9 +9,9 @@ reference model), which ``make eco-source`` applies to a copy under ``build/eco/
 The ECO stage
 -------------
 
-``make eco`` synthesizes the patched RTL with the base's synthesis script, gives that netlist
-the base's scan flops and chains (``scripts/eco_scan_netlist.py``), and runs
-``flow/eco.tcl`` on the base's ``6_final.odb``. The stage:
+``make eco`` synthesizes the patched RTL with the base's synthesis script (at low effort since
+``eco-06``), gives that netlist the base's scan flops and chains (``scripts/eco_scan_netlist.py``),
+and runs ``flow/eco.tcl`` on the base's ``6_final.odb``. The stage:
 
 1. records every base cell with its master and place,
 2. brings the changed registers' input cones in by a netlist update, which keeps every cell
