@@ -38,37 +38,37 @@ given to the update and to the ECO stage's design repair on the same base databa
      - 375 (105)
      - -201.3 ps
      - 528, +24.98 ps, +13.94 ps
-   * - ``-goal area``, ``-effort medium``
+   * - area goal, medium effort
      - 174
      - 375 (105)
      - -201.3 ps
      - not run (same netlist)
-   * - ``-goal speed``
+   * - speed goal
      - 137
      - 310 (94)
      - -176.6 ps
      - not run
-   * - ``-effort low``
+   * - low effort
      - 98
      - 204 (65)
      - -140.7 ps
      - 302, +24.77 ps, +13.26 ps
-   * - ``-effort low -goal speed``
+   * - low effort, speed goal
      - 104
      - 285 (81)
      - -137.8 ps
      - not run
-   * - ``-effort high``
+   * - high effort
      - 96
      - 241 (68)
      - -76.1 ps
      - 326, +17.55 ps, +13.22 ps
-   * - ``-effort high -goal speed``
+   * - high effort, speed goal
      - 100
      - 254 (68)
      - -184.3 ps
      - not run
-   * - ``-effort max``
+   * - maximum effort
      - 100
      - 280 (83)
      - -94.5 ps
