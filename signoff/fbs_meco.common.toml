@@ -24,11 +24,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets of the stage's list (8_meco_nets.txt) and no other are routed again.
+# The nets of the stage's list (8_meco_nets.txt, 53 nets on the write-upgrade layout of eco-06) and no other
+# are routed again.
 [[goal]]
 figure = "nets_rerouted"
-min = 52
-max = 52
+min = 53
+max = 53
 
 # The holding register of UPGRADE_CTRL stands on a spare flop, which the configuration crossing's names miss.
 [[crossing]]
