@@ -608,7 +608,7 @@ project.
      - The metal-only edits name nets of the old write-upgrade layout, which synthesis numbers anew.
      - high
      - Each name is found again by its function over its cone (``scripts/meco_names.py``).
-     - ``make meco`` (52 nets), ``meco-equivalence``
+     - ``make meco``, ``meco-equivalence`` (``eco-06``)
    * - C6
      - ``fbs_wide``'s pins are fixed from a table of ``fbs_compact``'s old final layout, 865 of whose
        958 pins move with the new netlist.

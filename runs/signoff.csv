@@ -83,82 +83,82 @@ fbs_eco,bench_scattered_faults,411
 fbs_eco,bench_sustained_cycles,3200
 fbs_eco,bench_sustained_faults,2000
 fbs_eco,bench_upgrade_map_done_to_replay_cycles,5
-fbs_eco,cell_area_um2,5876.6
+fbs_eco,cell_area_um2,5859.57
 fbs_eco,core_area_um2,25840.7
 fbs_eco,cycles_per_fault,1.6
 fbs_eco,die_area_um2,26719.9
-fbs_eco,eco_cells,546
+fbs_eco,eco_cells,302
 fbs_eco,excepted_endpoints,752
 fbs_eco,exceptions,10
-fbs_eco,hold_slack_ns,0.011264
+fbs_eco,hold_slack_ns,0.012785
 fbs_eco,max_delays_ns,11.25
 fbs_eco,period_ns,1.25
-fbs_eco,power_mw,53.3343
-fbs_eco,setup_slack_ns,0.309522
-fbs_eco,synth_cells,31038
+fbs_eco,power_mw,53.3281
+fbs_eco,setup_slack_ns,0.29915
+fbs_eco,synth_cells,30906
 fbs_eco,timed_endpoints,30418
-fbs_eco,wire_length_um,303426
+fbs_eco,wire_length_um,301133
 fbs_eco_1g,bench_map_done_to_replay_cycles,5
 fbs_eco_1g,bench_scattered_cycles,1600
-fbs_eco_1g,bench_scattered_faults,400
+fbs_eco_1g,bench_scattered_faults,411
 fbs_eco_1g,bench_sustained_cycles,3200
 fbs_eco_1g,bench_sustained_faults,2000
 fbs_eco_1g,bench_upgrade_map_done_to_replay_cycles,5
-fbs_eco_1g,cell_area_um2,5867.36
+fbs_eco_1g,cell_area_um2,5859.57
 fbs_eco_1g,core_area_um2,25840.7
 fbs_eco_1g,cycles_per_fault,1.6
 fbs_eco_1g,die_area_um2,26719.9
-fbs_eco_1g,eco_cells,315
+fbs_eco_1g,eco_cells,302
 fbs_eco_1g,excepted_endpoints,752
 fbs_eco_1g,exceptions,10
-fbs_eco_1g,hold_slack_ns,0.01299
+fbs_eco_1g,hold_slack_ns,0.012785
 fbs_eco_1g,max_delays_ns,11
 fbs_eco_1g,period_ns,1
-fbs_eco_1g,power_mw,57.5676
-fbs_eco_1g,setup_slack_ns,0.03188
-fbs_eco_1g,synth_cells,31055
-fbs_eco_1g,timed_endpoints,30406
-fbs_eco_1g,wire_length_um,322471
+fbs_eco_1g,power_mw,57.7688
+fbs_eco_1g,setup_slack_ns,0.04915
+fbs_eco_1g,synth_cells,30906
+fbs_eco_1g,timed_endpoints,30418
+fbs_eco_1g,wire_length_um,301133
 fbs_meco,bench_map_done_to_replay_cycles,5
 fbs_meco,bench_scattered_cycles,1600
 fbs_meco,bench_scattered_faults,411
 fbs_meco,bench_sustained_cycles,3200
 fbs_meco,bench_sustained_faults,2000
 fbs_meco,bench_upgrade_map_done_to_replay_cycles,5
-fbs_meco,cell_area_um2,5876.6
+fbs_meco,cell_area_um2,5859.57
 fbs_meco,core_area_um2,25840.7
 fbs_meco,cycles_per_fault,1.6
 fbs_meco,die_area_um2,26719.9
 fbs_meco,excepted_endpoints,756
 fbs_meco,exceptions,10
-fbs_meco,hold_slack_ns,0.011289
+fbs_meco,hold_slack_ns,0.012784
 fbs_meco,max_delays_ns,11.25
 fbs_meco,period_ns,1.25
-fbs_meco,power_mw,53.206
-fbs_meco,setup_slack_ns,0.303809
+fbs_meco,power_mw,53.1998
+fbs_meco,setup_slack_ns,0.298661
 fbs_meco,synth_cells,31515
 fbs_meco,timed_endpoints,30424
-fbs_meco,wire_length_um,304200
+fbs_meco,wire_length_um,301923
 fbs_meco_1g,bench_map_done_to_replay_cycles,5
 fbs_meco_1g,bench_scattered_cycles,1600
 fbs_meco_1g,bench_scattered_faults,411
 fbs_meco_1g,bench_sustained_cycles,3200
 fbs_meco_1g,bench_sustained_faults,2000
 fbs_meco_1g,bench_upgrade_map_done_to_replay_cycles,5
-fbs_meco_1g,cell_area_um2,5876.6
+fbs_meco_1g,cell_area_um2,5859.57
 fbs_meco_1g,core_area_um2,25840.7
 fbs_meco_1g,cycles_per_fault,1.6
 fbs_meco_1g,die_area_um2,26719.9
 fbs_meco_1g,excepted_endpoints,756
 fbs_meco_1g,exceptions,10
-fbs_meco_1g,hold_slack_ns,0.011289
+fbs_meco_1g,hold_slack_ns,0.012784
 fbs_meco_1g,max_delays_ns,11
 fbs_meco_1g,period_ns,1
-fbs_meco_1g,power_mw,57.5777
-fbs_meco_1g,setup_slack_ns,0.053809
+fbs_meco_1g,power_mw,57.5704
+fbs_meco_1g,setup_slack_ns,0.048661
 fbs_meco_1g,synth_cells,31515
 fbs_meco_1g,timed_endpoints,30424
-fbs_meco_1g,wire_length_um,304200
+fbs_meco_1g,wire_length_um,301923
 fbs_wide,bench_map_done_to_replay_cycles,5
 fbs_wide,bench_scattered_cycles,1600
 fbs_wide,bench_scattered_faults,411
