@@ -117,8 +117,9 @@ clock arrival, which the sign-off measures from each clock pin:
 Hold inside the block
 ---------------------
 
-The block closes hold at FF with 9.1 ps to spare in the base revision and 9.9 ps in the ECO
-revision (``signoff-05``), both on shift paths into scan inputs. Flat timing in a parent can
+The block closes hold at FF with 13.4 ps to spare in the base revision (``signoff-22``) and 12.8 ps in
+the ECO and metal-only revisions (``signoff-23``, into a new flop's scan input), 10.4 ps in
+``fbs_compact`` and 13.6 ps in ``fbs_wide`` (``signoff-22``). Flat timing in a parent can
 read hold inside a block a few picoseconds worse than the block alone, because the parent's
 tree and parasitics differ, so the parent should time the block flat once and may take no more
 than that margin. The flat run was not made here.
