@@ -7,14 +7,45 @@ TRACE_DIR := $(BUILD)/trace
 # A release's RTL files in a generated reference copy (below), the package first
 release_rtl = rtl/$(1)/fbs_pkg.sv $(filter-out %/fbs_pkg.sv,$(wildcard rtl/$(1)/*.sv)) $(wildcard rtl/$(1)/macros/*.sv)
 
+# Mended references
+#
+# Every reference is earlier RTL, and the bench runs hold the tests of the faults mended since in the tag
+# pool, the counter copy loop and the status pair. So each comparison builds its reference from a copy of
+# the reference's files with those mends applied by a patch in tests/cases/mends/, and the copies under rtl/
+# stay as scripts/release_reference.sh wrote them. Arguments: copy folder, files, patch. A file of rtl/ keeps
+# its path below its folder there, any other file goes to the top of the copy's rtl/, and a release copy's
+# file loses its generated-copy line. The patch must apply without fuzz.
+mended_rtl = $(foreach file,$(2),$(1)/rtl/$(if $(filter rtl/%,$(file)),$(subst $(empty) ,/,$(wordlist 3,9,$(subst /, ,$(file)))),$(notdir $(file))))
+define mend_copy
+	rm -rf $(1) && mkdir -p $(1)
+	for file in $(2); do \
+	    case $$file in rtl/*) copy=$(1)/rtl/$${file#rtl/*/};; *) copy=$(1)/rtl/$${file##*/};; esac; \
+	    mkdir -p $$(dirname $$copy) || exit 1; \
+	    case $$file in rtl/release_*) tail -n +2 $$file;; *) cat $$file;; esac > $$copy || exit 1; \
+	done
+	patch -d $(1) -p1 --no-backup-if-mismatch --forward --fuzz=0 -s -i $(CURDIR)/$(3)
+	touch $(1)/applied
+endef
+
 # The first loop's files replace their modules in release 1.0.1's RTL, which has the same ports as the first
 # loop, so the comparison also spans the later RTL changes. We keep the 1.0.1 copy for this comparison only.
 # Release 1.1 gave the scheduler and the table a scan_en port for their clock gates, which the first loop
-# lacks.
+# lacks. Both the first loop and the altered loop take release 1.0.1's mends.
 LOOP_BASE_RTL := $(call release_rtl,release_1_0_1)
-TRACE_FIRST_RTL := $(foreach file,$(LOOP_BASE_RTL),$(or $(wildcard rtl/loop_first/$(notdir $(file))),$(file)))
-TRACE_BAD_RTL := $(foreach file,$(LOOP_BASE_RTL),$(or $(wildcard tests/cases/trace/$(notdir $(file))),$(file)))
+LOOP_MENDS := tests/cases/mends/release_1_0_1.patch
+TRACE_FIRST_SRC := $(TRACE_DIR)/first/src
+TRACE_FIRST_FILES := $(foreach file,$(LOOP_BASE_RTL),$(or $(wildcard rtl/loop_first/$(notdir $(file))),$(file)))
+TRACE_FIRST_RTL := $(call mended_rtl,$(TRACE_FIRST_SRC),$(TRACE_FIRST_FILES))
+TRACE_BAD_SRC := $(TRACE_DIR)/bad/src
+TRACE_BAD_FILES := $(foreach file,$(LOOP_BASE_RTL),$(or $(wildcard tests/cases/trace/$(notdir $(file))),$(file)))
+TRACE_BAD_RTL := $(call mended_rtl,$(TRACE_BAD_SRC),$(TRACE_BAD_FILES))
 TRACE_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+$(TRACE_FIRST_SRC)/applied: $(TRACE_FIRST_FILES) $(LOOP_MENDS) tools/trace.mk
+	$(call mend_copy,$(TRACE_FIRST_SRC),$(TRACE_FIRST_FILES),$(LOOP_MENDS))
+
+$(TRACE_BAD_SRC)/applied: $(TRACE_BAD_FILES) $(LOOP_MENDS) tools/trace.mk
+	$(call mend_copy,$(TRACE_BAD_SRC),$(TRACE_BAD_FILES),$(LOOP_MENDS))
 
 .PHONY: trace-compare trace-compare-bad trace-events loop-slack loop-slack-routed
 
@@ -23,7 +54,7 @@ trace_build = mkdir -p $(TRACE_DIR)/$(1) && \
 	verilator $(VERILATOR_FLAGS) --assert -Mdir $(TRACE_DIR)/$(1)/obj $(TB_FILES) $(2) $(TB_CELLS) > $(TRACE_DIR)/$(1)/build.log 2>&1 \
 	|| { tail -30 $(TRACE_DIR)/$(1)/build.log; exit 1; }
 
-$(TRACE_DIR)/first/obj/Vfbs_tb: $(TRACE_FIRST_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
+$(TRACE_DIR)/first/obj/Vfbs_tb: $(TRACE_FIRST_SRC)/applied $(TB_DEPS) $(TB_CELLS) tools/trace.mk
 	$(call trace_build,first,$(TRACE_FIRST_RTL))
 
 # The base RTL with the base bench is the current side of the loop, release and ECO trace comparisons. It is
@@ -38,14 +69,15 @@ $(BASE_TRACE_BIN): $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
 $(TRACE_DIR)/new/obj/Vfbs_tb: $(BASE_TRACE_BIN)
 	mkdir -p $(@D) && cp $< $@
 
-$(TRACE_DIR)/bad/obj/Vfbs_tb: $(TRACE_BAD_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
+$(TRACE_DIR)/bad/obj/Vfbs_tb: $(TRACE_BAD_SRC)/applied $(TB_DEPS) $(TB_CELLS) tools/trace.mk
 	$(call trace_build,bad,$(TRACE_BAD_RTL))
 
 # Every run in the reference and the candidate variant, then the traces compared; the summary goes to
-# $(TRACE_DIR)/<candidate>.txt. An optional third argument names a file of the runs that are expected to
-# differ, one a line: the run's plusargs joined by commas, its first differing trace line, that line's cycle
-# and the cause. Each such run must differ exactly there, and either variant may fail the bench in it, as an
-# earlier RTL does in the runs that hold the tests of its mended faults.
+# $(TRACE_DIR)/<candidate>.txt. Every run must pass the bench in both variants and give equal traces. An
+# optional third argument names a file of the runs in which the candidate is meant to act otherwise, as the
+# write-upgrade RTL does on the base bench, one a line: the run's plusargs joined by commas, its first
+# differing trace line, that line's cycle and the cause. Each such run must differ exactly there, and the
+# candidate alone may fail the bench in it.
 trace_compare = failed=0; runs=0; cycles=0; index=0; listed_runs=0; : > $(TRACE_DIR)/$(2).txt; \
 	for run in $(TRACE_RUNS); do \
 	    index=$$((index + 1)); \
@@ -60,7 +92,7 @@ trace_compare = failed=0; runs=0; cycles=0; index=0; listed_runs=0; : > $(TRACE_
 	    lines=$$(grep -c '^TRACE ' $(TRACE_DIR)/$(2)/$$name.trace); \
 	    apb=$$(grep -c '^APB ' $(TRACE_DIR)/$(2)/$$name.trace); \
 	    listed=$(if $(3),$$(awk -v run="$$run" '$$1 == run { print $$2 " " $$3 }' $(3)),); \
-	    if [ -z "$$listed" ] && { [ "$$first_end" != "BENCH PASS" ] || [ "$$second_end" != "BENCH PASS" ]; }; then \
+	    if [ "$$first_end" != "BENCH PASS" ] || { [ "$$second_end" != "BENCH PASS" ] && [ -z "$$listed" ]; }; then \
 	        result="FAIL run ended with '$$first_end' and '$$second_end'"; \
 	    elif [ "$$lines" -eq 0 ] || ! grep -q '^TRACE ' $(TRACE_DIR)/$(1)/$$name.trace; then \
 	        result="FAIL no trace"; \
@@ -97,8 +129,8 @@ trace_compare = failed=0; runs=0; cycles=0; index=0; listed_runs=0; : > $(TRACE_
 	fi; \
 	[ $$failed -eq 0 ]
 
-trace-compare: $(TRACE_DIR)/first/obj/Vfbs_tb $(TRACE_DIR)/new/obj/Vfbs_tb tests/cases/differ/loop_first.txt
-	@$(call trace_compare,first,new,tests/cases/differ/loop_first.txt)
+trace-compare: $(TRACE_DIR)/first/obj/Vfbs_tb $(TRACE_DIR)/new/obj/Vfbs_tb
+	@$(call trace_compare,first,new)
 
 # The comparison must fail on the loop in tests/cases/trace/, whose clear in T2 joins the lookup behind it by
 # the T0 compare, one cycle early. The bench itself passes that loop in some runs.
@@ -154,11 +186,13 @@ loop-groups: scripts/loop_slack.tcl scripts/path_groups.tcl
 # 8db8946, and rtl/release_1_0_1/ and eco/release_1_0_1_rtl.patch those of 8d5ab9e, all written by
 # scripts/release_reference.sh. Only the loop comparison above reads the 1.0.1 copy, and no target reads its
 # patch, which the script writes with it. No design.json names them, so neither the bench nor the synthesis
-# reads them. Each revision's bench runs on release 1.1's RTL and on the current RTL. A run listed in
-# tests/cases/differ/ must differ exactly at its first differing line, and every other run must pass in both
-# with equal port traces.
+# reads them. Each revision's bench runs on release 1.1's RTL with its mends (tests/cases/mends/) and on the
+# current RTL, and every run must pass in both with equal port traces.
 RELEASE_DIR := $(BUILD)/release
-RELEASE_RTL := $(call release_rtl,release_1_1)
+RELEASE_FILES := $(call release_rtl,release_1_1)
+RELEASE_MENDS := tests/cases/mends/release_1_1.patch
+RELEASE_SRC := $(RELEASE_DIR)/reference/src
+RELEASE_RTL := $(call mended_rtl,$(RELEASE_SRC),$(RELEASE_FILES))
 RELEASE_BAD_RTL := $(foreach file,$(SIM_RTL),$(or $(wildcard tests/cases/release/$(notdir $(file))),$(file)))
 
 .PHONY: release-reference release-reference-check release-compare release-compare-bad eco-release-compare
@@ -176,7 +210,10 @@ release-reference-check:
 # Base bench
 $(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/new/obj/Vfbs_tb $(RELEASE_DIR)/bad/obj/Vfbs_tb: TRACE_DIR := $(RELEASE_DIR)
 
-$(RELEASE_DIR)/reference/obj/Vfbs_tb: $(RELEASE_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
+$(RELEASE_SRC)/applied: $(RELEASE_FILES) $(RELEASE_MENDS) tools/trace.mk
+	$(call mend_copy,$(RELEASE_SRC),$(RELEASE_FILES),$(RELEASE_MENDS))
+
+$(RELEASE_DIR)/reference/obj/Vfbs_tb: $(RELEASE_SRC)/applied $(TB_DEPS) $(TB_CELLS) tools/trace.mk
 	$(call trace_build,reference,$(RELEASE_RTL))
 
 $(RELEASE_DIR)/new/obj/Vfbs_tb: $(BASE_TRACE_BIN)
@@ -186,24 +223,26 @@ $(RELEASE_DIR)/bad/obj/Vfbs_tb: $(RELEASE_BAD_RTL) $(TB_DEPS) $(TB_CELLS) tools/
 	$(call trace_build,bad,$(RELEASE_BAD_RTL))
 
 release-compare: TRACE_DIR := $(RELEASE_DIR)
-release-compare: $(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/new/obj/Vfbs_tb tests/cases/differ/release_1_1.txt
-	@$(call trace_compare,reference,new,tests/cases/differ/release_1_1.txt)
+release-compare: $(RELEASE_DIR)/reference/obj/Vfbs_tb $(RELEASE_DIR)/new/obj/Vfbs_tb
+	@$(call trace_compare,reference,new)
 
 # ECO bench, taken from the copy that make eco-source writes (build/eco/src, eco.mk's ECO_SRC, which is read
 # after this file). The release's ECO RTL is its patch applied to a copy of its RTL without the generated-copy
-# lines.
+# lines, and then its mends in the form that the ECO takes (tests/cases/mends/).
 RELEASE_ECO_DIR := $(RELEASE_DIR)/eco
 RELEASE_ECO_SRC := $(BUILD)/eco/src
-RELEASE_ECO_RTL := $(patsubst rtl/release_1_1/%,$(RELEASE_ECO_DIR)/src/rtl/%,$(RELEASE_RTL))
+RELEASE_ECO_MENDS := tests/cases/mends/eco_release_1_1.patch
+RELEASE_ECO_RTL := $(call mended_rtl,$(RELEASE_ECO_DIR)/src,$(RELEASE_FILES))
 RELEASE_ECO_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('eco/design.json'))['bench']['plusargs']))")
 
-$(RELEASE_ECO_DIR)/src/applied: $(RELEASE_RTL) eco/release_1_1_rtl.patch
+$(RELEASE_ECO_DIR)/src/applied: $(RELEASE_FILES) eco/release_1_1_rtl.patch $(RELEASE_ECO_MENDS) tools/trace.mk
 	rm -rf $(@D) && mkdir -p $(@D)
-	for file in $(RELEASE_RTL); do \
+	for file in $(RELEASE_FILES); do \
 	    copy=$(@D)/rtl/$${file#rtl/release_1_1/}; \
 	    mkdir -p $$(dirname $$copy) && tail -n +2 $$file > $$copy || exit 1; \
 	done
 	patch -d $(@D) -p1 --no-backup-if-mismatch --forward -s -i $(CURDIR)/eco/release_1_1_rtl.patch
+	patch -d $(@D) -p1 --no-backup-if-mismatch --forward --fuzz=0 -s -i $(CURDIR)/$(RELEASE_ECO_MENDS)
 	touch $@
 
 $(RELEASE_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_ECO_DIR)/new/obj/Vfbs_tb: TRACE_DIR := $(RELEASE_ECO_DIR)
@@ -220,8 +259,8 @@ $(RELEASE_ECO_DIR)/new/obj/Vfbs_tb: $(RELEASE_ECO_SRC)/applied eco/design.json $
 
 eco-release-compare: TRACE_DIR := $(RELEASE_ECO_DIR)
 eco-release-compare: TRACE_RUNS := $(RELEASE_ECO_RUNS)
-eco-release-compare: $(RELEASE_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_ECO_DIR)/new/obj/Vfbs_tb tests/cases/differ/eco_release_1_1.txt
-	@$(call trace_compare,reference,new,tests/cases/differ/eco_release_1_1.txt)
+eco-release-compare: $(RELEASE_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_ECO_DIR)/new/obj/Vfbs_tb
+	@$(call trace_compare,reference,new)
 
 # The comparison must fail on the register file in tests/cases/release/, whose read port is clocked by the
 # write enable, with a trace line that differs in at least one run (a trace cut short is not enough). Run this
@@ -261,7 +300,7 @@ define xstate_runner
 	mv $(1)/obj/Vfbs_tb.tmp $(1)/obj/Vfbs_tb
 endef
 
-$(RELEASE_X_DIR)/reference/obj/Vfbs_tb: $(RELEASE_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
+$(RELEASE_X_DIR)/reference/obj/Vfbs_tb: $(RELEASE_SRC)/applied $(TB_DEPS) $(TB_CELLS) tools/trace.mk
 	$(call xstate_runner,$(RELEASE_X_DIR)/reference,$(TB_DIR),$(RELEASE_RTL) $(TB_CELLS) $(TB_FILES))
 
 $(RELEASE_X_DIR)/new/obj/Vfbs_tb: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tools/trace.mk
@@ -276,8 +315,8 @@ $(RELEASE_X_DIR)/bad/obj/Vfbs_tb: $(SIM_RTL) $(RELEASE_X_DIR)/bad/src/fbs_cfg.sv
 	$(call xstate_runner,$(RELEASE_X_DIR)/bad,$(TB_DIR),$(filter-out rtl/fbs_cfg.sv,$(SIM_RTL)) $(RELEASE_X_DIR)/bad/src/fbs_cfg.sv $(TB_CELLS) $(TB_FILES))
 
 release-compare-x: TRACE_DIR := $(RELEASE_X_DIR)
-release-compare-x: $(RELEASE_X_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_DIR)/new/obj/Vfbs_tb tests/cases/differ/release_1_1.txt
-	@$(call trace_compare,reference,new,tests/cases/differ/release_1_1.txt)
+release-compare-x: $(RELEASE_X_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_DIR)/new/obj/Vfbs_tb
+	@$(call trace_compare,reference,new)
 
 release-compare-x-bad: TRACE_DIR := $(RELEASE_X_DIR)
 release-compare-x-bad: $(RELEASE_X_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_DIR)/bad/obj/Vfbs_tb
@@ -301,5 +340,5 @@ $(RELEASE_X_ECO_DIR)/new/obj/Vfbs_tb: $(RELEASE_ECO_SRC)/applied eco/design.json
 
 eco-release-compare-x: TRACE_DIR := $(RELEASE_X_ECO_DIR)
 eco-release-compare-x: TRACE_RUNS := $(RELEASE_ECO_RUNS)
-eco-release-compare-x: $(RELEASE_X_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_ECO_DIR)/new/obj/Vfbs_tb tests/cases/differ/eco_release_1_1.txt
-	@$(call trace_compare,reference,new,tests/cases/differ/eco_release_1_1.txt)
+eco-release-compare-x: $(RELEASE_X_ECO_DIR)/reference/obj/Vfbs_tb $(RELEASE_X_ECO_DIR)/new/obj/Vfbs_tb
+	@$(call trace_compare,reference,new)
