@@ -598,12 +598,14 @@ project.
      - Neither reset clears the core's half of the loop, as in the configuration handshake.
      - ``cfg-cdc-check`` (snapshot stability around every load)
    * - C4
-     - The comparisons with release 1.1's RTL fail every run, since the status pair shows one cycle
-       later and the earlier RTL fails the new tests.
+     - The comparisons with earlier RTL (release 1.1's and the first table loop's) fail every run, since
+       the status pair shows one cycle later and the earlier RTL fails the new tests.
      - low
-     - Each run is listed with its first differing line and cycle; no comparison is loosened for the
-       runs not listed.
-     - ``release-compare``, ``eco-release-compare``
+     - Each comparison builds its earlier reference from a copy with the same mends applied by a patch
+       (``tests/cases/mends/``), and every run must pass in both RTLs with equal traces over its whole
+       length.
+     - ``trace-compare``, ``release-compare``, ``eco-release-compare``, ``release-compare-x``,
+       ``eco-release-compare-x`` (``release-compare-04``)
    * - C5
      - The metal-only edits name nets of the old write-upgrade layout, which synthesis numbers anew.
      - high

@@ -108,7 +108,8 @@ Own checks
      - Check, and the bad input it is seen to fail on
    * - ``trace-compare``
      - Every bench run on the first and the restructured loop RTL, every output compared in
-       every cycle; fails on an altered loop in ``tests/cases/trace/``
+       every cycle, both with the later mends (below); fails on an altered loop in
+       ``tests/cases/trace/``
    * - ``check-reset-x``
      - A four-state run from unknown flops: no control output is unknown once the resets act;
        fails on a replay head without its reset (``tests/cases/reset/``)
@@ -182,20 +183,29 @@ commit 8db8946 by ``make release-reference``. No design.json names them, so the 
 synthesis never read them. ``make release-reference-check`` rebuilds them from the commit and
 fails if they differ. It needs the repository's history, so the comparisons don't run it.
 
+The current RTL holds the mends of the tag pool, the counter copy loop and the status pair, and the
+benches hold their tests, which the earlier RTL fails. Each comparison therefore builds its reference
+from a copy of the earlier RTL with the same mends applied by a patch in ``tests/cases/mends/``:
+``release_1_1.patch`` on release 1.1's RTL, ``eco_release_1_1.patch`` on that RTL after its ECO patch
+(the tag pool in the ECO's ``release_free`` form), and ``release_1_0_1.patch`` on the loop
+comparison's two sides. A patch must apply without fuzz, and the copies under ``rtl/`` stay as
+generated. Every run must then pass the bench in both RTLs with equal traces over its whole length,
+and no run is exempt.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 50 28
 
    * - Target
      - Compares
-     - Run ``release-compare-02``
+     - Run ``release-compare-04``
    * - ``release-compare``
      - The base bench's twelve runs on the release's RTL and on the current RTL
-     - 12 runs, 157,152 core cycles equal
+     - 12 runs, 180,896 core cycles equal
    * - ``eco-release-compare``
      - The ECO bench's twelve runs on the release's RTL with its ECO patch and on the current
-       ECO RTL, with no run allowed to differ
-     - 12 runs, 192,704 core cycles equal
+       ECO RTL
+     - 12 runs, 216,528 core cycles equal
    * - ``release-compare-bad``
      - The base comparison on a register file whose read port is clocked by the write enable
        (``tests/cases/release/``), which must fail with a differing trace line
@@ -206,8 +216,7 @@ not a slip that only the comparison finds.
 
 Verilator has two states, so an unknown value is compared as whatever value it assigns. The same
 runs therefore also go through the simulator, which starts every flop and memory unknown and carries
-unknowns through the logic, so that a port must be unknown in the same cycles in both RTLs
-(run ``release-compare-03``):
+unknowns through the logic, so that a port must be unknown in the same cycles in both RTLs:
 
 .. list-table::
    :header-rows: 1
@@ -215,13 +224,13 @@ unknowns through the logic, so that a port must be unknown in the same cycles in
 
    * - Target
      - Compares
-     - Run ``release-compare-03``
+     - Run ``release-compare-04``
    * - ``release-compare-x``
      - The base bench's twelve runs on the release's RTL and on the current RTL, in four states
-     - 12 runs, 157,152 core cycles equal
+     - 12 runs, 180,896 core cycles equal
    * - ``eco-release-compare-x``
      - The ECO bench's twelve runs, as ``eco-release-compare``, in four states
-     - 12 runs, 192,704 core cycles equal
+     - 12 runs, 216,528 core cycles equal
    * - ``release-compare-x-bad``
      - The base comparison on an APB read mux whose bits that no register drives are unknown in
        place of zero (``tests/cases/release/read_value_unknown.sed``), which must fail in every
@@ -230,7 +239,8 @@ unknowns through the logic, so that a port must be unknown in the same cycles in
 
 In two states those bits settle to zero: the Verilator comparison of the same fault found the
 traces of ``test=reset_apb``, ``test=workload`` and ``test=random`` with seed 1 equal to the
-release's, and those benches passing. The other nine runs were not compared in two states.
+release's, and those benches passing (``release-compare-03``, before the mends). The other nine runs
+were not compared in two states.
 
 The loop comparison ``trace-compare`` still takes the first loop's files into release 1.0.1's
 RTL, since release 1.1 gave the scheduler and the table a ``scan_en`` port that the first loop
@@ -384,7 +394,8 @@ walk's end, and a cut run put ahead of an upgrade due at the same edge.
 with the base bench, and compares the port traces. Seven runs are equal in every cycle. The five
 runs in which a write or atomic fault meets a read-only page in flight differ first where the
 ECO holds that page, and ``eco/trace_differ.txt`` lists each with its first differing line,
-cycle and cause. The comparison fails if any other run differs or a listed run differs
+cycle and cause. The ECO RTL fails the base bench in those five runs, and the base RTL must pass
+all twelve. The comparison fails if any other run differs or fails, or a listed run differs
 elsewhere, and ``make eco-trace-compare-bad`` shows it failing on a wrong list.
 
 The own checks run on the ECO layout too: the scan shift through all eight chains of the ECO
@@ -740,7 +751,8 @@ Folder                        Contents
                               integration notes, design review, verification, protocol
                               models, and the generated table of spare cells
 ``runs/``                     Table of runs and a record of each run that decided something
-``tests/cases/``              Bad inputs that each own check must fail on, and the
-                              open-run mutant that the proof takes
+``tests/cases/``              Bad inputs that each own check must fail on, the
+                              open-run mutant that the proof takes, and the mends that the
+                              trace comparisons apply to their earlier references
 ``tools/``                    Everything that names the team's four tools
 ============================  ========================================================
