@@ -90,3 +90,4 @@ eco,eco-06,035292b,0.025,0.000,0.0133,0,0,,,ECO synthesis at low effort: netlist
 signoff,signoff-23,50d8a64,0.049,0.000,0.0128,0,0,,30906,signoff run --record level by level: SIGNOFF PASS fbs_eco fbs_eco_1g (eco_cells 302 of 400) fbs_meco fbs_meco_1g (53 nets rerouted; first runs failed only the old goal of 52); fbs_eco_1g killed once for memory with four levels side by side
 signoff,signoff-24,dd6e705,,,0.0104,0,0,,,release run in a clean clone beside the project (FLOW_THREADS=4 make signoff SIGNOFF_ARGS=--release): SIGNOFF PASS at 9 levels with lock and record equal; fbs_wide_1g not ended when the run was last read; base ECO and metal-only final DEFs equal to the working build
 release-compare,release-compare-04,d5eaf69,,,,,,,,each earlier reference with its mends (tests/cases/mends/) and no list: trace-compare and release-compare(-x) 12 runs 180896 core cycles equal; eco-release-compare(-x) 12 runs 216528 equal; every bad case fails
+ci,ci-trace-01,58d4d12,,,,,,,,.ci/run in a fresh clone with an empty HOME: ci: 64 passed 0 failed in 24 min 47 s; trace-compare release-compare release-compare-x 180896 and eco-release-compare eco-release-compare-x 216528 core cycles equal
