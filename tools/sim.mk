@@ -73,13 +73,17 @@ bench: $(TB_BUILD)/obj/Vfbs_tb
 	printf '%-14s %6.2f s\n' total $$total; \
 	exit $$failed
 
-# The bench must fail on a design that never opens its ports, on one that loses an engine in a replay, and
-# on a sort array whose merge compare misreads the stored access type at ranks 0, 19 and 37, where the merge
-# order run must report each of the three ranks
+# The bench must fail on a design that never opens its ports, on one that loses an engine in a replay, on
+# a sort array whose merge compare misreads the stored access type at ranks 0, 19 and 37, where the merge
+# order run must report each of the three ranks, and on a table whose retry buffer passes an end of batch to
+# the entry leaving its first slot as well as to the one staying, where the limits table run must report
+# the case of that pass
 BAD_DIR := $(TB_BUILD)/bad
 BAD_MERGE_SED := tests/cases/bench/merge_compare_weak.sed
+BAD_BATCH_END := tests/cases/mutants/batch_end_to_t0.patch
 
-bench-bad: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tests/cases/bench/fbs_closed.sv tests/cases/bench/fbs_lost_engine.sv $(BAD_MERGE_SED)
+bench-bad: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tests/cases/bench/fbs_closed.sv tests/cases/bench/fbs_lost_engine.sv $(BAD_MERGE_SED) \
+           $(BAD_BATCH_END)
 	@mkdir -p $(BAD_DIR)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BAD_DIR)/closed $(TB_FILES) $(filter %/fbs_pkg.sv,$(SIM_RTL)) tests/cases/bench/fbs_closed.sv \
 		> $(BAD_DIR)/closed-build.log 2>&1
@@ -90,15 +94,24 @@ bench-bad: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tests/cases/bench/fbs_closed.sv tes
 	! cmp -s $(filter %/fbs_sd.sv,$(SIM_RTL)) $(BAD_DIR)/fbs_sd.sv
 	verilator $(VERILATOR_FLAGS) -Mdir $(BAD_DIR)/merge $(TB_FILES) $(filter-out %/fbs_sd.sv,$(SIM_RTL)) $(TB_CELLS) \
 		$(BAD_DIR)/fbs_sd.sv > $(BAD_DIR)/merge-build.log 2>&1
+	rm -rf $(BAD_DIR)/batch_end && mkdir -p $(BAD_DIR)/batch_end/rtl
+	cp $(filter %/fbs_pt.sv,$(SIM_RTL)) $(BAD_DIR)/batch_end/rtl/fbs_pt.sv
+	patch -d $(BAD_DIR)/batch_end -p1 -s --fuzz=0 -i $(CURDIR)/$(BAD_BATCH_END)
+	verilator $(VERILATOR_FLAGS) -Mdir $(BAD_DIR)/batch_end/obj $(TB_FILES) $(filter-out %/fbs_pt.sv,$(SIM_RTL)) $(TB_CELLS) \
+		$(BAD_DIR)/batch_end/rtl/fbs_pt.sv > $(BAD_DIR)/batch_end-build.log 2>&1
 	@$(BAD_DIR)/closed/Vfbs_tb +test=latency +period_ns=$(PERIOD_NS) > $(BAD_DIR)/closed.log 2>&1 || true
 	@$(BAD_DIR)/lost/Vfbs_tb +test=random +seed=1 +period_ns=$(PERIOD_NS) > $(BAD_DIR)/lost.log 2>&1 || true
 	@$(BAD_DIR)/merge/Vfbs_tb +test=merge_order +period_ns=$(PERIOD_NS) > $(BAD_DIR)/merge.log 2>&1 || true
-	@grep -m3 'BENCH ERROR' $(BAD_DIR)/closed.log $(BAD_DIR)/lost.log $(BAD_DIR)/merge.log || true
+	@$(BAD_DIR)/batch_end/obj/Vfbs_tb +test=limits_table +period_ns=$(PERIOD_NS) > $(BAD_DIR)/batch_end.log 2>&1 || true
+	@grep -m3 'BENCH ERROR' $(BAD_DIR)/closed.log $(BAD_DIR)/lost.log $(BAD_DIR)/merge.log $(BAD_DIR)/batch_end.log || true
 	@grep -v '^- ' $(BAD_DIR)/closed.log | tail -1 | grep -q '^BENCH FAIL'
 	@grep -v '^- ' $(BAD_DIR)/lost.log | tail -1 | grep -q '^BENCH FAIL'
 	@grep -v '^- ' $(BAD_DIR)/merge.log | tail -1 | grep -q '^BENCH FAIL'
+	@grep -v '^- ' $(BAD_DIR)/batch_end.log | tail -1 | grep -q '^BENCH FAIL'
+	@grep -q '^BENCH ERROR.*: end of batch passed while the first slot leaves: ' $(BAD_DIR)/batch_end.log \
+		|| { echo "bench-bad: the limits table run reports no error in the case of the end of batch passed"; exit 1; }
 	@for rank in 0 19 37; do \
 		grep -q "^BENCH ERROR.*merge order, [0-9]* pages, rank $$rank, " $(BAD_DIR)/merge.log \
 			|| { echo "bench-bad: the merge order run reports no error at rank $$rank"; exit 1; }; \
 	done
-	@echo "bench fails on the three bad designs, as it must, and the merge order run at ranks 0, 19 and 37"
+	@echo "bench fails on the four bad designs, as it must, the merge order run at ranks 0, 19 and 37 and the limits table run in the case of the end of batch passed"
