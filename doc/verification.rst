@@ -87,6 +87,41 @@ merge compare reads bit 1 of the stored access type as 0 at ranks 0, 19 and 37
 (``tests/cases/bench/merge_compare_weak.sed``), where ``test=merge_order`` must report an
 error at each of the three ranks.
 
+Directed runs beyond the locked bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's files are locked, so a case that its runs lack goes into ``test=directed``:
+``tb/directed/fbs_directed_tests.svh`` holds its cases, written with the bench's drivers, model
+and checks alone, and ``tb/directed/fbs_tb.patch`` adds that file and the run to a copy of the
+bench in the build folder. ``make bench-directed`` runs it on the base RTL, ``make
+eco-bench-directed`` and ``make meco-bench-directed`` on the ECO and metal-only RTL, whose
+retry buffer is the base's. ``make bench-directed-bad`` runs it on a table with the mutant below
+(``tests/cases/mutants/batch_end_to_t0.patch``) and must see it fail in that case, and the
+sign-off of ``fbs`` plants the same patch as a fault of its own, which ``make bench-directed``
+must fail on.
+
+The one case so far is the retry buffer's end of batch. A batch's last entry that joins a clear
+while it waits in the retry buffer passes its end of batch to the nearest older entry still to
+be decided (interface document, Normal operation, Runs and the transfer split). With the last
+entry in the third slot, the middle slot staying and the first slot leaving for T0 in that
+cycle, the end goes to the middle slot alone, and the pass to T0 (``to_t0`` in
+``rtl/fbs_pt.sv``) stays low. The case needs three entries of one batch sent back together, the
+buffer woken by a clear decision or an issue in the cycle before, and a clear of the last
+entry's page decided in the next cycle. Only the walk of a run of two pages or more offers
+clears on consecutive cycles, and the retry-buffer cases of ``test=limits_table`` send back
+one-fault batches, so no run of the bench reaches the case, and RTL that reads ``!remain[0]``
+for ``!remain[1]`` in that term passes all twelve.
+
+In the directed case, three one-page runs and the first page of a two-page run fill the set of
+the batch's first entry. The batch holds that set's new page, the page after it and the
+two-page run's second page, which is its last entry; all three are sent back together. The walk
+of the two-page run clears its first page, which frees a way of the full set and wakes the
+buffer, and clears its second page in the next cycle, as the first slot leaves; the last entry
+joins that clear, and its engine is replayed with it, five and six cycles after the map-done.
+The first two pages must form one run of two pages that ends the batch, one batch after the
+two-page run's. With the mutant, the leaving entry ends the batch alone, the run splits in two,
+and the run fails with three errors (run ``mutants-03``).
+
 Protocol models
 ---------------
 
@@ -598,6 +633,12 @@ Command                           Result
                                   time; ``SIGNOFF_LEVELS`` names fewer, for example
                                   ``SIGNOFF_LEVELS="fbs fbs_eco" SIGNOFF_ARGS=--release``
 ``make bench``                    The testbench runs of the base
+``make bench-directed``           ``test=directed``, the cases beyond the locked bench, in a
+                                  copy of the bench on the base RTL
+``make eco-bench-directed``       The same on the ECO RTL
+``make meco-bench-directed``      The same on the metal-only RTL
+``make bench-directed-bad``       The same on the retry buffer's end-of-batch mutant, which
+                                  must fail in its case
 ``make eco-bench``                The testbench runs of the ECO revision
 ``make meco-bench``               The twelve runs of ``meco/design.json`` on the metal-only
                                   RTL

@@ -16,3 +16,11 @@ vars = { CORE_PERIOD_PS = "1250" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/fbs.sdc"]
+
+# A fault of this design's own: the retry buffer's end-of-batch mutant, which no run of the locked bench shows.
+# The directed run beyond that bench must fail in its case.
+[[fault]]
+name = "batch_end_to_t0"
+patch = "tests/cases/mutants/batch_end_to_t0.patch"
+command = "make bench-directed"
+says = "end of batch passed while the first slot leaves"
