@@ -731,13 +731,14 @@ through placement first, then the sign-off's lock, design, bench, coverage and m
 the base, the flow's stops on unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, equivalence of the synthesized and placed netlists with the RTL, the early
 sign-off of ``fbs`` and ``fbs_1g`` on the placed DEF, the floorplan, scan and Vt check, the
-four-state reset check, the SRAM duty check, and each own check on its bad input. The ECO lane
-applies the ECO's patches and runs its lock, design, bench and coverage checks, the early
+four-state reset check, the SRAM duty check, the directed run, and each own check on its bad
+input. The ECO lane applies the ECO's patches and runs its lock, design, bench and coverage
+checks, the directed run on its RTL, the early
 sign-off of ``fbs_eco`` and ``fbs_eco_1g`` on its synthesized netlist, which CI does not place,
 its SRAM duty check and its trace comparisons, and also the trace comparison of the two loop
 RTLs and the comparison of the current RTL with release 1.1's in two and four states. The
 metal-only lane applies its patches and runs its lock, design, bench and coverage checks, the
-bench on its bad RTLs, its two trace comparisons and their bad inputs, the splice and wiring
+directed run on its RTL, the bench on its bad RTLs, its two trace comparisons and their bad inputs, the splice and wiring
 comparison on their bad inputs, synthesis of its RTL with the equivalence of that netlist, and
 the early sign-off of ``fbs_meco`` and ``fbs_meco_1g`` on it. CI does not run the metal-only
 stage, which needs the routed ECO.
@@ -771,7 +772,8 @@ Folder                        Contents
                               ``rtl/release_1_1/`` and ``rtl/release_1_0_1/`` generated copies
                               of releases 1.1 and 1.0.1
 ``rtl/macros/``               Simulation models of the two SRAM macros with the LEF's pins
-``tb/``                       Self-checking testbench and reference model of the base
+``tb/``                       Self-checking testbench and reference model of the base, as
+                              locked; ``tb/directed/`` the directed run beyond it
 ``eco/``                      The write upgrade as patches on the RTL and the bench, its
                               runs, make rules and expected trace differences
 ``meco/``                     The upgrade switch as patches on the ECO's RTL and bench, the
@@ -793,7 +795,8 @@ Folder                        Contents
                               models, and the generated table of spare cells
 ``runs/``                     Table of runs and a record of each run that decided something
 ``tests/cases/``              Bad inputs that each own check must fail on, the
-                              open-run mutant that the proof takes, and the mends that the
+                              open-run mutant that the proof takes, the end-of-batch mutant
+                              that the directed run must fail on, and the mends that the
                               trace comparisons apply to their earlier references
 ``tools/``                    Everything that names the team's four tools
 ============================  ========================================================

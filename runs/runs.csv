@@ -91,3 +91,5 @@ signoff,signoff-23,50d8a64,0.049,0.000,0.0128,0,0,,30906,signoff run --record le
 signoff,signoff-24,dd6e705,,,0.0104,0,0,,,release run in a clean clone beside the project (FLOW_THREADS=4 make signoff SIGNOFF_ARGS=--release): SIGNOFF PASS at 9 levels with lock and record equal; fbs_wide_1g not ended when the run was last read; base ECO and metal-only final DEFs equal to the working build
 release-compare,release-compare-04,d5eaf69,,,,,,,,each earlier reference with its mends (tests/cases/mends/) and no list: trace-compare and release-compare(-x) 12 runs 180896 core cycles equal; eco-release-compare(-x) 12 runs 216528 equal; every bad case fails
 ci,ci-trace-01,58d4d12,,,,,,,,.ci/run in a fresh clone with an empty HOME: ci: 64 passed 0 failed in 24 min 47 s; trace-compare release-compare release-compare-x 180896 and eco-release-compare eco-release-compare-x 216528 core cycles equal
+mutants,mutants-03,269613f,,,,,,,,retry buffer end-of-batch mutant (tests/cases/mutants/batch_end_to_t0.patch): locked bench 12 runs pass on it; test=directed passes base ECO and metal-only RTL (104 checks) and fails the mutant with 3 errors in its case; signoff --only faults (faults-01) PASS 1 of 1 in 102 s
+ci,ci-directed-01,269613f,,,,,,,,.ci/run in a fresh clone with an empty HOME: ci: 68 passed 0 failed in 27 min 38 s; bench-directed eco-bench-directed meco-bench-directed pass (104 checks) and bench-directed-bad fails the mutant in its case; lock passes
