@@ -32,6 +32,4 @@ The locked bench's retry-buffer cases send back one-fault batches, and no run of
 of a batch's last entry in the cycle after the buffer wakes, which only the walk of a run of two
 pages or more does. The directed case makes that cycle: the mutant's leaving entry ends the
 batch alone, its run of two pages splits into two one-page runs, and the model's own check of
-``last_of_batch`` fails as well. The same case was first added to ``test=limits_table``
-(149e54a), where it failed the mutant too, but the sign-off's lock failed on the changed locked
-file, so the bench went back to its locked form (f5e40ab) and the case moved to the directed run.
+``last_of_batch`` fails as well.
