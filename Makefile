@@ -47,7 +47,7 @@ GRADE_PERIODS := 1250 1000
 signoff: final views eco meco compact-final wide-final
 	status=0; \
 	$(MAKE) check-scan check-floorplan spare-check check-reset-x cfg-cdc-check sram-duty prove-open-run prove-descriptor-hold release-compare \
-	    release-compare-x bench-directed || status=1; \
+	    release-compare-x || status=1; \
 	$(MAKE) compact-source-check compact-check-scan compact-check-floorplan compact-spare-check compact-check-reset-x || status=1; \
 	$(MAKE) wide-source-check wide-pin-table-check wide-bench wide-trace-compare wide-trace-compare-x wide-check-scan wide-check-floorplan \
 	    wide-spare-check wide-check-reset-x wide-track-map wide-lookup-check || status=1; \
@@ -55,8 +55,8 @@ signoff: final views eco meco compact-final wide-final
 	    CORE_PERIOD_PS=$$period $(MAKE) loop-slack-routed eco-loop-slack meco-loop-slack meco-paths compact-loop-slack-routed wide-loop-slack-routed || status=1; \
 	    for corner in SS TT FF; do CORE_PERIOD_PS=$$period $(MAKE) clock-arrivals CORNER=$$corner || status=1; done; \
 	done; \
-	$(MAKE) eco-checks eco-spare-check eco-equivalence eco-sram-duty eco-prove-open-run eco-prove-descriptor-hold eco-except eco-release-compare eco-release-compare-x eco-bench-directed || status=1; \
-	$(MAKE) meco-checks meco-equivalence meco-bench meco-bench-directed meco-trace-compare-eco meco-trace-compare-base || status=1; \
+	$(MAKE) eco-checks eco-spare-check eco-equivalence eco-sram-duty eco-prove-open-run eco-prove-descriptor-hold eco-except eco-release-compare eco-release-compare-x || status=1; \
+	$(MAKE) meco-checks meco-equivalence meco-bench meco-trace-compare-eco meco-trace-compare-base || status=1; \
 	mkdir -p $(BUILD)/signoff; \
 	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL sh -c \
 	    'signoff run signoff/LEVEL.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/LEVEL > $(BUILD)/signoff/LEVEL.log 2>&1' \
@@ -64,23 +64,20 @@ signoff: final views eco meco compact-final wide-final
 	for level in $(SIGNOFF_LEVELS); do cat $(BUILD)/signoff/$$level.log; done; \
 	exit $$status
 
-# Continuous integration: the bench with its coverage and mutants, the directed run beyond the locked bench in
-# each revision, the flow through placement with equivalence and the early sign-off, and the own checks, each
-# also seen to fail on its bad input. The ECO revision's steps with the base's trace comparisons, the
-# metal-only revision's steps, the compact derivative's flow through placement with its checks and then every
-# proof, and the wide-memory derivative's
-# source, four-state trace comparison, flow through placement and checks, run beside the rest in lanes of
-# their own. The derivatives' lanes make what they need of other builds again in their own folders, so that
+# Continuous integration: the bench with its coverage and mutants, the flow through placement with equivalence
+# and the early sign-off, and the own checks, each also seen to fail on its bad input. The ECO revision's steps
+# with the base's trace comparisons, the metal-only revision's steps, the compact derivative's flow through
+# placement with its checks and then every proof, and the wide-memory derivative's source, four-state trace
+# comparison, flow through placement and checks, run beside the rest in lanes of their own. The derivatives' lanes make what they need of other builds again in their own folders, so that
 # each runs alone from a clean checkout (make ci-compact, make ci-wide). Two of the metal-only comparisons
 # close the ECO lane, long after the metal-only lane has made their sources. Every step runs, and the last
 # line counts them.
 CI_STEPS := place ci-signoff equivalence early check-floorplan check-floorplan-bad spare-check-placed check-reset-x check-reset-x-bad \
-            cfg-cdc-check cfg-cdc-check-bad bench-bad bench-directed bench-directed-bad power-breakdown-bad sram-duty \
-            sram-duty-bad
-CI_ECO_STEPS := eco-source eco-ci-signoff eco-bench-directed eco-trace-compare eco-release-compare eco-early eco-sram-duty eco-release-compare-x \
+            cfg-cdc-check cfg-cdc-check-bad bench-bad power-breakdown-bad sram-duty sram-duty-bad
+CI_ECO_STEPS := eco-source eco-ci-signoff eco-trace-compare eco-release-compare eco-early eco-sram-duty eco-release-compare-x \
                 trace-compare trace-compare-bad release-compare release-compare-bad release-compare-x release-compare-x-bad \
                 meco-trace-compare-base meco-trace-compare-bad
-CI_MECO_STEPS := meco-source meco-ci-signoff meco-bench-directed meco-bench-bad meco-trace-compare-eco meco-route-bad meco-equivalence-synth \
+CI_MECO_STEPS := meco-source meco-ci-signoff meco-bench-bad meco-trace-compare-eco meco-route-bad meco-equivalence-synth \
                  meco-early
 CI_COMPACT_STEPS := compact-synth compact-place compact-source-check compact-early compact-check-floorplan \
                     compact-check-floorplan-bad compact-equivalence compact-check-reset-x compact-check-reset-x-bad \

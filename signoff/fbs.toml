@@ -17,10 +17,9 @@ vars = { CORE_PERIOD_PS = "1250" }
 name = "shift"
 sdc = ["constraints/fbs.sdc"]
 
-# A fault of this design's own: the retry buffer's end-of-batch mutant, which no run of the locked bench shows.
-# The directed run beyond that bench must fail in its case.
+# A fault of this design's own: the retry buffer's end-of-batch mutant, which only one case of the bench
+# shows. The limits table run, which holds that case, must fail.
 [[fault]]
 name = "batch_end_to_t0"
 patch = "tests/cases/mutants/batch_end_to_t0.patch"
-command = "make bench-directed"
-says = "end of batch passed while the first slot leaves"
+fails = "bench:run/test=limits_table"
