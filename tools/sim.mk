@@ -32,7 +32,7 @@ $(TB_CELLS): $(KIT_SEQ)
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SIDEEFFECT \
 	--top-module fbs_tb +incdir+$(TB_DIR) -j 4
 
-.PHONY: sim bench bench-bad sim-verilator bench-directed bench-directed-bad eco-bench-directed meco-bench-directed
+.PHONY: sim bench bench-bad sim-verilator
 
 # One run in Poppy
 sim: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS)
@@ -73,13 +73,18 @@ bench: $(TB_BUILD)/obj/Vfbs_tb
 	printf '%-14s %6.2f s\n' total $$total; \
 	exit $$failed
 
-# The bench must fail on a design that never opens its ports, on one that loses an engine in a replay, and
-# on a sort array whose merge compare misreads the stored access type at ranks 0, 19 and 37, where the merge
-# order run must report each of the three ranks
+# The bench must fail on a design that never opens its ports, on one that loses an engine in a replay, on a
+# sort array whose merge compare misreads the stored access type at ranks 0, 19 and 37, where the merge order
+# run must report each of the three ranks, and on a retry buffer that passes an end of batch to the entry
+# leaving its first slot as well as to the one staying (tests/cases/mutants/batch_end_to_t0.patch), where the
+# limits table run must fail in that case
 BAD_DIR := $(TB_BUILD)/bad
 BAD_MERGE_SED := tests/cases/bench/merge_compare_weak.sed
+BAD_BATCH_END := tests/cases/mutants/batch_end_to_t0.patch
+BAD_BATCH_END_CASE := end of batch passed while the first slot leaves
 
-bench-bad: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tests/cases/bench/fbs_closed.sv tests/cases/bench/fbs_lost_engine.sv $(BAD_MERGE_SED)
+bench-bad: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tests/cases/bench/fbs_closed.sv tests/cases/bench/fbs_lost_engine.sv $(BAD_MERGE_SED) \
+		$(BAD_BATCH_END)
 	@mkdir -p $(BAD_DIR)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BAD_DIR)/closed $(TB_FILES) $(filter %/fbs_pkg.sv,$(SIM_RTL)) tests/cases/bench/fbs_closed.sv \
 		> $(BAD_DIR)/closed-build.log 2>&1
@@ -90,65 +95,27 @@ bench-bad: $(SIM_RTL) $(TB_DEPS) $(TB_CELLS) tests/cases/bench/fbs_closed.sv tes
 	! cmp -s $(filter %/fbs_sd.sv,$(SIM_RTL)) $(BAD_DIR)/fbs_sd.sv
 	verilator $(VERILATOR_FLAGS) -Mdir $(BAD_DIR)/merge $(TB_FILES) $(filter-out %/fbs_sd.sv,$(SIM_RTL)) $(TB_CELLS) \
 		$(BAD_DIR)/fbs_sd.sv > $(BAD_DIR)/merge-build.log 2>&1
+	rm -rf $(BAD_DIR)/batch_end_src && mkdir -p $(BAD_DIR)/batch_end_src/rtl
+	cp $(filter %/fbs_pt.sv,$(SIM_RTL)) $(BAD_DIR)/batch_end_src/rtl/fbs_pt.sv
+	patch -d $(BAD_DIR)/batch_end_src -p1 -s --fuzz=0 -i $(CURDIR)/$(BAD_BATCH_END)
+	! cmp -s $(filter %/fbs_pt.sv,$(SIM_RTL)) $(BAD_DIR)/batch_end_src/rtl/fbs_pt.sv
+	verilator $(VERILATOR_FLAGS) -Mdir $(BAD_DIR)/batch_end $(TB_FILES) $(filter-out %/fbs_pt.sv,$(SIM_RTL)) $(TB_CELLS) \
+		$(BAD_DIR)/batch_end_src/rtl/fbs_pt.sv > $(BAD_DIR)/batch_end-build.log 2>&1
 	@$(BAD_DIR)/closed/Vfbs_tb +test=latency +period_ns=$(PERIOD_NS) > $(BAD_DIR)/closed.log 2>&1 || true
 	@$(BAD_DIR)/lost/Vfbs_tb +test=random +seed=1 +period_ns=$(PERIOD_NS) > $(BAD_DIR)/lost.log 2>&1 || true
 	@$(BAD_DIR)/merge/Vfbs_tb +test=merge_order +period_ns=$(PERIOD_NS) > $(BAD_DIR)/merge.log 2>&1 || true
-	@grep -m3 'BENCH ERROR' $(BAD_DIR)/closed.log $(BAD_DIR)/lost.log $(BAD_DIR)/merge.log || true
+	@$(BAD_DIR)/batch_end/Vfbs_tb +test=limits_table +period_ns=$(PERIOD_NS) > $(BAD_DIR)/batch_end.log 2>&1 || true
+	@grep -m3 'BENCH ERROR' $(BAD_DIR)/closed.log $(BAD_DIR)/lost.log $(BAD_DIR)/merge.log $(BAD_DIR)/batch_end.log || true
 	@grep -v '^- ' $(BAD_DIR)/closed.log | tail -1 | grep -q '^BENCH FAIL'
 	@grep -v '^- ' $(BAD_DIR)/lost.log | tail -1 | grep -q '^BENCH FAIL'
 	@grep -v '^- ' $(BAD_DIR)/merge.log | tail -1 | grep -q '^BENCH FAIL'
+	@grep -v '^- ' $(BAD_DIR)/batch_end.log | tail -1 | grep -q '^BENCH FAIL' \
+		|| { echo "bench-bad: the limits table run passes the end-of-batch mutant"; exit 1; }
+	@grep -q '^BENCH ERROR.*: $(BAD_BATCH_END_CASE): ' $(BAD_DIR)/batch_end.log \
+		|| { echo "bench-bad: the limits table run reports no error in the case '$(BAD_BATCH_END_CASE)'"; exit 1; }
 	@for rank in 0 19 37; do \
 		grep -q "^BENCH ERROR.*merge order, [0-9]* pages, rank $$rank, " $(BAD_DIR)/merge.log \
 			|| { echo "bench-bad: the merge order run reports no error at rank $$rank"; exit 1; }; \
 	done
-	@echo "bench fails on the three bad designs, as it must, and the merge order run at ranks 0, 19 and 37"
-
-# Directed runs beyond the locked bench: a copy of the bench with tb/directed/fbs_tb.patch and the cases of
-# tb/directed/fbs_directed_tests.svh, run as test=directed on the base RTL (bench-directed), on the ECO RTL
-# (eco-bench-directed) and on the metal-only RTL (meco-bench-directed), whose cases are those of the base.
-# bench-directed-bad runs it on a table whose retry buffer passes an end of batch to the entry leaving its
-# first slot as well as to the one staying (tests/cases/mutants/batch_end_to_t0.patch), where the run must
-# fail in that case.
-DIRECTED_DIR := $(TB_BUILD)/directed
-DIRECTED_SRC := tb/directed/fbs_tb.patch tb/directed/fbs_directed_tests.svh
-DIRECTED_MUTANT := tests/cases/mutants/batch_end_to_t0.patch
-DIRECTED_CASE := end of batch passed while the first slot leaves
-DIRECTED_ECO_RTL := $(patsubst rtl/%,$(BUILD)/eco/src/rtl/%,$(SIM_RTL))
-DIRECTED_MECO_RTL := $(patsubst rtl/%,$(BUILD)/meco/src/rtl/%,$(SIM_RTL))
-
-# The directed bench in folder $(1), a copy of its own so that the revisions' lanes can run side by side, built
-# on the RTL files $(2) and run into $(1)/directed.log
-define directed_build_run
-	rm -rf $(1) && mkdir -p $(1)/tb
-	cp $(TB_DEPS) tb/directed/fbs_directed_tests.svh $(1)/tb/
-	patch -d $(1) -p1 -s --fuzz=0 -i $(CURDIR)/tb/directed/fbs_tb.patch
-	verilator $(subst +incdir+$(TB_DIR),+incdir+$(1)/tb,$(VERILATOR_FLAGS)) -Mdir $(1)/obj $(1)/tb/fbs_model.sv $(1)/tb/fbs_tb.sv \
-		$(2) $(TB_CELLS) > $(1)/verilator.log 2>&1 || (tail -30 $(1)/verilator.log; exit 1)
-	$(1)/obj/Vfbs_tb +test=directed +period_ns=$(PERIOD_NS) > $(1)/directed.log 2>&1 || true
-	@grep -m5 '^BENCH ERROR' $(1)/directed.log || true
-	@grep -E '^(BENCH (PASS|FAIL)|checks)' $(1)/directed.log | tail -2
-endef
-
-bench-directed: $(TB_DEPS) $(DIRECTED_SRC) $(SIM_RTL) $(TB_CELLS)
-	$(call directed_build_run,$(DIRECTED_DIR)/base,$(SIM_RTL))
-	@grep -v '^- ' $(DIRECTED_DIR)/base/directed.log | tail -1 | grep -qx 'BENCH PASS'
-
-eco-bench-directed: $(TB_DEPS) $(DIRECTED_SRC) $(BUILD)/eco/src/applied $(TB_CELLS)
-	$(call directed_build_run,$(DIRECTED_DIR)/eco,$(DIRECTED_ECO_RTL))
-	@grep -v '^- ' $(DIRECTED_DIR)/eco/directed.log | tail -1 | grep -qx 'BENCH PASS'
-
-meco-bench-directed: $(TB_DEPS) $(DIRECTED_SRC) $(BUILD)/meco/src/applied $(TB_CELLS)
-	$(call directed_build_run,$(DIRECTED_DIR)/meco,$(DIRECTED_MECO_RTL))
-	@grep -v '^- ' $(DIRECTED_DIR)/meco/directed.log | tail -1 | grep -qx 'BENCH PASS'
-
-bench-directed-bad: $(TB_DEPS) $(DIRECTED_SRC) $(SIM_RTL) $(TB_CELLS) $(DIRECTED_MUTANT)
-	rm -rf $(DIRECTED_DIR)/mutant && mkdir -p $(DIRECTED_DIR)/mutant/rtl
-	cp $(filter %/fbs_pt.sv,$(SIM_RTL)) $(DIRECTED_DIR)/mutant/rtl/fbs_pt.sv
-	patch -d $(DIRECTED_DIR)/mutant -p1 -s --fuzz=0 -i $(CURDIR)/$(DIRECTED_MUTANT)
-	! cmp -s $(filter %/fbs_pt.sv,$(SIM_RTL)) $(DIRECTED_DIR)/mutant/rtl/fbs_pt.sv
-	$(call directed_build_run,$(DIRECTED_DIR)/bad,$(filter-out %/fbs_pt.sv,$(SIM_RTL)) $(DIRECTED_DIR)/mutant/rtl/fbs_pt.sv)
-	@grep -v '^- ' $(DIRECTED_DIR)/bad/directed.log | tail -1 | grep -q '^BENCH FAIL' \
-		|| { echo "bench-directed-bad: the directed run passes the end-of-batch mutant"; exit 1; }
-	@grep -q '^BENCH ERROR.*: $(DIRECTED_CASE): ' $(DIRECTED_DIR)/bad/directed.log \
-		|| { echo "bench-directed-bad: the directed run reports no error in its case '$(DIRECTED_CASE)'"; exit 1; }
-	@echo "bench-directed-bad: the directed run fails on the end-of-batch mutant in its case, as it must"
+	@echo "bench fails on the four bad designs, as it must: the merge order run at ranks 0, 19 and 37 and the limits table run" \
+		"in the case '$(BAD_BATCH_END_CASE)'"
