@@ -45,7 +45,9 @@ passes at depths 24, 32 and 40.
        timeout written in mid-batch, timeout bounds, full batches (R2, R9)
    * - ``test=limits_table``
      - Every tag in use, the freed tag reused, five pages of one set, an open run across a
-       send-back; batches that end without an allocation, with no run open or in the cycle
+       send-back; batches that end in the retry buffer on consecutive cycles, and a batch's
+       last entry joining a clear from the third retry slot as the first slot leaves
+       (below); batches that end without an allocation, with no run open or in the cycle
        after a run's end, while every credit is used up, each queued descriptor checked in
        order; with every tag out on a fresh core, a fault taken at each edge from m-4 to m+3 of
        the map-done at edge m that frees the only tag, so that at m-1 its entry is decided in
@@ -85,42 +87,35 @@ the four-state simulator, and ``make bench-bad`` shows the bench failing on a de
 opens its ports, on one that drops an engine from some replays, and on a sort array whose
 merge compare reads bit 1 of the stored access type as 0 at ranks 0, 19 and 37
 (``tests/cases/bench/merge_compare_weak.sed``), where ``test=merge_order`` must report an
-error at each of the three ranks.
+error at each of the three ranks, and on a retry buffer that passes the end of batch to the
+entry leaving its first slot (``tests/cases/mutants/batch_end_to_t0.patch``), where
+``test=limits_table`` must report an error in the case below.
 
-Directed runs beyond the locked bench
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The retry buffer's end of batch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench's files are locked, so a case that its runs lack goes into ``test=directed``:
-``tb/directed/fbs_directed_tests.svh`` holds its cases, written with the bench's drivers, model
-and checks alone, and ``tb/directed/fbs_tb.patch`` adds that file and the run to a copy of the
-bench in the build folder. ``make bench-directed`` runs it on the base RTL, ``make
-eco-bench-directed`` and ``make meco-bench-directed`` on the ECO and metal-only RTL, whose
-retry buffer is the base's. ``make bench-directed-bad`` runs it on a table with the mutant below
-(``tests/cases/mutants/batch_end_to_t0.patch``) and must see it fail in that case, and the
-sign-off of ``fbs`` plants the same patch as a fault of its own, which ``make bench-directed``
-must fail on.
+A batch's last entry that joins a clear while it waits in the retry buffer passes its end of
+batch to the nearest older entry still to be decided (interface document, Normal operation, Runs
+and the transfer split). With the last entry in the third slot, the middle slot staying and the
+first slot leaving for T0 in that cycle, the end goes to the middle slot alone, and the pass to
+T0 (``to_t0`` in ``rtl/fbs_pt.sv``) stays low. The case needs three entries of one batch sent
+back together, the buffer woken by a clear decision or an issue in the cycle before, and a clear
+of the last entry's page decided in the next cycle. Only the walk of a run of two pages or more
+offers clears on consecutive cycles, and the other retry-buffer cases of ``test=limits_table``
+send back one-fault batches, so only the case below reaches it: RTL that reads ``!remain[0]``
+for ``!remain[1]`` in that term passes every other case and run.
 
-The one case so far is the retry buffer's end of batch. A batch's last entry that joins a clear
-while it waits in the retry buffer passes its end of batch to the nearest older entry still to
-be decided (interface document, Normal operation, Runs and the transfer split). With the last
-entry in the third slot, the middle slot staying and the first slot leaving for T0 in that
-cycle, the end goes to the middle slot alone, and the pass to T0 (``to_t0`` in
-``rtl/fbs_pt.sv``) stays low. The case needs three entries of one batch sent back together, the
-buffer woken by a clear decision or an issue in the cycle before, and a clear of the last
-entry's page decided in the next cycle. Only the walk of a run of two pages or more offers
-clears on consecutive cycles, and the retry-buffer cases of ``test=limits_table`` send back
-one-fault batches, so no run of the bench reaches the case, and RTL that reads ``!remain[0]``
-for ``!remain[1]`` in that term passes all twelve.
-
-In the directed case, three one-page runs and the first page of a two-page run fill the set of
-the batch's first entry. The batch holds that set's new page, the page after it and the
-two-page run's second page, which is its last entry; all three are sent back together. The walk
-of the two-page run clears its first page, which frees a way of the full set and wakes the
-buffer, and clears its second page in the next cycle, as the first slot leaves; the last entry
-joins that clear, and its engine is replayed with it, five and six cycles after the map-done.
-The first two pages must form one run of two pages that ends the batch, one batch after the
-two-page run's. With the mutant, the leaving entry ends the batch alone, the run splits in two,
-and the run fails with three errors (run ``mutants-03``).
+In the case (``batch_end_passes_over_leaving_entry`` in ``test=limits_table``), three one-page
+runs and the first page of a two-page run fill the set of the batch's first entry. The batch
+holds that set's new page, the page after it and the two-page run's second page, which is its
+last entry; all three are sent back together. The walk of the two-page run clears its first
+page, which frees a way of the full set and wakes the buffer, and clears its second page in the
+next cycle, as the first slot leaves; the last entry joins that clear, and its engine is
+replayed with it, five and six cycles after the map-done. The first two pages must form one run
+of two pages that ends the batch, one batch after the two-page run's. With the mutant, the
+leaving entry ends the batch alone, the run splits in two, and ``test=limits_table`` fails with
+three errors (run ``mutants-04``), which ``make bench-bad`` needs, and the sign-off of ``fbs``
+plants the same patch as a fault of its own, which ``test=limits_table`` must fail on.
 
 Protocol models
 ---------------
@@ -287,29 +282,29 @@ Sign-off figures
 
 Run ``signoff-02`` measured 100% of lines and branches, and caught 29 of 30 mutants over all
 modules and 19 of 20 in control logic; run ``signoff-07`` caught 30 of 30 and 19 of 20 in both
-revisions. The one control survivor holds the scheduler's open-run end at 1 in
-``open | (run_valid & !run_ending)``, in the next state of ``run_ending`` only. It changes
-``run_ending`` only in a cycle after ``batch_end`` rises with no new run (``open`` low) and no run
-that goes on (``run_valid & !run_ending`` low): a batch whose last entry allocates nothing, with
-no run open because the batch before cut its run at its own end, or in the cycle after a run's
-end, when two batch ends come from the retry buffer on consecutive cycles. In that cycle
-``run_valid`` is 0 in both designs, and every reader of ``run_ending`` masks it with
-``run_valid``: the enqueue, the next states of ``run_valid`` and ``run_ending``, the in-flight
-table's extend term, and ``entry_last``, which the descriptor queue writes only with
-``entry_valid``. A cut at an aligned block or at a change of the writable bit opens the next run
-in the same cycle, so it never reaches that state. ``make prove-open-run`` proves it: the miter
-of the top against the mutant, with the scheduler and the in-flight table as RTL and the other
-blocks and the macros cut (their outputs shared inputs, their inputs compared), has no frame in
-which a compared port differs from the zero state with every input and the core reset free, and
-the invariant above (all flops equal, ``run_ending`` while ``run_valid`` and ``entry_last`` while
-``entry_valid``) holds across one step from any pair of states that meet it. The same proof
-passes on the ECO RTL (``make eco-prove-open-run``). A copy of the bench that printed the
-scheduler's state showed ``test=limits_table`` reaching it in three cycles, one in its earlier
-retry-buffer part and two in the directed cases at its end, and the run passing on the original
-and the mutant RTL with equal port traces. The sign-off still counts the mutant as a survivor,
-since its own equivalence attempt for it does not end within its time limit. An earlier form of
-the proof script, with no block cut, ended equivalent in 675 s, but its bad input reached no
-verdict in 1,800 s, so that form is not kept as a check.
+revisions. The one control survivor holds the scheduler's open-run end at 1 in ``open |
+(run_valid & !run_ending)``, in the next state of ``run_ending`` only. It changes ``run_ending``
+only in a cycle after ``batch_end`` rises with no new run (``open`` low) and no run that goes on
+(``run_valid & !run_ending`` low): a batch whose last entry allocates nothing, with no run open
+because the batch before cut its run at its own end, or in the cycle after a run's end, when two
+batch ends come from the retry buffer on consecutive cycles. In that cycle ``run_valid`` is 0 in
+both designs, and every reader of ``run_ending`` masks it with ``run_valid``: the enqueue, the
+next states of ``run_valid`` and ``run_ending``, the in-flight table's extend term, and
+``entry_last``, which the descriptor queue writes only with ``entry_valid``. A cut at an aligned
+block or at a change of the writable bit opens the next run in the same cycle, so it never
+reaches that state. ``make prove-open-run`` proves it: the miter of the top against the mutant,
+with the scheduler and the in-flight table as RTL and the other blocks and the macros cut (their
+outputs shared inputs, their inputs compared), has no frame in which a compared port differs
+from the zero state with every input and the core reset free, and the invariant above (all flops
+equal, ``run_ending`` while ``run_valid`` and ``entry_last`` while ``entry_valid``) holds across
+one step from any pair of states that meet it. The same proof passes on the ECO RTL (``make
+eco-prove-open-run``). A copy of the bench that printed the scheduler's state showed
+``test=limits_table``, without the end-of-batch case above, reaching it in three cycles, one in
+its earlier retry-buffer part and two in the directed cases at its end, and the run passing on
+the original and the mutant RTL with equal port traces. The sign-off still counts the mutant as
+a survivor, since its own equivalence attempt for it does not end within its time limit. An
+earlier form of the proof script, with no block cut, ended equivalent in 675 s, but its bad
+input reached no verdict in 1,800 s, so that form is not kept as a check.
 
 The survivor over all modules in runs ``signoff-05`` and ``signoff-06`` of both revisions held
 bit 1 of an entry's stored access type at 0 in the sort array's merge compare
@@ -633,12 +628,6 @@ Command                           Result
                                   time; ``SIGNOFF_LEVELS`` names fewer, for example
                                   ``SIGNOFF_LEVELS="fbs fbs_eco" SIGNOFF_ARGS=--release``
 ``make bench``                    The testbench runs of the base
-``make bench-directed``           ``test=directed``, the cases beyond the locked bench, in a
-                                  copy of the bench on the base RTL
-``make eco-bench-directed``       The same on the ECO RTL
-``make meco-bench-directed``      The same on the metal-only RTL
-``make bench-directed-bad``       The same on the retry buffer's end-of-batch mutant, which
-                                  must fail in its case
 ``make eco-bench``                The testbench runs of the ECO revision
 ``make meco-bench``               The twelve runs of ``meco/design.json`` on the metal-only
                                   RTL
@@ -731,14 +720,13 @@ through placement first, then the sign-off's lock, design, bench, coverage and m
 the base, the flow's stops on unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, equivalence of the synthesized and placed netlists with the RTL, the early
 sign-off of ``fbs`` and ``fbs_1g`` on the placed DEF, the floorplan, scan and Vt check, the
-four-state reset check, the SRAM duty check, the directed run, and each own check on its bad
-input. The ECO lane applies the ECO's patches and runs its lock, design, bench and coverage
-checks, the directed run on its RTL, the early
+four-state reset check, the SRAM duty check, and each own check on its bad input. The ECO lane
+applies the ECO's patches and runs its lock, design, bench and coverage checks, the early
 sign-off of ``fbs_eco`` and ``fbs_eco_1g`` on its synthesized netlist, which CI does not place,
 its SRAM duty check and its trace comparisons, and also the trace comparison of the two loop
 RTLs and the comparison of the current RTL with release 1.1's in two and four states. The
 metal-only lane applies its patches and runs its lock, design, bench and coverage checks, the
-directed run on its RTL, the bench on its bad RTLs, its two trace comparisons and their bad inputs, the splice and wiring
+bench on its bad RTLs, its two trace comparisons and their bad inputs, the splice and wiring
 comparison on their bad inputs, synthesis of its RTL with the equivalence of that netlist, and
 the early sign-off of ``fbs_meco`` and ``fbs_meco_1g`` on it. CI does not run the metal-only
 stage, which needs the routed ECO.
@@ -773,7 +761,7 @@ Folder                        Contents
                               of releases 1.1 and 1.0.1
 ``rtl/macros/``               Simulation models of the two SRAM macros with the LEF's pins
 ``tb/``                       Self-checking testbench and reference model of the base, as
-                              locked; ``tb/directed/`` the directed run beyond it
+                              locked
 ``eco/``                      The write upgrade as patches on the RTL and the bench, its
                               runs, make rules and expected trace differences
 ``meco/``                     The upgrade switch as patches on the ECO's RTL and bench, the
@@ -796,7 +784,7 @@ Folder                        Contents
 ``runs/``                     Table of runs and a record of each run that decided something
 ``tests/cases/``              Bad inputs that each own check must fail on, the
                               open-run mutant that the proof takes, the end-of-batch mutant
-                              that the directed run must fail on, and the mends that the
+                              that the bench must fail on, and the mends that the
                               trace comparisons apply to their earlier references
 ``tools/``                    Everything that names the team's four tools
 ============================  ========================================================
