@@ -94,3 +94,5 @@ ci,ci-trace-01,58d4d12,,,,,,,,.ci/run in a fresh clone with an empty HOME: ci: 6
 mutants,mutants-03,269613f,,,,,,,,retry buffer end-of-batch mutant (tests/cases/mutants/batch_end_to_t0.patch): locked bench 12 runs pass on it; test=directed passes base ECO and metal-only RTL (104 checks) and fails the mutant with 3 errors in its case; signoff --only faults (faults-01) PASS 1 of 1 in 102 s
 ci,ci-directed-01,269613f,,,,,,,,.ci/run in a fresh clone with an empty HOME: ci: 68 passed 0 failed in 27 min 38 s; bench-directed eco-bench-directed meco-bench-directed pass (104 checks) and bench-directed-bad fails the mutant in its case; lock passes
 mutants,mutants-04,44acb5e,,,,,,,,retry buffer end-of-batch case in test=limits_table: bench eco-bench meco-bench wide-bench 12 of 12 pass; on the mutant 11 runs pass and limits_table fails with 3 errors in the case; bench-bad passes and fails with the bench of c3f3f7d (the limits table run passes the end-of-batch mutant)
+signoff,signoff-25,44acb5e,0.049,0.000,0.0104,0,0,,31253,signoff run --record of every level with the end-of-batch case in test=limits_table: SIGNOFF PASS at all ten levels; runs/signoff.csv unchanged; fbs faults batch_end_to_t0 caught by bench:run/test=limits_table; the first fbs_meco run failed size equiv and gatesim on a missing synthesized netlist and passed after make meco-synth
+ci,ci-bench-01,4209171,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the metal-only sign-off: ci: 64 passed 0 failed in 29 min 52 s; bench-bad fails the end-of-batch mutant in test=limits_table
